@@ -1,0 +1,160 @@
+Bahada-DDE design review
+========================
+
+Before design work started, the plan was read against the requirements by
+reviewers who had no part in writing it. They worked concrete cases through it
+step by step: area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below comes with the case that fails, and each was
+checked against the kit's views before the plan was fixed. Findings R1 to R8
+come from that review. Later changes to the architecture got the same review
+and are listed as P1 to P6.
+
+A covering test is a run of the testbench by name, the Murphi models
+(``make model``), or one of the runs and scripts of the flow. Where a run has
+not been made yet, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The kit's simulation model of ``fakeram_256x128`` ORs each write into
+       the old word. An insert that evicts tag T1 for T2 leaves T1 OR T2 in the
+       way, so a probe for T2 misses once the queue entry has drained, and the
+       table clear cannot reset a valid bit. Gate simulation corrects the model,
+       so RTL and netlist runs would disagree.
+     - serious
+     - Our own overwriting models of both macros, named as the macro model in
+       every simulation.
+     - ``evict`` (the new tag hits and the old one misses after the drain), on
+       RTL and on both netlists
+   * - R2
+     - Counters and the round-trip maximum on ``reg_clk`` miss one-cycle core
+       strobes. ``reg_clk`` rises on core edges 0, 2 and 4, so a strobe from
+       edge 4 to 5 is never sampled. A lane at full rate strobes on one parity
+       and counts every block or none, and a round trip of 9 reads 8 or 10.
+     - serious
+     - Counters and round-trip maxima are ``core_clk`` flops that the register
+       block only reads. Commands reach the core as pulses of one core cycle.
+     - ``counters``, ``round_trip``
+   * - R3
+     - The tile's clock, reset, scan, control and event pins were on its north
+       edge, which moves about 17 um south in B0. Only crossbar pins may move,
+       so the pin comparison between A0 and B0 fails on all of them.
+     - serious
+     - Only crossbar pins are on the north edge. The others are on the side
+       edges below B0's north edge, at fixed offsets.
+     - Pin comparison of the A0 and B0 tile and top, floorplan check (pin
+       sides)
+   * - R4
+     - Four 16.72 um macros in two facing pairs with 20 um channels need
+       106.88 um, but the tile was 105.3 um wide, and 84 um macros do not fit
+       in the northern half of a 165.2 um tall tile. The die was built on that
+       tile.
+     - serious
+     - The tile width is set by the macro row first, about 111 x 157 um, and
+       the die follows at about 500 x 199 um, with a B0 strip of about
+       16.8 um.
+     - Floorplan check (utilization, macro placement and orientation, channel
+       width) on the first placed tile and top
+   * - R5
+     - Every top port must meet a buffer, but the lane ports met the tile pins
+       across a 2 um strip without rows. A buffer in the band costs about
+       334 um of extra wire and about 220 ps of the 600 ps lane input budget.
+     - minor
+     - Rows in the strip below the tiles hold the top's port buffers.
+     - Signoff timing (electrical check and lane port budgets), floorplan check
+   * - R6
+     - Every flop resets synchronously, so after an asynchronous reset
+       assertion ``in_tready`` or ``md_ins_ready`` still reads 1 at the next
+       edge, and a transfer completes into logic that resets at that edge.
+     - minor
+     - First fixed by gating ready and valid with the raw reset, which P3
+       replaced.
+     - ``core_reset``, ``reg_reset``, ``reset_both``
+   * - R7
+     - The 16-bit age taken from the slice's insert count wraps about every
+       1.05 ms at full miss rate. With the smallest age as the oldest, a bucket
+       then turns over only its newest way.
+     - minor
+     - The oldest way is the one with the largest (count minus age) modulo
+       2^16. The interface specification states the wrap caveat.
+     - ``age_wrap``
+   * - R8
+     - A hit that could not extend the open extent closed it but was itself in
+       no record. 300 contiguous hits gave one record of 255 blocks and lost
+       45.
+     - minor
+     - Such a hit opens a new extent of one block.
+     - ``extent`` (300 hits give 255 and 45, and a PBA gap splits a run)
+   * - P1
+     - With ``md_rec_ready`` registered, the output register acts on the ready
+       of the cycle before. When the metadata engine drops ready, the register
+       loads the next record over one that was not taken, and when it raises
+       ready again a record can be offered twice.
+     - serious
+     - ``md_rec_ready`` is used unregistered as the load enable of the output
+       register, and the next record waits in a flop behind it.
+     - ``backpressure``
+   * - P2
+     - The metadata outputs leave 350 ps inside the block. Counted from the
+       clock port, the insertion delay of the clock tree across the die would
+       come out of that time.
+     - serious
+     - Port budgets count from the mean clock arrival at the registers, so the
+       insertion delay is not taken from the 650 ps. The clock tree must keep
+       the port registers within the skew bound of that mean, and the
+       integration notes give the insertion delay that the SoC must balance.
+     - Signoff timing (clocks and port budgets) after clock tree synthesis,
+       not yet run
+   * - P3
+     - An asynchronous reset assertion reaches running logic at an untimed
+       moment. Near a clock edge, one flop or port can see it and another not,
+       so the host and the engine can disagree on whether a transfer
+       completed.
+     - serious
+     - Both edges of each reset are sampled by plain synchronizer flops. Port
+       valids and readys are cleared by the registered reset at the same edge
+       as the logic behind them. The minimum reset lengths allow for the
+       synchronizer.
+     - ``core_reset``, ``reg_reset``, ``reset_both``
+   * - P4
+     - After a core reset in the middle of a block, the plan did not say how
+       the lane frames the beats that follow. A host that resumes the block
+       would have its tail taken as the start of a new block.
+     - serious
+     - A block whose ``tlast`` is not on its sixteenth beat is discarded
+       through its ``tlast``, and the beat count restarts after a core reset.
+     - ``core_reset``, ``framing``
+   * - P5
+     - The skew between the ``core_clk`` and ``reg_clk`` ports was in no
+       budget. It shifts every one-period path between the clocks (counter
+       reads, control and commands) for setup and for hold.
+     - minor
+     - A skew of at most 20 ps between the two ports is an SoC requirement in
+       the integration notes. The SDC adds it to the setup and hold
+       uncertainty between the clocks in both modes.
+     - Signoff timing, with the SDC's uncertainty between the clocks
+   * - P6
+     - The top's IR-drop analysis had no load for the tiles, so the drop on
+       the M8 and M9 mesh over them would read too low.
+     - minor
+     - None needed. The sign-off tool counts each hardened tile instance at the
+       top with the power of the tile's own run, its default for a hardened
+       block. The tile's own analysis is fed at its M5 straps, where the top's
+       vias land. To be confirmed at the first full top run.
+     - Signoff IR drop of both levels, not yet run
+
+The review also estimated the longest crossbar hop, from one end of the die to
+the other, at 870 to 900 ps of the 1,000 ps period at the slow corner. This is
+not a fault, but the margin is small, so the plan allows a second register on
+that hop (see the specification, section Crossbar hop). The other budgets were
+recomputed and close: the decide stage, the CRC fold, the metadata and lane
+ports, the round trip, the east and west pins in the overlap of the A0 and B0
+bands, the channel width and the IR drop of 2.0% at the top.
