@@ -1,0 +1,166 @@
+// Result register, reorder buffer, coalescer, record queue and counters of one lane.
+module lane_unit #(
+    parameter [1:0] LANE = 2'd0
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // descriptor and events of this lane's tile
+    input  wire         desc_valid,
+    input  wire [63:0]  desc_fp,
+    input  wire [47:0]  desc_lba,
+    input  wire [1:0]   desc_seq,
+    input  wire         frame_error,
+    output reg          lane_stop,
+
+    // results of all four slices
+    input  wire [3:0]   res_valid,
+    input  wire [7:0]   res_lane,
+    input  wire [7:0]   res_seq,
+    input  wire [3:0]   res_hit,
+    input  wire [191:0] res_pba,
+
+    // configuration and commands
+    input  wire         stop_request,
+    input  wire         tables_clear,
+    input  wire [15:0]  idle_limit,
+    input  wire         flush_pulse,
+    input  wire         clear_pulse,
+
+    // record path to the east end
+    output wire         record_written,
+    input  wire         read_enable,
+    input  wire [5:0]   read_address,
+    output wire         read_valid,
+    output wire [127:0] read_data,
+
+    output wire [191:0] counts
+);
+
+reg          reset_q;
+reg          flush_q;
+reg          clear_q;
+wire         result_valid;
+wire [1:0]   result_seq;
+wire         result_hit;
+wire [47:0]  result_pba;
+wire         take;
+wire         head_ready;
+wire [47:0]  head_lba;
+wire [63:0]  head_fp;
+wire         head_hit;
+wire [47:0]  head_pba;
+wire         round_trip_valid;
+wire [7:0]   round_trip;
+wire         two_in_flight;
+wire         room;
+wire         nearly_full;
+wire [127:0] record_data;
+
+// RESET AND COMMANDS
+always @(posedge clk) begin
+    reset_q <= ~rst_n;
+    flush_q <= flush_pulse;
+    clear_q <= clear_pulse;
+end
+
+// LANE STOP
+always @(posedge clk)
+    if (reset_q)
+        lane_stop <= 1'b1;
+    else
+        lane_stop <= stop_request | ~tables_clear | two_in_flight | nearly_full;
+
+// RESULT REGISTER
+result_port #(
+    .LANE (LANE)
+) u_result (
+    .clk          (clk),
+    .reset        (reset_q),
+    .scan_en      (scan_en),
+    .res_valid    (res_valid),
+    .res_lane     (res_lane),
+    .res_seq      (res_seq),
+    .res_hit      (res_hit),
+    .res_pba      (res_pba),
+    .result_valid (result_valid),
+    .result_seq   (result_seq),
+    .result_hit   (result_hit),
+    .result_pba   (result_pba)
+);
+
+// REORDER BUFFER
+reorder_buffer u_reorder (
+    .clk              (clk),
+    .reset            (reset_q),
+    .scan_en          (scan_en),
+    .desc_valid       (desc_valid),
+    .desc_seq         (desc_seq),
+    .desc_fp          (desc_fp),
+    .desc_lba         (desc_lba),
+    .result_valid     (result_valid),
+    .result_seq       (result_seq),
+    .result_hit       (result_hit),
+    .result_pba       (result_pba),
+    .take             (take),
+    .head_ready       (head_ready),
+    .head_lba         (head_lba),
+    .head_fp          (head_fp),
+    .head_hit         (head_hit),
+    .head_pba         (head_pba),
+    .round_trip_valid (round_trip_valid),
+    .round_trip       (round_trip),
+    .two_in_flight    (two_in_flight)
+);
+
+// COALESCER
+coalescer u_coalescer (
+    .clk          (clk),
+    .reset        (reset_q),
+    .scan_en      (scan_en),
+    .idle_limit   (idle_limit),
+    .flush        (flush_q),
+    .room         (room),
+    .head_ready   (head_ready),
+    .head_lba     (head_lba),
+    .head_fp      (head_fp),
+    .head_hit     (head_hit),
+    .head_pba     (head_pba),
+    .take         (take),
+    .record_valid (record_written),
+    .record_data  (record_data)
+);
+
+// RECORD QUEUE
+record_queue u_record_queue (
+    .clk          (clk),
+    .reset        (reset_q),
+    .scan_en      (scan_en),
+    .record_valid (record_written),
+    .record_data  (record_data),
+    .read_enable  (read_enable),
+    .read_address (read_address),
+    .read_valid   (read_valid),
+    .read_data    (read_data),
+    .room         (room),
+    .nearly_full  (nearly_full)
+);
+
+// COUNTERS
+lane_counters u_counters (
+    .clk               (clk),
+    .reset             (reset_q),
+    .scan_en           (scan_en),
+    .clear             (clear_q),
+    .block_event       (desc_valid),
+    .hit_event         (result_valid & result_hit),
+    .miss_event        (result_valid & ~result_hit),
+    .record_event      (record_written),
+    .frame_error_event (frame_error),
+    .round_trip_valid  (round_trip_valid),
+    .round_trip        (round_trip),
+    .counts            (counts)
+);
+
+endmodule

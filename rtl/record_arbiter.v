@@ -1,0 +1,88 @@
+// Credit-based round-robin arbiter for the lane record queues.
+module record_arbiter (
+    input  wire       clk,
+    input  wire       rst_n,
+
+    input  wire [3:0] record_written,        // one pulse per record, per lane
+    input  wire       pop,                   // output FIFO head taken
+
+    output reg  [3:0] grant,
+    output reg  [5:0] read_address
+);
+
+reg        reset_q;
+reg  [3:0] written_q;
+reg  [6:0] credit [0:3];
+reg  [5:0] read_pointer [0:3];
+reg  [2:0] reserved;                     // output FIFO entries plus reads in flight
+reg  [3:0] eligible;
+reg  [1:0] priority_lane;
+reg  [1:0] grant_lane;
+reg  [1:0] candidate;
+reg        grant_found;
+wire       grant_now;
+integer    lane;
+integer    step;
+
+// Pulses from the lanes cross the die, so they are captured before any logic
+always @(posedge clk)
+    reset_q <= ~rst_n;
+
+always @(posedge clk)
+    if (reset_q)
+        written_q <= 4'd0;
+    else
+        written_q <= record_written;
+
+// ROUND-ROBIN PICK
+always @* begin
+    for (lane = 0; lane < 4; lane = lane + 1)
+        eligible[lane] = (credit[lane] != 7'd0);
+    grant_lane = priority_lane;
+    grant_found = 1'b0;
+    candidate = priority_lane;
+    for (step = 0; step < 4; step = step + 1) begin
+        if (!grant_found && eligible[candidate]) begin
+            grant_lane = candidate;
+            grant_found = 1'b1;
+        end
+        candidate = candidate + 2'd1;
+    end
+end
+
+// A grant needs room in the output FIFO for every record in flight
+assign grant_now = grant_found & ~reserved[2];
+
+// CREDITS AND POINTERS
+always @(posedge clk)
+    if (reset_q) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            credit[lane] <= 7'd0;
+            read_pointer[lane] <= 6'd0;
+        end
+        priority_lane <= 2'd0;
+        reserved <= 3'd0;
+        grant <= 4'd0;
+    end else begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            if (written_q[lane] && !(grant_now && grant_lane == lane[1:0]))
+                credit[lane] <= credit[lane] + 7'd1;
+            else if (!written_q[lane] && grant_now && grant_lane == lane[1:0])
+                credit[lane] <= credit[lane] - 7'd1;
+        end
+        if (grant_now) begin
+            read_pointer[grant_lane] <= read_pointer[grant_lane] + 6'd1;
+            priority_lane <= grant_lane + 2'd1;
+        end
+        if (grant_now && !pop)
+            reserved <= reserved + 3'd1;
+        else if (!grant_now && pop)
+            reserved <= reserved - 3'd1;
+        grant <= {3'd0, grant_now} << grant_lane;
+    end
+
+always @(posedge clk)
+    if (grant_now)
+        read_address <= read_pointer[grant_lane];
+
+endmodule

@@ -1,0 +1,74 @@
+include = "signoff/dedup_tile.limits.toml"
+design = "designs/dedup_tile.json"
+
+[files]
+synth = "build/dedup_tile/1_synth.v"
+odb = "build/dedup_tile/6_final.odb"
+gds = "build/dedup_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedup_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+# TILE PORT BUDGETS
+# Derived in the specification (Tile port budgets) from the rule that every signal between
+# tiles passes one top register placed near the receiving tile.
+[[timing.port]]
+name = ["in_tdata*", "in_tuser*", "in_tvalid", "in_tlast"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["in_tready"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["probe_valid", "probe_fp*", "probe_lane*", "probe_seq*", "ins_valid", "ins_fp*", "ins_pba*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["probe_soon"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["desc_*", "res_*", "ins_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["lane_stop", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["clear_done", "ev_*"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis; the RTL declares the scan ports and ties the outputs low"

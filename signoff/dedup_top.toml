@@ -1,0 +1,35 @@
+include = "signoff/dedup_top.limits.toml"
+design = "designs/dedup_top.json"
+
+[files]
+synth = "build/dedup_top/1_synth.v"
+odb = "build/dedup_top/6_final.odb"
+gds = "build/dedup_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedup_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "dedup_tile"
+lef = "build/dedup_tile/views/dedup_tile.lef"
+gds = "build/dedup_tile/6_final.gds"
+lib = { slow = "build/dedup_tile/views/dedup_tile_ss.lib", fast = "build/dedup_tile/views/dedup_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis; the RTL threads the tile chains and the top's own flops join them later"
