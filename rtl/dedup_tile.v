@@ -1,6 +1,6 @@
 // Deduplication partition: one lane's fingerprint unit and one index slice.
 module dedup_tile #(
-    parameter QUEUE_DEPTH = 16
+    parameter QUEUE_DEPTH = 8
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -42,11 +42,17 @@ module slice_arbiter #(
     wire queue_room = ({1'b0, occupancy} + {6'd0, insert_stage_one}) < DEPTH;
 
     assign probe_read = ~clearing & probe_valid;
-    assign insert_read = ~clearing & ~probe_valid & ~probe_soon & ~insert_decide & fifo_valid & queue_room;
+
+    // probe_soon comes late from the top, so both outcomes of an access are
+    // prepared without it and it only picks between them at the macro pins.
+    wire insert_possible = ~clearing & ~probe_valid & ~insert_decide & fifo_valid & queue_room;
 
     // A drain waits two edges after an insert read, because that insert may
     // still merge into the head entry at the edge the head is written or freed.
-    assign drain_write = ~clearing & ~probe_valid & ~insert_read & ~insert_decide & ~insert_stage_one & head_valid;
+    wire drain_possible = ~clearing & ~probe_valid & ~insert_decide & ~insert_stage_one & head_valid;
+
+    assign insert_read = insert_possible & ~probe_soon;
+    assign drain_write = drain_possible & ~insert_read;
 
     assign read_bucket = probe_valid ? probe_bucket : fifo_bucket;
 
@@ -63,11 +69,18 @@ module slice_arbiter #(
     end
 
     // MACRO CONTROLS
-    wire [3:0] drain_enable = drain_write ? (4'd1 << head_way) : 4'd0;
+    wire [3:0] drain_enable = drain_possible ? (4'd1 << head_way) : 4'd0;
 
-    assign ram_enable = (clearing | probe_read | insert_read) ? 4'b1111 : drain_enable;
-    assign ram_write = clearing | drain_write;
-    assign ram_address = clearing ? clear_bucket : (drain_write ? head_bucket : read_bucket);
+    wire [3:0] enable_when_soon = probe_read ? 4'b1111 : drain_enable;
+    wire [3:0] enable_when_free = (probe_read | insert_possible) ? 4'b1111 : drain_enable;
+    wire       write_when_soon = drain_possible;
+    wire       write_when_free = drain_possible & ~insert_possible;
+    wire [7:0] address_when_soon = drain_possible ? head_bucket : read_bucket;
+    wire [7:0] address_when_free = insert_possible ? fifo_bucket : address_when_soon;
+
+    assign ram_enable = clearing ? 4'b1111 : (probe_soon ? enable_when_soon : enable_when_free);
+    assign ram_write = clearing | (probe_soon ? write_when_soon : write_when_free);
+    assign ram_address = clearing ? clear_bucket : (probe_soon ? address_when_soon : address_when_free);
     assign ram_write_data = clearing ? 128'd0 : {1'b1, head_word, 9'd0};
 
 endmodule

@@ -57,6 +57,12 @@ modes = ["func"]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
@@ -68,7 +74,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; the RTL declares the scan ports and ties the outputs low"

@@ -28,6 +28,13 @@ lef = "build/dedup_tile/views/dedup_tile.lef"
 gds = "build/dedup_tile/6_final.gds"
 lib = { slow = "build/dedup_tile/views/dedup_tile_ss.lib", fast = "build/dedup_tile/views/dedup_tile_ff.lib" }
 
+# Scan ports carry no function in func mode; a bound keeps every endpoint timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,109 @@
+yosys -import
+
+set design_json $::env(DESIGN_JSON)
+set result_dir $::env(RESULT_DIR)
+file mkdir $result_dir
+
+# LIBRARIES
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set cell_libs {}
+foreach vt {L R} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*]
+    }
+}
+set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib]
+read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs {*}$macro_libs
+
+# Kept out: flops without a scan twin and the platform's own exclusions
+set dont_use {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*} {
+    lappend dont_use -dont_use $pattern
+}
+
+# RTL
+set files [exec python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv\[1\]))\['files'\]))" $design_json]
+set slang_args [list --top $top --ignore-assertions]
+foreach block $hardened_blocks {
+    lappend slang_args --blackboxed-module $block
+}
+read_slang {*}$slang_args {*}$files
+hierarchy -check -top $top
+
+# A hardened block is instantiated as a plain cell, since the netlist readers
+# downstream take no parameters and the block is built with its defaults.
+foreach block $hardened_blocks {
+    set dump [tee -q -s result.string dump t:$block]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {
+        lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+        setparam -unset $name t:$block
+    }
+}
+
+# GENERIC SYNTHESIS
+# Adders are not mapped to the kit's full-adder cells, whose carry chains are
+# slow at the slow corner. They are built as Kogge-Stone prefix trees instead.
+synth -top $top -flatten -noabc -latches error -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# FLOPS
+# Name each flop after the register bit it holds, so that equivalence and scan
+# chains can refer to RTL names.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use
+opt
+
+# LOGIC MAPPING
+set constraints $result_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.9"
+close $handle
+set liberty_args {}
+foreach lib $cell_libs {
+    lappend liberty_args -liberty $lib
+}
+abc -script $abc_script -constr $constraints {*}$liberty_args {*}$dont_use
+opt_clean -purge
+
+# CLEANUP
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+splitnets
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# CHECKS
+check -assert -mapped
+
+# OUTPUTS
+write_verilog -noattr -noexpr -nohex -nodec $result_dir/1_synth.v
+
+foreach lib $macro_libs {
+    lappend liberty_args -liberty $lib
+}
+set report [tee -q -s result.string stat {*}$liberty_args]
+set counts [dict create cells 0 flops 0 {clock gates} 0 LVT 0 RVT 0 {macros and blocks} 0]
+foreach {line count cell} [regexp -all -inline -line {^\s+(\d+)\s+\S+\s+(\w+)$} $report] {
+    if {[regexp {_ASAP7_75t_([LR])$} $cell -> vt]} {
+        dict incr counts ${vt}VT $count
+        dict incr counts cells $count
+        if {[string match DFF* $cell]} {
+            dict incr counts flops $count
+        } elseif {[string match ICG* $cell]} {
+            dict incr counts {clock gates} $count
+        }
+    } elseif {$cell ni {cells wires ports}} {
+        dict incr counts {macros and blocks} $count
+        dict incr counts cells $count
+    }
+}
+set handle [open $result_dir/1_synth.stat w]
+puts $handle $report
+dict for {kind count} $counts {
+    puts $handle [format "%-18s %6d" $kind $count]
+}
+close $handle
