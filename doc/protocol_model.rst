@@ -1,27 +1,29 @@
 Protocol models
 ===============
 
-The ordering rules of the engine are checked in two Murphi models before the RTL
-relies on them. ``model/messages.m`` follows the messages between the lanes, the
-probe crossbar, the slice, the reorder buffers, the coalescers and the metadata
-engine. ``model/slice_pipeline.m`` follows one slice edge by edge, with its way
-SRAMs, pending-update queue and insert FIFO. Both are run by ``make model``
-(fragment ``model/model.mk``), which translates them with rumur, compiles the
-verifier with ``cc -O2 -mcx16``, runs it on four threads and fails on any error,
-invariant violation or deadlock. The same target runs the self test of the Python
-reference model.
+The ordering rules of the engine are checked in two Murphi models.
+``model/messages.m`` follows the messages between the lanes, the probe crossbar,
+the slice, the reorder buffers, the coalescers and the metadata engine.
+``model/slice_pipeline.m`` follows one slice edge by edge as the RTL builds it,
+with its way SRAMs, pending-update queue and insert FIFO. Both are run by
+``make model`` (fragment ``model/model.mk``), which translates them with rumur,
+compiles the verifier with ``cc -O2 -mcx16``, runs it on four threads and fails
+on any error, invariant violation or deadlock. The same target runs the self
+test of the Python reference model.
 
 Results
 -------
 
 The figures below are from ``make model`` on the shared build machine, with four
-verifier threads.
+verifier threads. The whole target takes about four minutes. The liveness check
+of the slice model runs on one thread after the search and takes about 105 s of
+its 140 s.
 
 ================  ==========  =============  ========  ==========================
 Model             States      Rules fired    Time      Result
 ================  ==========  =============  ========  ==========================
-messages          18,201,240  112,682,158    95 s      no error, no deadlock
-slice_pipeline    924,107     5,174,403      64 s      no error, liveness holds
+messages          18,201,240  112,682,158    92 s      no error, no deadlock
+slice_pipeline    1,922,225   10,332,051     140 s     no error, liveness holds
 ================  ==========  =============  ========  ==========================
 
 Messages model
@@ -73,73 +75,110 @@ model).
 Slice pipeline model
 --------------------
 
-One rule is one core clock edge. The environment chooses, for each edge, the probe
-of the cycle after next (so ``probe_soon`` is exact) and whether an insert enters
-the FIFO. The model then does what the slice does at that edge: the decide of the
-read latched at the previous edge, stage I2 of an insert, the arbitration of probe
-read, insert read and drain write with the priority and stalls of the slice
-specification, the SRAM write of a drain, the queue write of stage I2 (merge in
-place or allocation at the tail) and the allocation bypass into the decide of the
-next read.
+The slice model follows the RTL of one slice edge by edge. One rule is one core
+clock edge. The environment chooses, for each edge, the probe of the cycle after
+next (so ``probe_soon`` is exact) and whether an insert enters the insert FIFO.
+The state holds the registers of ``slice_arbiter``, ``pending_queue``,
+``slice_decide`` and ``insert_stage`` under their RTL names, and each rule
+updates them as the RTL does at that edge. These are the rules as built, for an
+access latched at edge e:
+
+- At most one access is latched at each edge, with a probe read first, then an
+  insert read, then a drain write.
+- An insert read needs, in the cycle before e, no probe present, ``probe_soon``
+  low, no insert read latched at e - 1 (``insert_decide``), a FIFO that is not
+  empty, and ``occupancy`` plus ``insert_stage_one`` below ``QUEUE_DEPTH``.
+- A drain write needs no probe present, no insert read latched at e, none
+  latched at e - 1 or e - 2 (``insert_decide``, ``insert_stage_one``), and a
+  valid head entry. The head entry is written into its way at e.
+- The head pointer advances at the edge of the drain write, so drains at
+  successive edges take successive entries. The entry's valid bit clears and
+  ``occupancy`` falls one edge later, so the leaving entry still counts against
+  the queue room for one cycle.
+- The match vectors of a read are computed in the cycle before e, one bit per
+  way and queue entry, from the valid entries that hold the read's bucket. The
+  entry whose valid bit clears at e is left out. The vectors are registered at
+  e (``match_q``). An entry allocated at e with the read's bucket is added in
+  the decide cycle from its way and slot, registered at e (``fresh_q``).
+- The decide cycle takes, for each way, the matched queue entry, else the word
+  read from the way macro.
+- For an insert, stage I1 registers the merged valid bits, the tag compares,
+  the age distances and the match vectors at e + 1. Stage I2 chooses the way and
+  at e + 2 overwrites the entries that the registered match vector of that way
+  names, or allocates an entry at the tail if it names none. The insert count
+  increments at the same edge.
+- The FIFO head is popped at e + 1, one edge after its insert read.
 
 The model keeps a reference table to which every insert is applied when stage I2
 decides it. Its checks are:
 
 - Every probe decides, for every tag at once, the same hit and entry as the
-  reference table.
-- Every insert reaches stage I2 with the same ways as the reference table.
-- In every state, the queue over the SRAM gives the reference table (an entry must
-  not leave the queue before its write).
-- At most one queue entry holds a given bucket and way.
-- The queue and the insert FIFO never overflow.
+  reference table. That table holds every insert decided before the probe's
+  read, in order.
+- Every insert reaches stage I2 with the valid bits, tag compares and age
+  distances of the reference table.
+- In every state, the valid queue entries over the SRAM give the reference
+  table, so no update is lost.
+- At most one valid queue entry holds a given bucket and way, and no decide
+  cycle merges two entries into one way.
+- An allocation never lands on a valid entry that is not leaving (queue
+  overflow), and ``occupancy`` equals the number of valid entries.
+- No rule reads an undefined value. Freed queue entries and idle registers are
+  undefined, so a decide or a merge that used a freed entry would stop the run.
 - From every state, a state with no insert waiting or in flight can be reached
   (liveness), so an insert always decides once probes leave gaps.
 
-=====================  ===============  ============================
-Item                   Design           Model
-=====================  ===============  ============================
-Buckets, ways          256, 4           2, 2
-Tags                   54 bits          3 values
-Age, insert count      16 bits          modulo 4
-PBA                    48 bits          the age stands for it
-QUEUE_DEPTH            16               2
-Insert FIFO            8                2
-Inserts                unbounded        6 after reset
-=====================  ===============  ============================
+=====================  ===============================  ============================
+Item                   Design                           Model
+=====================  ===============================  ============================
+Buckets, ways          256, 4                           2, 2
+Tags                   54 bits                          3 values
+Age, insert count      16 bits                          modulo 4
+PBA                    48 bits                          the age stands for it
+QUEUE_DEPTH            16                               2
+Insert FIFO            8, ``ins_ready`` at 5 free       2, offered while not full
+Inserts                unbounded                        6 after reset
+=====================  ===============================  ============================
 
-The age is the insert count at the write, so it identifies each write and the model
-uses it in place of the PBA. Six inserts are enough to fill a bucket, rewrite a tag,
-evict and wrap the count. A run with QUEUE_DEPTH 3 explores the same 924,107 states.
+The age is the insert count at the write, so it identifies each write and the
+model uses it in place of the PBA. Six inserts are enough to fill a bucket,
+rewrite a tag, evict, wrap the count and fill the queue. A run with
+QUEUE_DEPTH 3 explores 3,316,142 states in 237 s and also passes. It is left
+out of ``make model`` to keep the run short.
 
 Decisions
 ---------
 
-The slice specification was ambiguous or wrong in three places, and the model
-settles them as follows.
+Three rules of the slice need a reason, which the model gives.
 
-- A drained entry leaves the queue at the edge of its SRAM write. Removal one edge
-  later lets the next drain pick the same head again, and the removal after it then
-  drops the following entry without a write (case ``drain_twice``). The read
-  latched one edge before the write decides before that edge, so it still sees the
-  entry. The later removal also passes if no drain is latched at the edge after a
-  drain and a merge into the leaving entry allocates a new entry instead.
-- Stage I2 merges into the matched queue entry only if that entry is still in the
-  queue in the I2 cycle, otherwise it allocates a new entry. A merge into the
-  registered index alone loses the update when the entry has drained between the
-  insert read and I2 (case ``rewrite_across_drain``).
-- An insert takes effect when stage I2 decides it. With the ``probe_soon`` rule no
-  probe read falls between an insert read and its decision, so the order of reads
-  and the order of decisions are the same.
+- The head pointer advances at the edge of the drain write and the valid bit
+  clears one edge later. A head that moved only with the valid bit would let
+  the next edge drain the same entry again (case ``drain_twice``).
+- Stage I2 uses the match vector registered in stage I1 and does not compare
+  the queue again. This is safe because no drain is latched one or two edges
+  after an insert read, so no entry named by the vector leaves before I2 writes
+  it, and the entry that leaves at the read edge is not in the vector. A drain
+  one edge after the insert read frees the entry before I2 merges into it, and
+  a drain in the I2 cycle writes the macro at the same edge as the merge. Both
+  lose the rewrite (case ``rewrite_across_drain``).
+- An insert takes effect when stage I2 decides it. With the ``probe_soon`` rule
+  no probe read falls between an insert read and its decision, so the order of
+  reads and the order of decisions are the same.
 
-The models also showed three properties of the rules as they stand.
+The models also showed these properties of the rules as they stand.
 
-- With the ``probe_soon`` rule, the edge after every insert read is free of probes
-  and inserts, so the drain always runs there. The queue then never holds more than
-  one entry, which was checked with an extra invariant at QUEUE_DEPTH 3. A depth of
-  2 already allows one insert read every two cycles. The term for stage I1 in the
-  queue-full rule and the stage I1 condition of the drain never take effect.
-- Without the ``probe_soon`` rule every check still passes (2,981,756 states), and
-  the queue then fills under probe load.
+- Inserts read at one every two edges hold off every drain, so the queue fills
+  with no probe at all. At QUEUE_DEPTH 3, an added invariant that the queue holds
+  at most one entry fails after two inserts (edge 6), and one that the queue is
+  never full fails after three (edge 8). The stage I1 term of the queue room
+  then takes effect. Without it, an insert read with one entry valid and
+  another insert in stage I1 overflows a queue of two.
+- The queue logic needs a QUEUE_DEPTH of at least 2. At depth 1 the advanced
+  head points at the leaving entry, which is drained twice, and ``occupancy``
+  falls below zero. The parameter range of 8 to 24 is clear of this.
+- Without the ``probe_soon`` rule every check still passes (2,412,917 states),
+  but the order of reads and decisions then differs. A probe read at the edge
+  after an insert read decides without that insert.
 - Under the crossbar timing (one block per lane every 16 cycles, a slot wait of at
   most 3 cycles, fixed latency after the grant) the results of one lane return in
   block order. The ROB therefore only buffers blocks while the coalescer waits. The
@@ -150,27 +189,29 @@ Counterexamples
 ---------------
 
 Each model was also run on variants that break one rule, to see that the checks
-catch it, and the slice model was run with the drain removal one edge after the
-write. Each trace is turned into a bench case, named here so that the bench can
+catch it. Each trace is turned into a bench case, named here so that the bench can
 take it.
 
 ============================  ===============  ============================================  ============
 Case                          Model            Trace                                         Bench run
 ============================  ===============  ============================================  ============
-``drain_twice``               slice_pipeline   One insert is allocated and drained. The      evict
-                                               next edge drains the same head again and the
-                                               removal after it finds the queue empty.
+``drain_twice``               slice_pipeline   With the head pointer moved only when the     evict
+                                               valid bit clears, one entry is drained at
+                                               two successive edges and ``occupancy``
+                                               falls below zero.
 ``probe_after_insert``        slice_pipeline   Without the allocation bypass, a probe read   evict
                                                two edges after an insert read of the same
-                                               bucket misses the new entry.
+                                               bucket misses the entry allocated at its
+                                               read edge.
 ``insert_pair_one_bucket``    slice_pipeline   Without the insert spacing rule, a second     evict
                                                insert of the same bucket is read one edge
                                                after the first and decides on the bucket
-                                               without it.
-``rewrite_across_drain``      slice_pipeline   A tag is inserted twice, two edges apart.     evict
-                                               The first entry drains between the second
-                                               read and its I2, and a blind merge loses the
-                                               rewrite.
+                                               without it. With the FIFO as built, the
+                                               second read takes the same FIFO entry again.
+``rewrite_across_drain``      slice_pipeline   A tag is inserted twice, two edges apart. A   evict
+                                               drain one edge after the second read frees
+                                               the first entry before stage I2 merges the
+                                               rewrite into it.
 ``rob_stop_margin``           messages         With the stop threshold equal to the ROB      backpressure
                                                size, a lane at full rate allocates an entry
                                                whose block has not retired.
@@ -179,14 +220,47 @@ Case                          Model            Trace                            
                                                records into a queue of two.
 ============================  ===============  ============================================  ============
 
-The bench cases check outcomes at the ports. For ``drain_twice`` and
-``rewrite_across_drain``, inserts of one slice are sent back to back with no
-probes, the queue is left to drain, and every fingerprint is then probed (each
-hits with the PBA of its last insert). ``probe_after_insert`` and
-``insert_pair_one_bucket`` are the adjacent probe and insert, and the two
-back-to-back inserts of one bucket. ``rob_stop_margin`` and ``room_for_two`` hold
-``md_rec_ready`` low with a lane at full rate and check that every record leaves
-once and in block order.
+The trace of ``rewrite_across_drain`` comes from the slice model with the drain
+rule relaxed to allow a drain one edge after an insert read. Every access is to
+bucket B.
+
+====  ==========================================================================
+Edge  Event
+====  ==========================================================================
+1     An insert of tag T enters the FIFO.
+2     Its insert read is latched.
+3     A second insert of T enters the FIFO. Stage I1 of the first insert.
+4     Stage I2 allocates entry 0 with age 0. The second insert read is latched,
+      and the allocation bypass adds entry 0 to its match.
+5     A drain of entry 0 is latched, one edge after the insert read. The way
+      macro is written with age 0 and the head moves to entry 1. Stage I1 of the
+      second insert registers the match on entry 0.
+6     Stage I2 writes age 1 into entry 0 at the edge its valid bit clears. The
+      macro keeps age 0 while the reference table holds age 1, and the merged
+      table check fails.
+====  ==========================================================================
+
+The bench checks these cases by their outcome at the ports. The ``evict`` run
+drives ``drain_twice``, ``insert_pair_one_bucket`` and ``rewrite_across_drain``
+directly. Two tags are inserted back to back into one bucket (the bench checks
+that the two inserts are taken in consecutive cycles), and one tag is inserted
+twice back to back. The queue is then left to drain and every fingerprint is
+probed, and each must hit with the PBA of its last insert. ``room_for_two`` is
+driven directly by the ``backpressure`` run, in which one lane alternates hits
+and misses with ``md_rec_ready`` low until its record queue fills.
+
+Two cases are covered only indirectly.
+
+- ``probe_after_insert``. The allocation bypass serves insert reads too, and
+  the back-to-back inserts of ``evict`` check it there. For a probe, the probe
+  and insert sweep of ``evict`` passes through the adjacent probe and insert,
+  but it accepts either outcome at each offset and checks only that a later
+  insert never turns a miss into a hit. A bypass missing for probes alone
+  would move the crossover by one cycle and still pass.
+- ``rob_stop_margin``. The ``backpressure`` run holds ``md_rec_ready`` low while
+  the lanes run with random gaps, so a lane reaches the stop threshold at full
+  rate only by chance. The ROB itself is checked only through the records at the
+  port.
 
 What the models leave out
 -------------------------
@@ -197,6 +271,12 @@ What the models leave out
   the ``ins_ready`` threshold and the record credits.
 - The contents of the table in the messages model. Hit and extent continuation are
   chosen freely at retirement.
-- Four ways, more than two buckets, deeper queues and more than six inserts in the
-  slice model. The CRC, the insert rule on full-width ages and the record encoding
-  are covered by the Python reference model and its self test.
+- Four ways, more than two buckets, queues deeper than two (three in a separate
+  run) and more than six inserts in the slice model. The CRC, the insert rule on
+  full-width ages and the record encoding are covered by the Python reference
+  model and its self test.
+- The way macro controls in the slice model. The model latches the access that
+  the arbiter decides, and the late select on ``probe_soon`` in
+  ``slice_arbiter`` gives the same enable, write and address for every case.
+- The ``ins_ready`` threshold of the insert FIFO, the ``ev_insert`` and
+  ``ev_evict`` pulses, and the lane and sequence fields of a result.

@@ -14,7 +14,7 @@ type
   way_t: 0..WAYS-1;
   tag_t: scalarset(TAGS);
   age_t: 0..AGES-1;
-  index_t: 0..QUEUE_DEPTH-1;
+  slot_t: 0..QUEUE_DEPTH-1;
 
   entry_t: record
     valid: boolean;
@@ -24,17 +24,26 @@ type
 
   ways_t: array [way_t] of entry_t;
 
-  match_t: record
-    valid: boolean;
-    index: index_t;
-  end;
+  slots_t: array [slot_t] of boolean;
+  match_t: array [way_t] of slots_t;     -- one bit per way and queue slot
 
-  matches_t: array [way_t] of match_t;
-
-  pending_t: record                -- pending-update queue entry
+  pending_t: record                -- pending queue slot
+    valid: boolean;                -- entry_valid
     bucket: bucket_t;
     way: way_t;
-    entry: entry_t;
+    tag: tag_t;
+    age: age_t;
+  end;
+
+  retire_t: record
+    pending: boolean;              -- retire_pending
+    slot: slot_t;                  -- retire_slot
+  end;
+
+  fresh_t: record                  -- fresh_q, fresh_way_q, fresh_slot_q
+    valid: boolean;
+    way: way_t;
+    slot: slot_t;
   end;
 
   probe_t: record
@@ -48,29 +57,33 @@ type
     tag: tag_t;
   end;
 
-  kind_t: enum { Idle, ProbeRead, InsertRead, DrainWrite };
+  kind_t: enum { Idle, ProbeRead, InsertRead };
 
-  read_t: record                   -- latched at the last edge
-    kind: kind_t;
-    bucket: bucket_t;
-    tag: tag_t;
-    match: matches_t;
+  read_t: record                   -- read latched at the last edge
+    kind: kind_t;                  -- probe_decide, insert_decide
+    bucket: bucket_t;              -- way macro address
+    tag: tag_t;                    -- read_tag of an insert
+    match: match_t;                -- match_q
+    fresh: fresh_t;
   end;
 
   stage_t: record                  -- insert stage I1
-    valid: boolean;
+    valid: boolean;                -- stage_valid, insert_stage_one
     bucket: bucket_t;
     tag: tag_t;
-    ways: ways_t;
-    match: matches_t;
+    merged_valid: array [way_t] of boolean;
+    tag_equal: array [way_t] of boolean;
+    distance: array [way_t] of age_t;
+    match: match_t;
   end;
 
 var
   sram: array [bucket_t] of ways_t;
-  queue: array [index_t] of pending_t;
-  head: index_t;
-  count: 0..QUEUE_DEPTH;
-  allocated: match_t;              -- entry allocated at the last edge
+  queue: array [slot_t] of pending_t;
+  head: slot_t;
+  tail: slot_t;
+  retire: retire_t;
+  occupancy: 0..QUEUE_DEPTH;
   insert_count: age_t;
   fifo: array [0..FIFO_DEPTH-1] of insert_t;
   fifo_count: 0..FIFO_DEPTH;
@@ -85,82 +98,61 @@ var
 
 -- QUEUE
 
-function present(index: index_t): boolean;
+function retiring(slot: slot_t): boolean;
 begin
-  return (QUEUE_DEPTH + index - head) % QUEUE_DEPTH < count;
+  return retire.pending & retire.slot = slot;
 end;
 
-function tail(): index_t;
+function queue_word(slot: slot_t): entry_t;
+var word: entry_t;
 begin
-  return (head + count) % QUEUE_DEPTH;
+  word.valid := true;
+  word.tag := queue[slot].tag;
+  word.age := queue[slot].age;
+  return word;
 end;
 
-function queue_match(bucket: bucket_t): matches_t;
-var matches: matches_t;
+-- An entry that retires at the read edge is left out of the match.
+function match_next(bucket: bucket_t): match_t;
+var matches: match_t;
 begin
   for w: way_t do
-    matches[w].valid := false;
-    undefine matches[w].index;
-    for k: index_t do
-      if present(k) & queue[k].bucket = bucket & queue[k].way = w then
-        matches[w].valid := true;
-        matches[w].index := k;
-      endif;
+    for k: slot_t do
+      matches[w][k] := queue[k].valid & !retiring(k)
+                       & queue[k].bucket = bucket & queue[k].way = w;
     end;
   end;
   return matches;
 end;
 
--- A queue entry overrides its SRAM word.
+function valid_count(): 0..QUEUE_DEPTH;
+var total: 0..QUEUE_DEPTH;
+begin
+  total := 0;
+  for k: slot_t do
+    if queue[k].valid then
+      total := total + 1;
+    endif;
+  end;
+  return total;
+end;
+
+-- Every valid entry counts, a retiring one included.
 function table_view(bucket: bucket_t): ways_t;
 var view: ways_t;
-var matches: matches_t;
 begin
-  matches := queue_match(bucket);
   for w: way_t do
-    if matches[w].valid then
-      view[w] := queue[matches[w].index].entry;
-    else
-      view[w] := sram[bucket][w];
-    endif;
+    view[w] := sram[bucket][w];
+    for k: slot_t do
+      if queue[k].valid & queue[k].bucket = bucket & queue[k].way = w then
+        view[w] := queue_word(k);
+      endif;
+    end;
   end;
   return view;
 end;
 
--- INSERT RULE
-
-function choose_way(ways: ways_t; tag: tag_t): way_t;
-var chosen: way_t;
-var found: boolean;
-var span: age_t;
-var oldest: age_t;
-begin
-  found := false;
-  for w: way_t do
-    if !found & ways[w].valid & ways[w].tag = tag then
-      chosen := w;
-      found := true;
-    endif;
-  end;
-  for w: way_t do
-    if !found & !ways[w].valid then
-      chosen := w;
-      found := true;
-    endif;
-  end;
-  if !found then
-    chosen := 0;
-    oldest := (AGES + insert_count - ways[0].age) % AGES;
-    for w: way_t do
-      span := (AGES + insert_count - ways[w].age) % AGES;
-      if span > oldest then
-        chosen := w;
-        oldest := span;
-      endif;
-    end;
-  endif;
-  return chosen;
-end;
+-- TABLE RULES
 
 function probe_hit(ways: ways_t; tag: tag_t): boolean;
 begin
@@ -189,48 +181,104 @@ begin
   return a.tag = b.tag & a.age = b.age;
 end;
 
-function same_ways(a: ways_t; b: ways_t): boolean;
-begin
-  return forall w: way_t do same_entry(a[w], b[w]) end;
-end;
-
 function consistent(bucket: bucket_t): boolean;
 var view: ways_t;
 begin
   view := table_view(bucket);
-  return same_ways(view, reference[bucket]);
+  return forall w: way_t do same_entry(view[w], reference[bucket][w]) end;
+end;
+
+-- STAGE I2
+
+-- Distances are kept only when the oldest way can be chosen.
+function oldest_needed(): boolean;
+begin
+  return forall w: way_t do stage.merged_valid[w] & !stage.tag_equal[w] end;
+end;
+
+function choose_way(): way_t;
+var chosen: way_t;
+var found: boolean;
+var oldest: age_t;
+begin
+  found := false;
+  for w: way_t do
+    if !found & stage.tag_equal[w] then
+      chosen := w;
+      found := true;
+    endif;
+  end;
+  for w: way_t do
+    if !found & !stage.merged_valid[w] then
+      chosen := w;
+      found := true;
+    endif;
+  end;
+  if !found then
+    chosen := 0;
+    oldest := stage.distance[0];
+    for w: way_t do
+      if stage.distance[w] > oldest then
+        chosen := w;
+        oldest := stage.distance[w];
+      endif;
+    end;
+  endif;
+  return chosen;
+end;
+
+-- The facts that stage I1 registered must still describe the reference bucket.
+function stage_current(): boolean;
+var expected: entry_t;
+begin
+  for w: way_t do
+    expected := reference[stage.bucket][w];
+    if stage.merged_valid[w] != expected.valid then return false; endif;
+    if stage.tag_equal[w] != (expected.valid & expected.tag = stage.tag) then
+      return false;
+    endif;
+    if oldest_needed() & stage.distance[w] != (AGES + insert_count - expected.age) % AGES then
+      return false;
+    endif;
+  end;
+  return true;
 end;
 
 -- CLOCK EDGE
 
 procedure edge();
 var view: ways_t;
-var view_match: matches_t;
+var decided: match_t;
+var hits: 0..QUEUE_DEPTH;
 var next_stage: stage_t;
 var next_read: read_t;
 var chosen: way_t;
-var new_entry: entry_t;
 var merge: boolean;
-var target: index_t;
-var write_drain: boolean;
-var slot: index_t;
+var allocate: boolean;
+var insert_possible: boolean;
+var drain_possible: boolean;
+var insert_read: boolean;
+var drain_write: boolean;
+var next_valid: slots_t;
+var old_head: slot_t;
 begin
-  -- decide the read latched at the last edge
+  -- DECIDE
+  undefine next_stage;
   next_stage.valid := false;
-  if read.kind = ProbeRead | read.kind = InsertRead then
+  if read.kind != Idle then
     for w: way_t do
-      view_match[w].valid := false;
-      undefine view_match[w].index;
-      if read.match[w].valid & present(read.match[w].index) then
-        view_match[w] := read.match[w];
-      elsif allocated.valid & queue[allocated.index].bucket = read.bucket
-            & queue[allocated.index].way = w then
-        view_match[w] := allocated;
-      endif;
-      if view_match[w].valid then
-        view[w] := queue[view_match[w].index].entry;
-      else
-        view[w] := sram[read.bucket][w];
+      hits := 0;
+      view[w] := sram[read.bucket][w];
+      for k: slot_t do
+        decided[w][k] := read.match[w][k]
+                         | (read.fresh.valid & read.fresh.way = w & read.fresh.slot = k);
+        if decided[w][k] then
+          hits := hits + 1;
+          view[w] := queue_word(k);
+        endif;
+      end;
+      if hits > 1 then
+        error "two queue entries merged into one way";
       endif;
     end;
 
@@ -249,99 +297,117 @@ begin
       end;
     else
       next_stage.valid := true;
-      next_stage.bucket := read.bucket;
-      next_stage.tag := read.tag;
-      next_stage.ways := view;
-      next_stage.match := view_match;
+      next_stage.bucket := fifo[0].bucket;
+      next_stage.tag := fifo[0].tag;
+      for w: way_t do
+        next_stage.merged_valid[w] := view[w].valid;
+        next_stage.tag_equal[w] := view[w].valid & view[w].tag = read.tag;
+      end;
+      next_stage.match := decided;
+      if forall w: way_t do view[w].valid & view[w].tag != read.tag end then
+        for w: way_t do
+          next_stage.distance[w] := (AGES + insert_count - view[w].age) % AGES;
+        end;
+      endif;
     endif;
   endif;
-  if !next_stage.valid then
-    undefine next_stage;
-    next_stage.valid := false;
-  endif;
 
-  -- stage I2
+  -- STAGE I2
   merge := false;
+  allocate := false;
   if stage.valid then
-    if !same_ways(stage.ways, reference[stage.bucket]) then
+    if !stage_current() then
       error "insert decided on a stale bucket";
     endif;
-    chosen := choose_way(stage.ways, stage.tag);
-    new_entry.valid := true;
-    new_entry.tag := stage.tag;
-    new_entry.age := insert_count;
-    if stage.match[chosen].valid & present(stage.match[chosen].index) then
-      merge := true;
-      target := stage.match[chosen].index;
-    endif;
+    chosen := choose_way();
+    merge := exists k: slot_t do stage.match[chosen][k] end;
+    allocate := !merge;
   endif;
 
-  -- arbitration for this edge
-  write_drain := false;
+  -- ARBITRATION
+  insert_possible := !probe_now.valid & read.kind != InsertRead & fifo_count > 0
+                     & occupancy + (stage.valid ? 1 : 0) < QUEUE_DEPTH;
+  drain_possible := !probe_now.valid & read.kind != InsertRead & !stage.valid
+                    & queue[head].valid;
+  insert_read := insert_possible & !probe_next.valid;
+  drain_write := drain_possible & !insert_read;
+
   undefine next_read;
-  if probe_now.valid then
-    next_read.kind := ProbeRead;
-    next_read.bucket := probe_now.bucket;
-    next_read.match := queue_match(probe_now.bucket);
-  elsif !probe_next.valid & read.kind != InsertRead & fifo_count > 0
-        & count + (stage.valid ? 1 : 0) < QUEUE_DEPTH then
-    next_read.kind := InsertRead;
-    next_read.bucket := fifo[0].bucket;
-    next_read.tag := fifo[0].tag;
-    next_read.match := queue_match(fifo[0].bucket);
-  elsif !stage.valid & count > 0 then
-    next_read.kind := DrainWrite;
-    write_drain := true;
+  if probe_now.valid | insert_read then
+    if probe_now.valid then
+      next_read.kind := ProbeRead;
+      next_read.bucket := probe_now.bucket;
+    else
+      next_read.kind := InsertRead;
+      next_read.bucket := fifo[0].bucket;
+      next_read.tag := fifo[0].tag;
+    endif;
+    next_read.match := match_next(next_read.bucket);
+    next_read.fresh.valid := allocate & stage.bucket = next_read.bucket;
+    if next_read.fresh.valid then
+      next_read.fresh.way := chosen;
+      next_read.fresh.slot := tail;
+    endif;
   else
     next_read.kind := Idle;
   endif;
 
-  -- The head leaves the queue at the edge of its own write. The read latched at
-  -- the previous edge has decided by then, and a later read finds it in the SRAM.
-  slot := tail();
-  if write_drain then
-    sram[queue[head].bucket][queue[head].way] := queue[head].entry;
-    if merge & target = head then
-      error "merge into an entry that leaves the queue";
-    endif;
-    undefine queue[head];
-    head := (head + 1) % QUEUE_DEPTH;
-    count := count - 1;
+  -- DRAIN WRITE
+  if drain_write then
+    sram[queue[head].bucket][queue[head].way] := queue_word(head);
   endif;
 
-  -- queue write of stage I2
-  allocated.valid := false;
-  undefine allocated.index;
-  if stage.valid then
-    if merge then
-      queue[target].entry := new_entry;
-    else
-      if count = QUEUE_DEPTH then
-        error "pending queue overflow";
+  -- QUEUE WRITE
+  if merge then
+    for k: slot_t do
+      if stage.match[chosen][k] then
+        queue[k].bucket := stage.bucket;
+        queue[k].way := chosen;
+        queue[k].tag := stage.tag;
+        queue[k].age := insert_count;
       endif;
-      queue[slot].bucket := stage.bucket;
-      queue[slot].way := chosen;
-      queue[slot].entry := new_entry;
-      count := count + 1;
-      allocated.valid := true;
-      allocated.index := slot;
+    end;
+  endif;
+  if allocate then
+    if queue[tail].valid & !retiring(tail) then
+      error "pending queue overflow";
     endif;
-    reference[stage.bucket][chosen] := new_entry;
+    queue[tail].bucket := stage.bucket;
+    queue[tail].way := chosen;
+    queue[tail].tag := stage.tag;
+    queue[tail].age := insert_count;
+  endif;
+  if stage.valid then
+    reference[stage.bucket][chosen].valid := true;
+    reference[stage.bucket][chosen].tag := stage.tag;
+    reference[stage.bucket][chosen].age := insert_count;
     insert_count := (insert_count + 1) % AGES;
   endif;
 
-  -- pipeline registers
-  read := next_read;
-  if read.kind != ProbeRead & read.kind != InsertRead then
-    undefine read.bucket;
-    undefine read.match;
+  -- VALID BITS AND POINTERS
+  for k: slot_t do
+    next_valid[k] := (queue[k].valid & !retiring(k)) | (allocate & tail = k);
+  end;
+  occupancy := occupancy + (allocate ? 1 : 0) - (retire.pending ? 1 : 0);
+  for k: slot_t do
+    queue[k].valid := next_valid[k];
+    if !next_valid[k] then
+      undefine queue[k];
+      queue[k].valid := false;
+    endif;
+  end;
+  if allocate then
+    tail := (tail + 1) % QUEUE_DEPTH;
   endif;
-  if read.kind != InsertRead then
-    undefine read.tag;
+  old_head := head;
+  undefine retire;
+  retire.pending := drain_write;
+  if drain_write then
+    retire.slot := old_head;
+    head := (head + 1) % QUEUE_DEPTH;
   endif;
-  stage := next_stage;
 
-  -- insert FIFO
+  -- INSERT FIFO
   if read.kind = InsertRead then
     for k: 0..FIFO_DEPTH-1 do
       if k + 1 < fifo_count then
@@ -354,14 +420,13 @@ begin
   endif;
   if insert_in.valid then
     offered := offered + 1;
-    if fifo_count = FIFO_DEPTH then
-      error "insert FIFO overflow";
-    endif;
     fifo[fifo_count] := insert_in;
     fifo_count := fifo_count + 1;
   endif;
 
-  -- probe inputs
+  -- PIPELINE REGISTERS
+  read := next_read;
+  stage := next_stage;
   probe_now := probe_next;
   probe_next := probe_in;
 
@@ -382,10 +447,14 @@ begin
     end;
   end;
   undefine queue;
+  for k: slot_t do
+    queue[k].valid := false;
+  end;
   head := 0;
-  count := 0;
-  allocated.valid := false;
-  undefine allocated.index;
+  tail := 0;
+  undefine retire;
+  retire.pending := false;
+  occupancy := 0;
   insert_count := 0;
   undefine fifo;
   fifo_count := 0;
@@ -404,8 +473,9 @@ end;
 
 -- EDGES
 
--- The insert port stops at a full FIFO, which stands for ins_ready and the
--- router's credit.
+-- An insert is offered only while the FIFO has room before the edge, which
+-- stands for ins_ready and the router's credit. A pop at the same edge makes
+-- no room, as in the FIFO's push rule.
 rule "edge"
   true
 ==>
@@ -460,10 +530,13 @@ invariant "the merged table equals the reference table"
   forall b: bucket_t do consistent(b) end;
 
 invariant "at most one queue entry per bucket and way"
-  forall j: index_t do forall k: index_t do
-    (j != k & present(j) & present(k)) ->
+  forall j: slot_t do forall k: slot_t do
+    (j != k & queue[j].valid & queue[k].valid) ->
     !(queue[j].bucket = queue[k].bucket & queue[j].way = queue[k].way)
   end end;
+
+invariant "occupancy counts the valid entries"
+  occupancy = valid_count();
 
 liveness "every insert can decide"
   fifo_count = 0 & !stage.valid & read.kind != InsertRead;

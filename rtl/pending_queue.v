@@ -92,8 +92,8 @@ module pending_queue #(
     endgenerate
 
     // VALID BITS AND POINTERS
-    // An entry stays valid one edge after its drain write is latched, so that a
-    // read latched together with the drain still finds it in the queue.
+    // An entry stays valid, and counts against queue room, one edge after its
+    // drain write is latched. The head has already moved on at the drain edge.
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= {QUEUE_DEPTH{1'b0}};

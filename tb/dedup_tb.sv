@@ -29,6 +29,8 @@ module dedup_tb;
   localparam int REG_RESET_MIN = 3;         // reg_clk cycles
   localparam int READY_DELAY = 256 + 4;     // table clear and reset pipeline
   localparam int INSERT_MARGIN = 64;
+  localparam int QUEUE_ROUNDS = 24;         // largest QUEUE_DEPTH
+  localparam int QUEUE_STEP = 29;           // prime to every QUEUE_DEPTH
   localparam int IDLE_SLACK = 24;
   localparam int UNCONTENDED_RT = 9;
   localparam int RT_LIMIT = 11;
@@ -36,9 +38,19 @@ module dedup_tb;
   // Cycles from the ROB write of a miss to the md_rec transfer of its record
   // with an idle record path.
   localparam int RECORD_PATH_CYCLES = 9;
-  // A read response taken at core edge E reflects the core at edge E - 3 at
-  // the latest. One more cycle is allowed for the STATUS path.
+  localparam int RECORD_QUEUE = 64;
+  localparam int RECORD_STOP_FREE = 12;
+  localparam int RECORD_OUTPUT_PLACES = 5;  // output buffer and md_rec register
+  // A lane may still start a block this many edges after its record queue
+  // fills, for the flag, the lane_stop registers and tready.
+  localparam int STOP_LAG = 4;
+  // A read response taken at core edge E shows a counter as it stood at edge
+  // E - 3 while rready is high. One more cycle is allowed for the STATUS path.
+  localparam int READ_SAMPLE_LAG = 3;
   localparam int STATUS_SAMPLE_LAG = 4;
+  // A counter clear acts at this core edge after the edge that takes the
+  // COMMAND write, and wins over an increment at that edge.
+  localparam int COMMAND_LATENCY = 3;
   localparam int WINDOW_CYCLES = 4096;
   localparam int DEFAULT_IDLE_LIMIT = 256;
   localparam logic [31:0] ID_VALUE = 32'h0DDE_0001;
@@ -482,6 +494,7 @@ module dedup_tb;
   endfunction
 
   // COUNTER MODEL
+  int count_delay;             // edges from a last beat to its LANE_BLOCKS increment
   int unsigned model_blocks [LANES];
   int unsigned model_hits [LANES];
   int unsigned model_misses [LANES];
@@ -547,12 +560,35 @@ module dedup_tb;
     return text;
   endfunction
 
+  // RECORD QUEUE WATCH
+  // While a lane is watched, the records that must be in its record queue are
+  // counted from below, and the lane may start a block only while that count
+  // leaves at least 12 entries free.
+  logic queue_watch [LANES];
+  int queue_written [LANES][$];    // edge by which each record is in the queue
+  int queue_taken [LANES];
+  int queue_peak [LANES];
+
+  function automatic void check_queue_room(int lane);
+    int held;
+    held = -queue_taken[lane] - RECORD_OUTPUT_PLACES;
+    foreach (queue_written[lane][i])
+      if (queue_written[lane][i] <= now - STOP_LAG)
+        held++;
+    if (held > queue_peak[lane])
+      queue_peak[lane] = held;
+    if (held > RECORD_QUEUE - RECORD_STOP_FREE)
+      fail($sformatf("lane %0d started a block with at least %0d records in its record queue", lane, held));
+  endfunction
+
   function automatic void emit(int lane, logic [127:0] data, int block_edge);
     record_t record;
     record.data = data;
     record.block_edge = block_edge;
     expected_records[lane].push_back(record);
     model_records[lane]++;
+    if (queue_watch[lane])
+      queue_written[lane].push_back(now + UNCONTENDED_RT + RECORD_PATH_CYCLES);
   endfunction
 
   function automatic void close_extent(int lane);
@@ -735,6 +771,8 @@ module dedup_tb;
   function automatic void handle_record(int lane, logic [127:0] data);
     record_t expected;
     records_taken++;
+    if (queue_watch[lane])
+      queue_taken[lane]++;
     if (capture[lane]) begin
       captured_records[lane].push_back(data);
       captured_edges[lane].push_back(now);
@@ -1081,6 +1119,8 @@ module dedup_tb;
         fail($sformatf("lane %0d accepted a beat before STATUS.ready", lane));
       if (now >= core_block_from && lane_first_accept == NEVER)
         lane_first_accept = now;
+      if (queue_watch[lane] && frame_count[lane] == 0 && !frame_discard[lane])
+        check_queue_room(lane);
       beats_accepted[lane]++;
       frame_beat(lane, lane_tdata[lane], lane_tlast[lane], lane_tuser[lane]);
       host_beat[lane]++;
@@ -1813,6 +1853,9 @@ module dedup_tb;
       stall_run_max[lane] = 0;
       last_block_edge[lane] = 0;
       capture[lane] = 1'b0;
+      queue_watch[lane] = 1'b0;
+      queue_taken[lane] = 0;
+      queue_peak[lane] = LONG_AGO;
       good_parity[lane][0] = 0;
       good_parity[lane][1] = 0;
     end
@@ -1972,7 +2015,7 @@ module dedup_tb;
     int slice;
     int key;
     logic [63:0] tags [6];
-    watchdog_limit = 20000;
+    watchdog_limit = 150000;
     slice = below(SLICES);
 
     // Four ways, then a fifth tag
@@ -2034,6 +2077,182 @@ module dedup_tb;
     wait_quiet();
 
     probe_insert_sweep(slice);
+
+    // The sweeps below leave extents open for long stretches
+    wait_quiet();
+    command(1'b1, 1'b0);
+    wait_quiet();
+    write_idle_limit(32'd0);
+    victim_sweep();
+    insert_drain_sweep();
+    queued_probe_sweep();
+    wait_quiet();
+    command(1'b1, 1'b0);
+    wait_quiet();
+    write_idle_limit(32'(DEFAULT_IDLE_LIMIT));
+  endtask
+
+  // The same fingerprint with every tag bit inverted
+  function automatic logic [63:0] inverse_fp(logic [63:0] fp);
+    logic [63:0] inverse;
+    inverse = {fp[63:62], ~fp[61:8], fp[7:0]};
+    seed_of[inverse] = random64();
+    return inverse;
+  endfunction
+
+  // Every ordered pair of ways as the oldest and the next oldest, in every
+  // slice. Rewriting the four tags in the wanted order sets their ages.
+  task automatic victim_sweep();
+    logic [63:0] ways [WAYS];
+    logic [63:0] victims [$];
+    logic [63:0] keepers [$];
+    logic [63:0] probes [$];
+    int order [$];
+    int key;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int oldest = 0; oldest < WAYS; oldest++)
+        for (int next = 0; next < WAYS; next++) begin
+          if (next == oldest)
+            continue;
+          key = take_bucket(slice);
+          foreach (ways[way]) begin
+            ways[way] = test_fp(key);
+            push_insert(ways[way], random48(), 1'b0);
+          end
+          order = {oldest, next};
+          for (int way = 0; way < WAYS; way++)
+            if (way != oldest && way != next)
+              order.push_back(way);
+          foreach (order[i])
+            push_insert(ways[order[i]], random48(), 1'b0);
+          probes.push_back(test_fp(key));
+          push_insert(probes[$], random48(), 1'b0);
+          victims.push_back(ways[oldest]);
+          for (int way = 0; way < WAYS; way++)
+            if (way != oldest)
+              keepers.push_back(ways[way]);
+        end
+    settle();
+    foreach (victims[i])
+      if (present(victims[i]) || !present(probes[i]))
+        fail("bench: victim case not set up");
+    probes = {probes, victims, keepers};
+    foreach (probes[i])
+      push_block(i % LANES, probes[i], random48(), 0, 1'b0);
+    wait_hosts();
+  endtask
+
+  // An insert that reaches a slice while the pending queue still holds the
+  // inserts before it, at a sweep of spacings and with no probe near. The
+  // older tags of its bucket and the tags queued before it must all survive.
+  task automatic insert_drain_sweep();
+    logic [63:0] older [$];
+    logic [63:0] probes [$];
+    logic [63:0] burst [$];
+    logic [63:0] target;
+    int keys [$];
+    int length;
+    int spacing;
+    int base;
+    int limit;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int trial = 0; trial < 24; trial++) begin
+        keys.push_back(take_bucket(slice));
+        for (int i = 0; i < 3; i++) begin
+          older.push_back(test_fp(keys[$]));
+          push_insert(older[$], random48(), 1'b0);
+        end
+      end
+    settle();
+
+    foreach (keys[i]) begin
+      length = 1 + i % 3;
+      spacing = 1 + (i / 3) % 8;
+      burst.delete();
+      for (int j = 0; j < length; j++)
+        burst.push_back(test_fp(take_bucket(keys[i] / BUCKETS)));
+      target = test_fp(keys[i]);
+      base = now;
+      foreach (burst[j])
+        push_insert(burst[j], random48(), 1'b0);
+      while (now < base + length - 1 + spacing)
+        @(negedge core_clk);
+      push_insert(target, random48(), 1'b0);
+      limit = now + 200;
+      while (!present(target))
+        step(limit, "the insert after a burst");
+      wait_cycles(24);
+      probes = {probes, burst, target};
+    end
+    settle();
+    probes = {probes, older};
+    foreach (probes[i])
+      push_block(i % LANES, probes[i], random48(), 0, 1'b0);
+    wait_hosts();
+  endtask
+
+  // Probes that must find their tags in the pending queue. A stream of
+  // inserts of one tag keeps the slice busy, so the queue does not drain
+  // until the probes are done. The queue tail moves by QUEUE_STEP entries a
+  // round, so that every way of the probed bucket meets every queue entry.
+  task automatic queued_probe_sweep();
+    logic [63:0] targets [WAYS];
+    logic [63:0] inverses [WAYS];
+    logic [63:0] pad_fp;
+    int key;
+    int limit;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      filler_fp = test_fp(take_bucket(slice));
+      filler_pba = random48();
+      pad_fp = test_fp(take_bucket(slice));
+      for (int round = 0; round < QUEUE_ROUNDS; round++) begin
+
+        // Lone inserts, each drained before the next
+        for (int i = 0; i < QUEUE_STEP - 1 - WAYS; i++) begin
+          push_insert(pad_fp, random48(), 1'b0);
+          wait_cycles(8);
+        end
+        wait_cycles(16);
+
+        // One stream entry, then one entry in each way of a new bucket
+        key = take_bucket(slice);
+        foreach (targets[way]) begin
+          targets[way] = test_fp(key);
+          inverses[way] = inverse_fp(targets[way]);
+        end
+        push_insert(filler_fp, filler_pba, 1'b0);
+        foreach (targets[way])
+          push_insert(targets[way], random48(), 1'b0);
+        filler_remaining = NEVER;
+        limit = now + 400;
+        while (!present(targets[WAYS - 1]))
+          step(limit, "the queued inserts");
+        wait_cycles(INSERT_MARGIN + 1);
+        foreach (targets[way])
+          push_block(way, targets[way], random48(), 0, 1'b0);
+        wait_hosts();
+        wait_cycles(20);
+
+        // Inverted tags evict the ways in order and overwrite their entries in place
+        foreach (inverses[way])
+          push_insert(inverses[way], random48(), 1'b0);
+        limit = now + 400;
+        while (!present(inverses[WAYS - 1]))
+          step(limit, "the inverted inserts");
+        foreach (targets[way])
+          if (present(targets[way]) || !present(inverses[way]))
+            fail("bench: queued probe case not set up");
+        wait_cycles(INSERT_MARGIN + 1);
+        foreach (targets[way]) begin
+          push_block(way, inverses[way], random48(), 0, 1'b0);
+          push_block(way, targets[way], random48(), 0, 1'b0);
+        end
+        wait_hosts();
+        wait_cycles(20);
+        filler_remaining = 0;
+      end
+    end
+    settle();
   endtask
 
   // The insert is taken at a sweep of offsets from the block's last beat. Either
@@ -2159,11 +2378,17 @@ module dedup_tb;
     clear_sweep();
   endtask
 
+  // The sweep also finds the edge of the LANE_BLOCKS increment after the last beat
   task automatic increment_read_sweep();
     int steps [$];
     int previous;
     int base;
     int id;
+    int bound;
+    int earliest;
+    int latest;
+    earliest = LONG_AGO;
+    latest = NEVER;
     for (int shift = 0; shift < 24; shift++) begin
       while (now % 2 != 0)
         @(negedge core_clk);
@@ -2183,16 +2408,27 @@ module dedup_tb;
       else if (axi_result[id] != previous && axi_result[id] != previous + 1)
         fail($sformatf("LANE_BLOCKS read %0d around an increment from %0d", axi_result[id], previous));
       steps.push_back(int'(axi_result[id]) - previous);
+      bound = axi_response_edge[id] - READ_SAMPLE_LAG - last_block_edge[1];
+      if (axi_result[id] == previous + 1)
+        latest = bound < latest ? bound : latest;
+      else
+        earliest = bound + 1 > earliest ? bound + 1 : earliest;
     end
     sweep_check(steps, 1, "a read in the cycle of an increment");
+    if (earliest != latest)
+      fail($sformatf("LANE_BLOCKS increment lies between %0d and %0d edges after the last beat", earliest, latest));
+    count_delay = latest;
+    note($sformatf("LANE_BLOCKS increments %0d edges after the last beat", count_delay));
   endtask
 
+  // A clear acts on exactly one edge, so an increment one edge after it counts
   task automatic clear_sweep();
     int steps [$];
     logic [31:0] data;
     logic [1:0] resp;
     int base;
     int id;
+    int increment;
     for (int shift = 0; shift < 24; shift++) begin
       while (now % 2 != 0)
         @(negedge core_clk);
@@ -2211,6 +2447,10 @@ module dedup_tb;
       if (resp != OKAY || data > 1)
         fail($sformatf("LANE_BLOCKS reads %0d after a clear around its increment", data));
       steps.push_back(int'(data));
+      increment = last_block_edge[2] + count_delay;
+      if (data != 32'(increment > axi_accept_edge[id] + COMMAND_LATENCY))
+        fail($sformatf("LANE_BLOCKS reads %0d after a clear taken at %0d and an increment at %0d",
+                       data, axi_accept_edge[id], increment));
     end
     sweep_check(steps, 0, "a clear in the cycle of an increment");
     wait_quiet();
@@ -2309,6 +2549,39 @@ module dedup_tb;
     note_core_release();
     wait_ready();
     wait_cycles(400);
+    reset_insert_sweep();
+  endtask
+
+  // A burst of inserts fills the skid buffer, the router and the hops when the
+  // core reset comes, at a sweep of offsets. None of them may reach a slice.
+  task automatic reset_insert_sweep();
+    logic [63:0] fps [$];
+    int base;
+    int taken;
+    stop_traffic();
+    auto_insert = 1'b0;
+    wait_quiet();
+    for (int offset = 1; offset <= 12; offset++) begin
+      fps.delete();
+      for (int i = 0; i < 10; i++) begin
+        fps.push_back(new_block_fp());
+        push_insert(fps[i], random48(), 1'b0);
+      end
+      base = now;
+      taken = inserts_taken;
+      while (now < base + offset)
+        @(negedge core_clk);
+      pulse_core_reset(CORE_RESET_MIN, 1'b1);
+      wait_ready();
+      if (inserts_taken == taken)
+        fail("bench: no insert was taken before the core reset");
+      wait_cycles(40);
+      for (int slice = 0; slice < SLICES; slice++)
+        check_read(slice_register(slice, SLICE_INSERTS), 32'd0, "SLICE_INSERTS after a core reset with inserts in flight");
+      foreach (fps[i])
+        push_block(i % LANES, fps[i], random48(), 0, 1'b0);
+      wait_quiet();
+    end
   endtask
 
   // Register reset alone during AXI4-Lite and lane traffic
@@ -2705,7 +2978,7 @@ module dedup_tb;
     logic seen_full;
     int slice;
     int limit;
-    watchdog_limit = 40000;
+    watchdog_limit = 60000;
     auto_insert = 1'b1;
     write_idle_limit(32'd0);
     record_ready_percent = 50;
@@ -2788,6 +3061,41 @@ module dedup_tb;
     wait_cycles(INSERT_MARGIN + 4);
     for (int i = 0; i < 16; i++)
       push_block(i % LANES, storm[i], random48(), 0, 1'b0);
+    wait_quiet();
+    for (int lane = 0; lane < LANES; lane++)
+      record_queue_fill(lane);
+  endtask
+
+  // One lane alone with md_rec_ready low. A hit followed by a miss gives two
+  // records, so the queue fills at the highest rate a lane can reach.
+  task automatic record_queue_fill(int lane);
+    logic [63:0] hits [$];
+    int limit;
+    for (int i = 0; i < 48; i++) begin
+      hits.push_back(new_block_fp());
+      push_insert(hits[i], random48(), 1'b0);
+    end
+    settle();
+    wait_quiet();
+
+    queue_written[lane].delete();
+    queue_taken[lane] = 0;
+    queue_peak[lane] = LONG_AGO;
+    queue_watch[lane] = 1'b1;
+    record_hold = 1'b1;
+    foreach (hits[i]) begin
+      push_block(lane, hits[i], random48(), 0, 1'b0);
+      push_block(lane, new_block_fp(), random48(), 0, 1'b0);
+    end
+    limit = now + 3000;
+    while (stall_run[lane] < 200 && now < limit)
+      @(negedge core_clk);
+    if (stall_run[lane] < 200)
+      fail($sformatf("lane %0d did not stop while its record queue filled", lane));
+    note($sformatf("lane %0d started blocks with up to %0d records known to be queued", lane, queue_peak[lane]));
+    record_hold = 1'b0;
+    queue_watch[lane] = 1'b0;
+    wait_quiet();
   endtask
 
   // Short, long and lost blocks between good ones

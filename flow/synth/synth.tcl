@@ -30,6 +30,10 @@ foreach block $hardened_blocks {
 read_slang {*}$slang_args {*}$files
 hierarchy -check -top $top
 
+# Each unit has its own reset register, placed beside the ports it gates.
+# Synthesis would merge them into one flop far from the east-edge ports.
+setattr -set keep 1 c:*reset_q
+
 # A hardened block is instantiated as a plain cell, since the netlist readers
 # downstream take no parameters and the block is built with its defaults.
 foreach block $hardened_blocks {
