@@ -8,7 +8,8 @@ the boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below comes with the case that fails, and each was
 checked against the kit's views before the plan was fixed. Findings R1 to R8
 come from that review. Later changes to the architecture got the same review
-and are listed as P1 to P6.
+and are listed as P1 to P6. Faults found afterwards, while the design was
+built, are listed as D1 to D4.
 
 A covering test is a run of the testbench by name, the Murphi models
 (``make model``), or one of the runs and scripts of the flow. Where a run has
@@ -32,8 +33,8 @@ not been made yet, the table says so.
      - serious
      - Our own overwriting models of both macros, named as the macro model in
        every simulation.
-     - ``evict`` (the new tag hits and the old one misses after the drain), on
-       RTL and on both netlists
+     - ``evict`` (the new tag hits and the old one misses after the drain) on
+       RTL. The netlist runs of the sign-off gate simulation are not yet run.
    * - R2
      - Counters and the round-trip maximum on ``reg_clk`` miss one-cycle core
        strobes. ``reg_clk`` rises on core edges 0, 2 and 4, so a strobe from
@@ -50,26 +51,27 @@ not been made yet, the table says so.
      - serious
      - Only crossbar pins are on the north edge. The others are on the side
        edges below B0's north edge, at fixed offsets.
-     - Pin comparison of the A0 and B0 tile and top, floorplan check (pin
-       sides)
+     - ``scripts/check_floorplan.tcl`` (pin sides) on the placed tile and top.
+       The pin comparison of A0 and B0 is not yet run.
    * - R4
      - Four 16.72 um macros in two facing pairs with 20 um channels need
        106.88 um, but the tile was 105.3 um wide, and 84 um macros do not fit
        in the northern half of a 165.2 um tall tile. The die was built on that
        tile.
      - serious
-     - The tile width is set by the macro row first, about 111 x 157 um, and
-       the die follows at about 500 x 199 um, with a B0 strip of about
-       16.8 um.
-     - Floorplan check (utilization, macro placement and orientation, channel
-       width) on the first placed tile and top
+     - The tile width is set by the macro row first, and the die follows from
+       the tile, as derived in the specification (section Derived sizes and
+       margins).
+     - ``scripts/check_floorplan.tcl`` (utilization, keep-outs, macro
+       orientation, channel width) on the placed tile and top
    * - R5
      - Every top port must meet a buffer, but the lane ports met the tile pins
        across a 2 um strip without rows. A buffer in the band costs about
        334 um of extra wire and about 220 ps of the 600 ps lane input budget.
      - minor
      - Rows in the strip below the tiles hold the top's port buffers.
-     - Signoff timing (electrical check and lane port budgets), floorplan check
+     - Sign-off electrical check (port buffers) and lane port budgets on the
+       top, not yet run
    * - R6
      - Every flop resets synchronously, so after an asynchronous reset
        assertion ``in_tready`` or ``md_ins_ready`` still reads 1 at the next
@@ -111,8 +113,8 @@ not been made yet, the table says so.
        insertion delay is not taken from the 650 ps. The clock tree must keep
        the port registers within the skew bound of that mean, and the
        integration notes give the insertion delay that the SoC must balance.
-     - Signoff timing (clocks and port budgets) after clock tree synthesis,
-       not yet run
+     - Sign-off timing (clocks and port budgets) after the clock tree, not yet
+       run
    * - P3
      - An asynchronous reset assertion reaches running logic at an untimed
        moment. Near a clock edge, one flop or port can see it and another not,
@@ -140,7 +142,8 @@ not been made yet, the table says so.
      - A skew of at most 20 ps between the two ports is an SoC requirement in
        the integration notes. The SDC adds it to the setup and hold
        uncertainty between the clocks in both modes.
-     - Signoff timing, with the SDC's uncertainty between the clocks
+     - Sign-off timing with the SDC's uncertainty between the clocks, not yet
+       run after the clock tree
    * - P6
      - The top's IR-drop analysis had no load for the tiles, so the drop on
        the M8 and M9 mesh over them would read too low.
@@ -149,7 +152,43 @@ not been made yet, the table says so.
        top with the power of the tile's own run, its default for a hardened
        block. The tile's own analysis is fed at its M5 straps, where the top's
        vias land. To be confirmed at the first full top run.
-     - Signoff IR drop of both levels, not yet run
+     - Sign-off IR drop of both levels, not yet run
+   * - D1
+     - The first slice rules let a drain be latched one edge after an insert
+       read. When the insert rewrote a tag whose entry was the queue head, the
+       drain wrote the old word into the macro and freed the entry, and stage
+       I2 then merged the rewrite into the freed entry, so the rewrite was lost
+       (case ``rewrite_across_drain`` of the protocol models). A drain at the
+       I2 edge lost it the same way.
+     - serious
+     - A drain waits two edges after an insert read, and the match vectors
+       leave out the entry freed at the read edge. I2 then merges by the
+       registered match vector without a second compare.
+     - ``make model``, ``evict``
+   * - D2
+     - After a core reset ``md_ins_ready`` rose while the slices were still
+       clearing their tables, so the port took inserts into logic that was
+       clearing its table.
+     - minor
+     - ``md_ins_ready`` is held low until every tile reports ``clear_done``.
+     - ``core_reset``
+   * - D3
+     - ``probe_soon`` arrives late from the OR of the slot registers above the
+       tile and decided between an insert read and a drain before the macro
+       enables, write enable and address. The path had only 0.5 ps of slack
+       at synthesis, with no room for the placed wire.
+     - serious
+     - The arbiter prepares the macro controls for both values of
+       ``probe_soon``, which selects between them last, at the macro pins.
+     - Placed timing, run R02
+   * - D4
+     - Synthesis merged the reset registers of every top unit into one flop,
+       placed about 400 um from the east ports. The gated ``md_rec_valid``
+       missed setup by 71 ps at placement.
+     - serious
+     - Synthesis keeps the reset register of each unit, so each is placed
+       beside the ports it gates.
+     - Placed timing, run R03
 
 The review also estimated the longest crossbar hop, from one end of the die to
 the other, at 870 to 900 ps of the 1,000 ps period at the slow corner. This is

@@ -1,11 +1,11 @@
 Bahada-DDE integration notes
 ============================
 
-``dedup_top`` is a hard block of about 500 x 199 um in A0 and 500 x 182 um in
-B0. The two revisions differ only in the height, because B0 gives a strip at
-the north edge to the compression engine. Every pin on the south, east and
-west edges is identical in both, in position and layer, and the north edge
-carries no pins. The block routes on M1 to M7 and uses M8 and M9 for its power
+``dedup_top`` is a hard block of 498.312 x 200.340 um in A0 and
+498.312 x 183.94 um in B0. The two revisions differ only in the height, because
+B0 gives a strip of 16.40 um at the north edge to the compression engine.
+Every pin on the south, east and west edges is identical in both, in position
+and layer, and the north edge carries no pins. The block routes on M1 to M7 and uses M8 and M9 for its power
 mesh.
 
 Clocks
@@ -28,9 +28,10 @@ clocks.
 
 The port budgets below count from the mean clock arrival at the block's port
 registers, not from the clock port. The SoC must therefore balance the flops
-that drive or capture our ports against the block's insertion delay of
-TBD(insertion delay) ps from ``core_clk`` and from ``reg_clk``, taken from the
-top's clock tree. The top has not been through clock tree synthesis yet.
+that drive or capture our ports against the block's insertion delay from
+``core_clk`` and from ``reg_clk``. That delay is not yet measured, because the
+clock tree is built in the next stage, and it will be given here from the top's
+clock tree.
 
 In shift mode the SoC applies the scan clock (100 MHz) at both ``core_clk``
 and ``reg_clk``.
@@ -52,7 +53,7 @@ lanes hold ``tready`` low until every slice has finished, and
 What the host sees:
 
 * ``tready`` falls within the window given in the interface specification
-  (section Core reset) and stays low through the reset and the clear.
+  (section Resets) and stays low through the reset and the clear.
 * Blocks that were not complete are lost. A host that resumes a block in the
   middle produces a short block, which is discarded and counted as a frame
   error. Hosts should resend whole blocks.
@@ -64,8 +65,8 @@ What the metadata engine sees:
   record.
 * The index is empty after the clear, so earlier inserts must be sent again if
   later blocks are to hit them.
-* Inserts may be sent as soon as ``md_ins_ready`` is high. Those that arrive
-  during the clear are applied after it.
+* ``md_ins_ready`` stays low through the reset and the clear, and inserts may
+  be sent again once it rises.
 
 A register reset alone returns ``CONTROL`` and ``IDLE_LIMIT`` to their reset
 values and drops an AXI4-Lite transaction in progress. The lanes and the
@@ -104,10 +105,11 @@ West          AXI4-Lite, clocks, resets and test
 North         None
 ============  ================================================================
 
-Lane pins are on M3 and M5. The east and west pins lie between y = 159 and
-182.2 um, where they fit both revisions. The exact offsets are set by the pin
-scripts and given in the block's LEF. Their derivation is in the specification
-(section Floorplan).
+Lane pins are on M3 and M5. The east and west pins are on M4 and M6 and lie
+between y = 160 and 182.05 um, below the B0 north edge at 183.94 um, so they
+fit both revisions. The exact offsets are set by the pin scripts and given in
+the block's LEF. Their derivation is in the specification (section
+Floorplan).
 
 Power
 -----
@@ -119,18 +121,27 @@ rails. The SoC's bumps must feed the block at least that densely.
 
 The block takes 2.0% of the supply for the drop of its top level and 1.0% for
 the drop inside each tile, which together keep within the 3% per rail of the
-requirement. The
-analysis counts 2 mW for each of the 16 way macros and 0.5 mW for each of the
-8 record macros at full rate. The block's total power at full rate is
-TBD(total power) mW, from the ``workload`` run.
+requirement. The analysis counts 2 mW for each of the 16 way macros and
+0.5 mW for each of the 8 record macros at full rate. The block's total power
+at full rate is not yet measured. No power run has been made, and it will use
+the activity of the ``workload`` run.
 
 Test
 ----
 
 The block is fully scanned, with eight chains at each level. Top chain k
 enters at ``scan_in[k]``, passes through ``u_tile0`` to ``u_tile3`` in that
-order, then through the top's own flops, and leaves at ``scan_out[k]``. Chain
-lengths are TBD(chain length) flops after scan insertion.
+order, then through the top's own flops, and leaves at ``scan_out[k]``.
+
+===========  =========================================================
+Chain        Flops after scan insertion, ``QUEUE_DEPTH`` 8
+===========  =========================================================
+Tile         369 or 370
+Top          2,587 to 2,592, the four tile chains and 1,111 or 1,112 top flops
+===========  =========================================================
+
+A full load of the longest chain takes 2,592 cycles of the scan clock, or
+25.9 us.
 
 ==========  ===============  ==============
 Port        Functional mode  Shift mode

@@ -23,7 +23,8 @@ Every rising edge of ``reg_clk`` coincides with a rising edge of ``core_clk``.
 A transfer happens at an edge at which valid and ready are both high. A signal
 that is set at edge e is high in the cycle after e, so the earliest transfer
 that can use it is at edge e + 1. Edge L is the edge that transfers the last
-beat of a block.
+beat of a block. Edge W is the ``reg_clk`` edge that transfers a register write
+on AW and W, which is also the edge that raises ``bvalid``.
 
 Ports
 -----
@@ -105,8 +106,9 @@ s_axil_rready      in    1      reg_clk   Read data taken
 
 The slave has no protection ports.
 
-Every ready and valid output comes from a flop, gated only by the reset of its
-own domain. None of them depends on an input in the same cycle.
+Every ready and valid output is a flop ANDed with the inverted output of the
+reset register of the logic behind the port. None of them depends on an input
+in the same cycle.
 
 Host lanes
 ----------
@@ -166,12 +168,15 @@ Between blocks ``tready`` is held low while any of the following holds:
 * Two or more good blocks of the lane have been fingerprinted and not yet
   passed to the coalescer.
 * The lane's record queue has fewer than 12 of its 64 entries free, which
-  happens only when ``md_rec_ready`` has been low for some time.
+  happens only when ``md_rec_ready`` has been low for some time. Beat 0 is
+  held from the third edge after ``LANE_RECORDS`` counts the record that
+  leaves fewer than 12 free. Up to five more records wait beyond the queue, in
+  the east output buffer and the ``md_rec`` output register.
 
-A ``lane_stop`` write never cuts a block short. It holds the lane at the first
-block boundary that comes at least TBD(lane stop latency) core cycles after
-the write response. Clearing the bit lets the lane continue at its next
-boundary.
+A ``lane_stop`` write never cuts a block short. When bit N is set at edge W,
+beat 0 of a new block can still be transferred up to edge W + 4, and not from
+W + 5 on. When the bit is cleared at edge W, beat 0 can be transferred from
+W + 5 on.
 
 With ``tvalid`` high in every cycle on all four lanes and ``md_rec_ready``
 held high, every lane transfers one block every 16 cycles, which is 250 blocks
@@ -230,10 +235,14 @@ block at a time, to its coalescer. The coalescer has at most one open extent
   reference record, and opens a new extent {LBA, PBA, 1}.
 * A miss closes the open extent, if there is one, and then leaves as a
   new-block record with its fingerprint.
-* The open extent is also closed once ``IDLE_LIMIT`` core cycles have passed
-  without a block of that lane reaching the coalescer. ``IDLE_LIMIT`` = 0
-  turns this off.
+* The open extent is also closed when the coalescer has taken no block of
+  the lane for ``IDLE_LIMIT`` edges. A block taken ``IDLE_LIMIT`` edges or
+  less after the previous one can still extend the extent, and one taken
+  later finds it closed. ``IDLE_LIMIT`` = 0 turns this off.
 * A flush command closes the open extent of every lane.
+
+Without probe contention, and while the lane's record queue has room, the
+coalescer takes a block at edge L + 10, one edge after its round trip.
 
 A core reset discards the open extents without a record. Every good block that
 is not lost to a core reset appears in exactly one record. For example, 300
@@ -287,13 +296,13 @@ lanes as free.
 
 For a miss with no probe contention, no open extent on its lane, no other
 record waiting and ``md_rec_ready`` high, ``md_rec_valid`` is set at edge
-L + 9 + TBD(record remainder), which is the round trip plus a fixed remainder.
-When the miss also closes an open extent, the extent reference comes first and
-the new-block record one cycle later.
+L + 17 and the record is transferred at L + 18. When the miss also closes an
+open extent, the extent reference comes first and the new-block record one
+cycle later.
 
 An extent closed by the idle limit, with the record path idle, has
-``md_rec_valid`` set at edge L + ``IDLE_LIMIT`` + TBD(idle close remainder),
-where L is the last beat of its last block.
+``md_rec_valid`` set at edge L + ``IDLE_LIMIT`` + 18, where L is the last beat
+of its last block.
 
 Insert port
 ~~~~~~~~~~~
@@ -306,12 +315,14 @@ unchanged until the transfer.
 
 Inserts to one slice are applied in the order of transfer. The order between
 inserts to different slices is free. An insert that cannot enter its slice
-holds the inserts behind it, whatever their slice, so ``md_ins_ready`` falls
-when the head insert's slice is full. ``STATUS`` bits [7:4] show which slice
-insert paths are full. A transferred insert is lost only to a core reset.
+holds the inserts behind it, whatever their slice. ``md_ins_ready`` is low
+while the two-entry skid buffer holds two inserts, so it falls once a blocked
+insert and the one behind it have been transferred. ``STATUS`` bits [7:4] show
+which slice insert paths are full. A transferred insert is lost only to a core
+reset.
 
-``md_ins_ready`` may be high while the tables are cleared after a core reset.
-An insert transferred then waits and is applied after the clear.
+``md_ins_ready`` stays low through a core reset and the table clear that
+follows it, until every slice has finished its clear.
 
 AXI4-Lite
 ---------
@@ -326,9 +337,8 @@ and handles one transaction at a time.
   taken first and the read after it.
 * No new transaction is taken while ``bvalid`` or ``rvalid`` is high.
 * ``rdata`` and ``rresp`` are registered at the edge that sets ``rvalid``.
-* Addresses are word aligned. A master must keep ``awaddr[1:0]`` and
-  ``araddr[1:0]`` at 0, and the outcome of an unaligned access is
-  TBD(unaligned access rule).
+* Address bits [1:0] are ignored, so an unaligned address acts on the word
+  that contains it and gets that word's response.
 * ``wstrb`` is ignored, except that a write with ``wstrb`` = 0 changes
   nothing. Its response is the same as for any other write to that address.
 * An unmapped address, or a write to a read-only register, gets the response
@@ -369,8 +379,7 @@ Counters
 The counters are 32 bits wide and wrap. They count on ``core_clk``, so an
 event in any core cycle is counted whatever the phase of ``reg_clk``. They are
 cleared by a core reset, read 0 while the core is in reset, and are cleared
-by ``COMMAND`` bit 1. A clear in the cycle of an increment wins, and the
-counter reads 0 after it.
+by ``COMMAND`` bit 1 (see `Commands and control`_).
 
 A read returns the counter as it stood one core cycle before the ``reg_clk``
 edge that sets ``rvalid``. An increment at that edge is not included, and an
@@ -378,59 +387,76 @@ increment at the core edge before it is. The edge at which each counter
 increments is given below for use in tests that read in the cycle of an
 increment.
 
-=================  ==========================================================
+=================  ======================================================================================
 Counter            Increments at
-=================  ==========================================================
-LANE_BLOCKS        edge L + TBD(blocks count edge)
-LANE_HITS          edge L + TBD(result count edge), no probe contention
-LANE_MISSES        edge L + TBD(result count edge), no probe contention
-LANE_RECORDS       TBD(records count edge) edges before ``md_rec_valid`` is set for the record, record path idle
-LANE_FRAME_ERRORS  TBD(frame error count edge) edges after the beat that ends the discarded block
-LANE_RT_MAX        edge L + TBD(round trip register edge), no probe contention
-SLICE_INSERTS      TBD(insert count edge) edges after the insert's transfer, idle slice
+=================  ======================================================================================
+LANE_BLOCKS        edge L + 5
+LANE_HITS          edge L + 10, no probe contention
+LANE_MISSES        edge L + 10, no probe contention
+LANE_RECORDS       5 edges before ``md_rec_valid`` is set for the record, record path idle
+LANE_FRAME_ERRORS  2 edges after the beat that shows the error (``tlast`` before beat 15, or beat 15 without it)
+LANE_RT_MAX        edge L + 10, no probe contention
+SLICE_INSERTS      8 edges after the insert's transfer on ``md_ins``, idle insert path and no probe at the slice
 SLICE_EVICTIONS    as ``SLICE_INSERTS``
-=================  ==========================================================
+=================  ======================================================================================
 
 Commands and control
 ~~~~~~~~~~~~~~~~~~~~
 
 A write of ``COMMAND`` reaches the core as a pulse of one core cycle, and the
 command is carried out exactly once unless a reset is asserted before it takes
-effect. Flush and counter clear both take effect TBD(command latency) core
-cycles after the write response. ``CONTROL`` and ``IDLE_LIMIT`` take effect in
-the core TBD(control latency) core cycles after the write response.
+effect. Both commands take effect at edge W + 3.
 
-A change of ``IDLE_LIMIT`` while an extent is open may apply to that extent or
-only from the next block, so the order is free. A test that checks the idle
-close changes the limit only while no extent is open.
+* A counter clear sets every counter, ``LANE_RT_MAX`` included, to 0 at that
+  edge, and wins over an increment at the same edge.
+* A flush closes the open extents as they stand after that edge. With the
+  record path idle, ``md_rec_valid`` is set for the first of its records at
+  W + 11 (see `Flush meeting an incoming hit`_).
+
+A new ``CONTROL.lane_stop`` applies to beat 0 of a block from edge W + 5, as
+given in `Flow control`_. A new ``IDLE_LIMIT`` is compared with the idle time
+from edge W + 3 on. An open extent whose idle time has already reached the new
+limit is closed at once, and with the record path idle ``md_rec_valid`` is set
+for its record at W + 10.
 
 Resets
 ------
 
 Both resets are asynchronous and active low. Each is sampled on its own clock
-by a synchronizer, so its assertion and its release both reach the logic a
-fixed number of edges later. Each must be held low for at least its minimum
-length, and a shorter pulse may be missed.
+by a synchronizer and then registered in the reset register of every unit,
+whose output gates the unit's port ready and valid outputs. A port therefore
+stops in the cycle in which the logic behind it first sees the reset, and
+never accepts a transfer into logic that resets at the same edge.
 
-==============  ================================================
-Reset           Minimum length
-==============  ================================================
-core_rst_n      4 ``core_clk`` cycles
-reg_rst_n       3 ``reg_clk`` cycles (6 ``core_clk`` cycles)
-==============  ================================================
+Edges in the table are edges of the reset's own clock, counted from the first
+edge that samples the new level of the reset. When the reset changes close to
+an edge, that can be the following edge. A pulse shorter than the minimum
+length may be missed.
 
-A port never accepts a transfer while the logic behind it is in reset. Its
-ready and valid outputs fall in the cycle in which that logic first sees the
-reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Last transfer after the fall
+     - Logic leaves reset
+     - First transfer after the rise
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - edge 4 (lanes, ``md_ins``, ``md_rec``)
+     - edge 4
+     - edge 263 on ``md_ins``, edge 264 on the lanes
+   * - ``reg_rst_n``
+     - 3 ``reg_clk`` cycles (6 ``core_clk`` cycles)
+     - ``reg_clk`` edge 3 (AXI4-Lite)
+     - ``reg_clk`` edge 3
+     - ``reg_clk`` edge 5
 
 Core reset
 ~~~~~~~~~~
 
 When ``core_rst_n`` is asserted alone:
 
-* The lanes and both metadata ports may complete a transfer at the first
-  TBD(core reset window) edges after ``core_rst_n`` falls, and at no later edge
-  until the core leaves reset.
 * Everything in flight is lost: beats of unfinished blocks, probes, results,
   open extents, records in the record queues and inserts not yet applied. A
   record on ``md_rec`` is withdrawn without a transfer.
@@ -438,12 +464,11 @@ When ``core_rst_n`` is asserted alone:
 * ``STATUS.ready`` reads 0 and the AXI4-Lite slave keeps working.
   ``CONTROL`` and ``IDLE_LIMIT`` keep their values.
 
-The core leaves reset at edge TBD(core release edges) after ``core_rst_n``
-rises. Every slice then clears its table, which takes 256 cycles, and the
-insert counts restart at 0. ``STATUS.ready`` becomes 1 and the lanes raise
-``tready`` once every slice has finished. The first beat is transferred no
-earlier than 260 cycles after ``core_rst_n`` rises. A testbench waits for
-``STATUS.ready`` or ``tready`` and does not count on an exact edge.
+After the core leaves reset, every slice clears its table in 256 cycles and
+the insert counts restart at 0. Counted from the rise of ``core_rst_n``, the
+tables are clear at edge 260 and ``STATUS.ready`` is set at edge 261.
+``md_ins_ready`` rises at edge 262 and the lanes raise ``tready`` at edge 263,
+unless ``CONTROL.lane_stop`` holds them.
 
 The beat count of every lane restarts at 0. A host that resumes a block in the
 middle after the reset sends a short block, which is discarded and counted in
@@ -457,21 +482,20 @@ Register reset
 
 When ``reg_rst_n`` is asserted alone:
 
-* The AXI4-Lite ports may complete a transfer at the first
-  TBD(reg reset window) ``reg_clk`` edges after ``reg_rst_n`` falls, and at no
-  later edge until the release.
 * A transaction in progress is dropped without a response. The master is reset
   by the same signal and abandons it.
-* ``CONTROL`` returns to 0 and ``IDLE_LIMIT`` to 0x100. The core uses these
-  values one core cycle after the register block enters reset, so a lane
-  stopped by ``lane_stop`` resumes at its next block boundary.
+* ``CONTROL`` returns to 0 and ``IDLE_LIMIT`` to 0x100. The core takes these
+  values as if they had been written at ``reg_clk`` edge 3 after the fall, with
+  the timing of `Commands and control`_, so a lane held by ``lane_stop``
+  resumes at its next block boundary.
 * A command whose write is not yet answered may be lost, and it is never
   carried out twice.
 * The core keeps running. No block, record or insert is lost and the counters
   keep counting.
 
-The slave takes transactions again from ``reg_clk`` edge
-TBD(reg release edges) after ``reg_rst_n`` rises.
+After the release the slave raises ``awready`` and ``wready``, or
+``arready``, at ``reg_clk`` edge 4 for a request that is valid then, so the
+first transfer is at edge 5.
 
 Both resets
 ~~~~~~~~~~~
@@ -483,9 +507,8 @@ First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A transfer offered in the first cycle after a reset ends waits for its ready
-and then completes normally. For the lanes this is the rise of ``tready``
-after the table clear, for the insert port the rise of ``md_ins_ready``, and
-for AXI4-Lite the first ready after the slave leaves reset.
+and then completes normally, at the earliest at the edge given in the table
+above.
 
 Ordering and collisions
 -----------------------
@@ -499,13 +522,21 @@ them there. The cases below give the outcome wherever two requests can meet.
 Insert, then a probe of the same fingerprint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The probe is guaranteed to see the insert when the block's last beat is
-transferred at least TBD(insert visibility) edges after the insert is
-transferred on ``md_ins``, provided that no other insert to the same slice is
-waiting and ``STATUS`` shows the slice's insert path not full. The figure
-includes the longest wait of an insert behind probes. Inside that window the
-outcome is free, and the probe sees the bucket either with the insert or
-without it.
+Let the insert be transferred on ``md_ins`` at edge T, with an idle insert
+path, which means that no other insert of the slice is waiting in the engine
+or in the slice's pending queue.
+
+* With no probe of another lane at the slice, the block's probe sees the
+  insert when T is at or before L, and does not see it when T is L + 1 or
+  later.
+* Probes of other lanes can hold the insert's read back by up to 8 cycles. The
+  probe then sees the insert when T is at or before L - 8, and the outcome is
+  free for T from L - 7 to L.
+* An insert transferred at L + 1 or later is never seen by the block's probe,
+  whatever the contention.
+
+Inserts waiting ahead of it in the engine delay an insert further, and the
+outcome is then free up to L.
 
 Probe and insert of one bucket in adjacent cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,23 +595,27 @@ whatever was written.
 Flush meeting an incoming hit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a block reaches the coalescer in the cycle of the flush pulse, the block
-is taken first and the flush then closes whatever extent is open. A hit that
-extends the extent is in the closed record. A hit that cannot extend it closes
-the old extent and opens its own, which the flush then closes as a record of
-one block. At the ports the cycle of the flush relative to a block is
-TBD(command latency) after the write response, so near that point the split
-between records is free. In every case each block is in exactly one record.
+The flush takes effect at edge W + 3. A block that the coalescer takes at that
+edge or earlier is applied first, and the flush then closes whatever extent is
+open. A hit that extends the extent is in the closed record. A hit that cannot
+extend it closes the old extent and opens its own, which the flush then closes
+as a record of one block. A block that would be taken at W + 4 is taken one
+edge later, after the flush, and finds no extent open.
+
+Without probe contention, the blocks with L at or before W - 7 are in the
+flushed extents and later ones are not. In every case each block is in exactly
+one record.
 
 Full pending queue
 ~~~~~~~~~~~~~~~~~~
 
 When a slice's pending queue is full, the slice reads no more inserts. They
 wait in the slice's insert buffer of 8 places. Once fewer than 5 places are
-free, the slice's insert path is full (``STATUS`` bit 4 + j) and ``md_ins_ready`` falls as soon
-as an insert for that slice is at the head. Probes are never stopped, and the
-queue drains in cycles without reads. No insert is lost and the order rules
-above still hold.
+free, the slice's insert path is full (``STATUS`` bit 4 + j). An insert for
+that slice then stops at the head of the insert port, and ``md_ins_ready``
+falls once the insert behind it has been transferred (see `Insert port`_).
+Probes are never stopped, and the queue drains in cycles without reads. No
+insert is lost and the order rules above still hold.
 
 Full record queue
 ~~~~~~~~~~~~~~~~~

@@ -175,6 +175,11 @@ at edge k exactly when a slot holds a probe in the cycle before k,
 ``probe_soon`` in cycle c is 1 exactly when ``probe_valid`` is 1 in cycle
 c + 1.
 
+``probe_soon`` arrives late in the cycle, so the arbiter applies it last. It
+prepares the macro enables, write enable and address for both values of
+``probe_soon`` from its other inputs, and ``probe_soon`` only selects between
+the two sets at the macro pins.
+
 Insert spacing
 ~~~~~~~~~~~~~~
 
@@ -191,16 +196,23 @@ the cycle before e:
 So the next read after an insert read is at e + 2 at the earliest, and every
 read sees every update decided before it. A probe can follow a probe read at
 the next edge, and an insert read can follow a probe read at the next edge.
+The insert buffer pops its head at e + 1.
 
 Decide stage
 ~~~~~~~~~~~~
 
-For a read latched at edge e, the queue entries that hold the same bucket are
-found in the arbitration cycle (e-1, e). The match vector of each way is
-registered at e, and corrected in the decide cycle for an entry allocated at
-edge e, by comparing that entry's bucket. The merged view of a way is its queue
-entry if there is one, else the macro's word. The merging rule below leaves at
-most one queue entry for each bucket and way.
+For a read latched at edge e, the match vectors are computed in the arbitration
+cycle (e-1, e). They hold one bit for each way and queue entry, set when the
+entry is valid and holds the read's bucket and that way. The entry whose valid
+bit clears at e, drained at e - 1, is left out, because the macro already holds
+its word. The vectors are registered at e.
+
+An entry allocated at edge e is missing from these vectors. Its bucket is
+compared with the read's bucket in the same arbitration cycle, and the
+registered result adds that entry, by its way and slot, in the decide cycle.
+The merged view of a way is its matched queue entry if there is one, else the
+macro's word. The merging rule below leaves at most one queue entry for each
+bucket and way.
 
 For a probe, the decide cycle compares the four merged tags with the probe's
 tag, picks the lowest matching way (more than one cannot occur under the
@@ -216,54 +228,69 @@ select (see `Decide stage budget`_).
 Insert stages and merging
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For an insert read latched at e, stage I1 registers at e + 1 the merged four
-ways (valid, tag and age) and the one-hot queue match of each way. Stage I2
-chooses the way in the cycle (e+1, e+2), and the new entry {valid, tag, PBA,
-age = insert count} is written to the queue at e + 2. It goes into the existing
-entry for that bucket and way if there is one at e + 2 (a merge in place),
-else into a new entry at the tail. The insert count increments at e + 2, and
-``ev_insert`` pulses, with ``ev_evict`` when the chosen way was valid with
-another tag.
+For an insert read latched at e, stage I1 registers at e + 1 the merged valid
+bits, the four tag compares, the four age distances (insert count minus age)
+and the match vectors of the decide cycle. Stage I2 chooses the way in the
+cycle (e+1, e+2) and writes the new entry {valid, tag, PBA, age = insert
+count} into the queue at e + 2. When the registered match vector of the chosen
+way names an entry, I2 merges into that entry in place. Otherwise it allocates
+an entry at the tail. The insert count increments at e + 2, and ``ev_insert``
+pulses, with ``ev_evict`` when the chosen way was valid with another tag.
 
-Note that a match vector can name an entry that has left the queue by the
-time the insert writes, because a drain may be latched at the edge before the
-insert's read. The insert must then take a new entry. Merging into the freed
-entry would lose the update.
+I2 does not compare the queue again. The vector from the read cycle is still
+correct at e + 2 for three reasons:
+
+* it leaves out the entry freed at e,
+* no drain is latched at e + 1 or e + 2, so every entry that it names is still
+  valid when I2 writes, and no drain writes the macro at the edge of the merge,
+* an entry allocated at e is added by the bypass, and none can be allocated at
+  e + 1, because that needs an insert read at e - 1.
 
 Drain
 ~~~~~
 
-A drain write may be latched at edge e only when nothing else is latched at e,
-no insert is between its read and its queue write (no insert read latched at
-e - 1 or e - 2), and the queue is not empty. It writes the oldest entry into
-its way at its bucket. The entry leaves the queue at e + 1. Entries drain in
-circular order, and a merge changes an entry in place without moving it.
+A drain write may be latched at edge e only when all of the following hold:
 
-The drain runs only in cycles without a read. Each lane sends at most one
-probe every 16 cycles, so on average three cycles in four have no probe read,
-the queue always drains, and probes never need queue space.
+* no probe is presented in the cycle before e,
+* no insert read is latched at e,
+* no insert read was latched at e - 1 or e - 2,
+* the head entry of the queue is valid.
+
+It writes the head entry into its way at its bucket. The head pointer moves to
+the next entry at e, so drains at successive edges take successive entries. The
+entry's valid bit clears one edge later, at e + 1, and the entry counts against
+the queue room until then. Entries drain in circular order, and a merge
+changes an entry in place without moving it.
+
+The hold-off of two edges after an insert read keeps the entries that the
+insert may merge into, as described above. Drains therefore run only at edges
+without a read and outside the hold-off. Each lane sends at most one probe
+every 16 cycles, so probes leave most edges free. Inserts read at every second
+edge hold off every drain, and the queue can then fill without any probe. The
+queue room rule stops insert reads until drains have made room. Probes never
+need queue space.
 
 Visibility
 ~~~~~~~~~~
 
-An update is visible to probes from the edge at which it enters the queue. It
-stays in the queue until every read latched before its write has decided, and
-a read latched after its write finds it in the macro. A probe therefore sees
-the bucket as if every update decided before its read were already in the
-table.
+An update is visible to probes from the edge at which it enters the queue,
+through the bypass for a read latched at that edge. It stays in the queue until
+every read latched before its write has decided, and a read latched after its
+write finds it in the macro. A probe therefore sees the bucket as if every
+update decided before its read were already in the table.
 
 A full queue stops insert reads and never probes. Inserts then collect in the
 insert buffer (eight entries). ``ins_ready`` is a flop that is 1 while at least
-five entries are free, and after it falls at most four more inserts arrive.
-Overflow of the buffer is an assertion of the testbench.
+five entries are free, and after it falls at most four more inserts arrive, so
+the buffer cannot overflow.
 
 Table clear
 ~~~~~~~~~~~
 
 After core reset the slice writes the zero entry to all four ways of every
 bucket, one bucket per cycle, for 256 cycles, and then raises ``clear_done``.
-Nothing else runs during the clear. Inserts that arrive then wait in the
-insert buffer.
+Nothing else runs during the clear. No insert arrives then, because the top
+holds ``md_ins_ready`` low until every tile has raised ``clear_done``.
 
 Top units
 ---------
@@ -291,7 +318,10 @@ Insert router
 ~~~~~~~~~~~~~
 
 The inputs of ``md_ins`` are registered beside the pins, and ``md_ins_ready``
-comes from a flop of a two-entry skid buffer. The router at the east end sends
+comes from a flop of a two-entry skid buffer. That flop is held at 0 until
+every tile reports ``clear_done``, through a registered copy of their AND at the
+east end, so the port never takes an insert while a table is being cleared.
+The router at the east end sends
 the head insert to slice j = fingerprint [63:62] when its registered copy of
 tile j's ``ins_ready`` is 1. The insert passes the router's output register at
 the east end and a hop register above tile j. A blocked head insert holds the
@@ -321,9 +351,12 @@ registers, compares the next block's LBA and PBA with LBA + count and
 PBA + count, and runs an idle counter against ``IDLE_LIMIT``. A block can make
 two records (the closing extent and its own new-block record). The coalescer
 writes one record per cycle and takes the next block only when the record
-queue has room for two. When a block and the flush pulse arrive in the same
-cycle, the block is taken first and the flush then closes whatever extent is
-open.
+queue has room for two.
+
+The flush pulse sets a pending flag. A block that reaches the coalescer in the
+cycle of the pulse is taken first, and from the next cycle the pending flush
+goes ahead of blocks. An expired idle time also closes the extent ahead of a
+block that arrives in the same cycle.
 
 Records are 128 bits, in the format of the interface specification (section
 Record format).
@@ -409,17 +442,26 @@ reset to any output.
 The synchronized core reset passes one more register at the top,
 ``core_rst_pipe``, and reaches the tiles as their ``core_rst_n`` pin. Each tile
 registers it once more in its reset register ``rst_q``, and its logic resets
-from that. The top's own core logic resets from a register stage of the same
-depth, so the top and all four tiles enter and leave reset at the same core
-edge. The register block resets from its own reset register behind the
+from that. Every unit of the top (slice ports, lane units, insert port and
+router, record arbiter, record port and command synchronizer) has its own
+reset register ``reset_q`` at the same depth behind ``core_rst_pipe``, so the
+top and all four tiles enter and leave reset at the same core edge. Synthesis
+keeps these registers apart, so that each can be placed beside the ports it
+gates. The register block resets from its own reset register behind the
 ``reg_clk`` synchronizer.
 
-Each ready and valid output of a port is the AND of its flop with the inverse
-of ``reset_active``, the output of the reset register of the logic behind the
-port. A port therefore stops accepting in the same cycle in which that logic
-first sees the reset, and it never accepts into logic that resets at the same
-edge. After the release the ports accept again when their own conditions
-allow it, which for the lanes is after every slice has cleared its table.
+Each ready and valid output of a port is its flop ANDed with the output of
+the reset register of the logic behind the port (``rst_q`` in the tile,
+``reset_q`` at the top and ``reset_active`` in the register block), so that it
+is 0 while that register holds the reset. A port therefore stops accepting in
+the same cycle in which that logic first sees the reset, and it never accepts
+into logic that resets at the same edge. A core reset reaches the ports through
+the two synchronizer flops, ``core_rst_pipe`` and the unit's reset register,
+and a register reset through the two synchronizer flops and the register
+block's reset register. These chains set the windows given in the interface
+specification (section Resets). After the release the ports accept again when
+their own conditions allow it, which for the lanes and the insert port is after
+every slice has cleared its table.
 
 ========================  ==================================  ====================================
 Unit                      Core reset                          Register reset
@@ -452,47 +494,67 @@ Both revisions are floorplanned from the same scan-inserted netlist. A0 ships
 without the growth of the compression engine to the north, and B0 gives up a
 strip along the north edge of every tile and of the top. Utilization is the
 instance area of standard cells and macros over the core area, before taps,
-fill and repair buffers. The first cut assumes 0.14 um2 per cell until the
-first synthesis gives the real figure, so the sizes below are plan estimates.
+fill and repair buffers. The sizes below are those of the A0 floorplan in run
+R02, derived in `Derived sizes and margins`_.
 
 Tile A0
 ~~~~~~~
 
-The tile is about 111 x 157 um (see `Tile area`_). Its width is set by the
-macro row. The four way macros stand in the northern part of the tile, below
-a few rows of boundary flops for the north pins, as two facing pairs in the
-orientations MY, R0, MY, R0. Each pair faces its pins into a channel of about
-20 um, and the way compare and queue merge logic are placed in those channels.
-Every macro has a halo of about 1 um. The decide stage and the pending queue
-sit just south of the macros, and the CRC fold fills the southern part next to
-the ingest pins.
+The tile is 113.40 x 154.71 um, with a core of 111.24 x 152.55 um inside a
+margin of 1.08 um. The netlist fills 49.98% of the core at the start of
+placement. The width is set by the macro row. The four way macros stand in the
+northern part of the tile, below sixteen rows (4.32 um) kept for the flops of
+the north pins, as two facing pairs.
+
+==========  ======  ================  ===========
+Macro       x (um)  y (um)            Orientation
+==========  ======  ================  ===========
+``u_way0``  3.24    62.64 to 146.64   MY
+``u_way1``  39.96   62.64 to 146.64   R0
+``u_way2``  56.70   62.64 to 146.64   MY
+``u_way3``  93.42   62.64 to 146.64   R0
+==========  ======  ================  ===========
+
+Each pair faces its pins into a channel of 20 um, which holds the way compare
+and queue merge logic, and the middle two macros stand back to back. Every
+macro has a halo of 2.16 um. The decide stage and the pending queue sit just
+south of the macros, and the CRC fold fills the southern part next to the
+ingest pins.
 
 Tile B0
 ~~~~~~~
 
-The core shrinks from the north by the factor 50/56, which takes a strip of
-about 16.8 um and raises the starting utilization from 50% to 56%. The macro
-row moves south with the north edge. The tile is floorplanned again from the
-same netlist. Only the crossbar pins on the north edge may slide along it, and
-every other tile pin keeps its place and layer.
+The core loses a strip of 16.40 um at the north, which raises the starting
+utilization from 50% to 56%. The macro row moves south with the north edge.
+The tile is floorplanned again from the same netlist. Only the crossbar pins on
+the north edge may slide along it, and every other tile pin keeps its place and
+layer.
 
 Top A0
 ~~~~~~
 
-The die is about 500 x 199 um (see `Die`_). The four tiles stand in a row
-along the south edge with channels of 10.8 um, within the limit of 12 um. A
-strip of about 2 um below the tiles has rows for the buffers that every top
-port needs, because no top port may meet a tile pin directly. A band of about
-40 um above the tiles holds, over tile n, the reorder buffer, coalescer and
-record macros of lane n and the slot and probe registers of slice n. The
-register block is at the west end of the band and the metadata ports at the
-east end. The north edge carries no pins.
+The die is 498.312 x 200.340 um. The four tiles stand in a row along the south
+edge at y = 4.32 um and x = 6.48, 130.464, 254.448 and 378.432 um, with
+channels of 10.584 um, within the limit of 12 um. The tile origins lie on
+multiples of 0.432 um across and 2.16 um up, where the sites, the rows and the
+M1 to M5 tracks of both levels agree, so every tile pin lands on a top track.
+The channel is the widest that keeps this spacing without passing 10.8 um.
+
+Below the tiles, 3.24 um of rows, of which 2.16 um lie clear of the tiles'
+halo, hold the buffers that every top port needs, because no top port may meet
+a tile pin directly. A band of 40.23 um above the tiles, from y = 159.03 um to
+the top of the core, holds over tile n the reorder buffer, coalescer and
+record macros of lane n and the slot and probe registers of slice n. The two
+record macros of a lane face each other across a 10.8 um channel over the
+middle of its tile, at y = 168.48 to 196.48 um. The register block is at the
+west end of the band and the metadata ports at the east end. The north edge
+carries no pins.
 
 Top B0
 ~~~~~~
 
-The north edge moves south by the tile strip of about 16.8 um, and the band
-moves down with it. The die is then about 500 x 182 um.
+The north edge moves south by the tile strip, and the band moves down with
+it. The die is then 498.312 x 183.94 um.
 
 Pins
 ~~~~
@@ -502,32 +564,38 @@ Pins
 
    * - Pins
      - Edge
+     - Placement
      - Rule
    * - Tile ``in_*``
      - south
+     - 307 on M3 and M5, pitch 0.288 um from x = 12.6 um
      - Kept in B0
    * - Tile crossbar pins
      - north
+     - 349 on M5
      - May slide along the north edge in B0
    * - Tile clock, reset, test, ``lane_stop`` and events
      - west, east
+     - 12 on each side on M4, from y = 24 um
      - Kept in B0, below the B0 north edge
    * - Top lanes, in lane order
      - south
-     - Kept, each below its tile's ``in_*`` pins
+     - 1,228, each below its tile's pin on the same layer
+     - Kept
    * - Top metadata ports
      - east
+     - 246 on M4 and M6 from y = 160 um
      - Kept, in the overlap of the two bands
    * - Top AXI4-Lite, clocks, resets and test
      - west
+     - 128 on M4 and M6 from y = 160 um
      - Kept, in the overlap of the two bands
 
 Scripts place every pin at a fixed offset from the south-west corner and never
 spread pins in proportion to an edge. Every pin that B0 keeps lies below B0's
 north edge in A0 already. The east and west pins of the top sit where the A0
-band (y = 159 to 199 um) and the B0 band (y = 142.2 to 182.2 um) overlap,
-which leaves a window of 23.2 um. Each lane's top pins lie directly below its
-tile's ingest pins, on the vertical layers M3 and M5.
+and B0 bands overlap, from the top of the A0 tiles at y = 159.03 um to the B0
+north edge at 183.94 um, a window of 24.91 um.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -539,15 +607,17 @@ M8 and M9 are kept for power.
 Power
 -----
 
-In the tile, the standard cell rails are on M1 and M2, and M5 straps run over
-and between the macros, crossing the macros' M4 supply stripes. The M5 straps
-are the tile's supply pins.
+In the tile, the standard cell rails are on M1 and M2, and M5 straps (0.12 um
+wide, a pair every 5.4 um) run over and between the macros, crossing the
+macros' M4 supply stripes. The M5 straps are the tile's supply pins.
 
-At the top, the band has M1 and M2 rails, and an M8 and M9 mesh covers the
-whole die. Stacked vias connect the mesh down to the tile straps and to the
-band. The SoC feeds the top at its bump sites, which we model as source points
-on the M9 straps at a pitch of 50 um for each rail, staggered between the
-rails.
+At the top, M1 and M2 rails and M5 straps serve the rows of the band, the
+channels and the strip below the tiles. An M8 and M9 mesh covers the whole die,
+with straps 1.6 um wide for each rail on a pitch of 21.6 um on M8 and 25 um on
+M9. The M9 straps are the top's supply pins. Stacked vias from M8 land on the
+tiles' M5 straps, 1,730 of them in run R02. The SoC feeds the top at its bump
+sites, which we model as source points on the M9 straps at a pitch of 50 um
+for each rail, staggered between the rails.
 
 The static IR drop limit of 3% is shared between the levels, because their
 drops add. The top is allowed 2.0% and each tile 1.0%. The analysis counts
@@ -558,50 +628,89 @@ the top counts each tile instance with the power of the tile's own run.
 Derived sizes and margins
 -------------------------
 
+Queue depth
+~~~~~~~~~~~
+
+``QUEUE_DEPTH`` moves the cell count more than any other choice, so it was set
+from the first synthesis (run R01), which built the tile at six depths. The
+top's own logic (counters, reorder buffers, coalescers, slots and the register
+read multiplexer) came to 32,313 cells, against the plan estimate of 16,000.
+
+=====  ==========  ======================
+Depth  Tile cells  Engine, 4 tiles + top
+=====  ==========  ======================
+8      18,061      104,557
+10     19,456      110,137
+12     21,270      117,393
+13     22,296      121,497
+14     22,900      123,913
+16     25,041      132,477
+=====  ==========  ======================
+
+Depth 13 comes nearest the tile estimate of 22,000 cells, but the engine would
+then have 121,497. Depth 8 comes nearest the engine's target of 104,000, so
+``QUEUE_DEPTH`` is 8, the default of ``dedup_tile``. The depth-8 tile that is
+placed in run R02 has 18,252 cells, its four way macros included.
+
+The locked sign-off limits plan 44,000 cells for a tile and 32,000 for the top,
+and the size check allows 1.5 times those. These are upper bounds and not the
+estimate.
+
 Tile area
 ~~~~~~~~~
 
 =============================  ==================================  ===========
 Item                           Arithmetic                          um2
 =============================  ==================================  ===========
-Standard cells                 22,000 x 0.14                       3,080
-Way macros                     4 x 16.72 x 84.0                    5,618
-Instance area                                                      8,698
-Core area at 50%               8,698 / 0.50                        17,396
+Way macros                     4 x 16.72 x 84.0                    5,617.9
+Standard cells (18,248)        8,481.6 - 5,617.9                   2,863.7
+Instance area (run R02)                                            8,481.6
+Core area at 50%               8,481.6 / 0.50                      16,963.3
 =============================  ==================================  ===========
 
-The macro row needs 4 x 16.72 = 66.9 um for the macros and 2 x 20 = 40 um for
-the two channels, which is 106.9 um. Halos and the distance to the tile edges
-add about 4 um, so the tile is 111 um wide and 17,396 / 111 = 157 um tall. The
-84 um macro column then leaves about 70 um in the south for the fold, the
-decide stage and the queue.
+The standard cells average 0.157 um2, against the first guess of 0.14 um2.
+
+The macro row needs a halo of 2.16 um at each end, four macros of 16.72 um and
+two channels of 20 um, with the middle pair back to back, which is 111.20 um.
+Each macro is placed on the 0.054 um site grid, which makes the core
+111.24 um wide. The core height is then 16,963.3 / 111.24 = 152.49 um, rounded
+up to whole 0.27 um rows, 152.55 um (565 rows), and the utilization is 49.98%.
+The margin of 1.08 um on each side makes the tile 113.40 x 154.71 um.
+
+The macros sit as high as the sixteen rows of the north pins' flops and their
+own halo allow, on a 2.16 um grid that puts their M4 pins on tracks. They span
+y = 62.64 to 146.64 um, which leaves 59.4 um of core south of their halos for
+the fold, the decide stage and the queue.
 
 B0 strip
 ~~~~~~~~
 
-At the same width, raising the utilization from 50% to 56% scales the height
-by 50/56. The B0 tile is 157 x 50/56 = 140.2 um tall, so the strip is
-16.8 um, and the instance area of 8,698 um2 over 111 x 140.2 um gives 55.9%.
+At the same width, the core height that gives 56% is 8,481.6 / 0.56 / 111.24 =
+136.15 um, so the strip is 152.55 - 136.15 = 16.40 um.
 
 Die
 ~~~
 
-The width is 4 x 111 + 3 x 10.8 = 476.4 um for the tiles and channels, plus
-about 12 um at each end, which gives the outer tiles' side pins the same access
-as a channel. That makes 500 um. The height is 2 um for the port buffer strip,
-157 um for the tiles and 40 um for the band, 199 um in all, and 182.2 um in
-B0.
+The tile pitch is 113.40 + 10.8 = 124.2 um rounded down to a multiple of
+0.432 um, 123.984 um, which leaves channels of 10.584 um. The width is
+4 x 113.40 + 3 x 10.584 = 485.35 um for the tiles and channels, plus 5.4 um
+of core and the 1.08 um margin at each end, 498.312 um in all. The height is
+4.32 um for the margin and the port buffer rows, 154.71 um for the tiles,
+40.23 um for the band (40 um rounded up to whole rows) and the 1.08 um margin,
+200.34 um in all, and 183.94 um in B0.
 
 The band must hold a 28 um record macro with its halos and the rows of crossbar
-registers above the tile pins, which sets its height of 40 um. Its cells are
-few. The top's 16,000 cells at 0.14 um2 are 2,240 um2 and its eight record
-macros 8 x 8.36 x 28.0 = 1,873 um2, against about 29,800 um2 of die outside
-the tiles. The band is sized by the wiring of the crossbars, not by area.
+registers above the tile pins, which sets its height of about 40 um. The top's
+32,313 cells of run R01, at the tile's 0.157 um2 a cell, are an estimated
+5,100 um2, and its eight record macros 8 x 8.36 x 28.0 = 1,873 um2, against
+about 29,700 um2 of die outside the tiles. The band is sized by the wiring of
+the crossbars, not by area.
 
-The east edge carries 246 pins of the two metadata ports in the 23.2 um window,
-or 94 nm per pin. We split them between M4 and M6, which gives each layer a
-pin every 190 nm, against track pitches of 48 and 64 nm. The west edge carries
-128 pins.
+The east edge carries the 246 pins of the two metadata ports at a pitch of
+0.09 um, from y = 160 to 182.05 um, inside the window of 24.91 um. They
+alternate between M4 and M6, which gives each layer a pin every 0.18 um,
+against track pitches of 48 and 64 nm. The west edge carries 128 pins at a
+pitch of 0.16 um, from y = 160 to 180.32 um.
 
 Decide stage budget
 ~~~~~~~~~~~~~~~~~~~
@@ -650,11 +759,11 @@ clock, because the host needs 450 ps.
 Crossbar hop
 ~~~~~~~~~~~~
 
-The tile pitch is 111 + 10.8 = 121.8 um. A descriptor from tile 0 to the slot
-registers above tile 3, or a result back, runs 3 x 121.8 = 365 um along the
-row plus the distance from the pins into the band, about 400 um in all. The
-longest hops are those from the east end of the band, where the insert router
-and the record arbiter sit, to lane 0 and back, about 480 um. These carry no
+The tile pitch is 123.984 um. A descriptor from tile 0 to the slot registers
+above tile 3, or a result back, runs 3 x 124.0 = 372 um along the row plus the
+distance from the pins into the band, about 400 um in all. The longest hops are
+those from the east end of the band, where the insert router and the record
+arbiter sit, to lane 0 and back, about 450 um. These carry no
 logic between their registers.
 
 For the longest hop the review estimated 870 to 900 ps of the 1,000 ps period
@@ -723,8 +832,8 @@ Budgets
 ======================  ==============================================================
 Item                    Plan
 ======================  ==============================================================
-Cells                   22,000 per tile and 16,000 at the top, 104,000 as placed (plan estimate)
-Pending queue           ``QUEUE_DEPTH`` 16, between 8 and 24, set after the first synthesis
+Cells                   104,000 as placed (see `Queue depth`_)
+Pending queue           ``QUEUE_DEPTH`` 8, within the allowed 8 to 24
 Utilization             50% in A0, 56% in B0
 Setup                   SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV, 10% on typical-only macros
 Hold                    SS and FF, 8 ps uncertainty
@@ -732,11 +841,13 @@ Threshold voltage       SLVT at most 25% of cells, synthesis maps to LVT and RVT
 Throughput              250 blocks per 1,000 cycles, every lane at full rate
 Probe round trip        9 planned, 11 at most without contention
 Static IR drop          2.0% at the top, 1.0% in each tile
-Channels                10.8 um, 12 um at most
+Channels                10.584 um, 12 um at most
 ======================  ==============================================================
 
-The SLVT share, the channel width, the placed cell count and the clock skew and
-insertion delay are measured by our own scripts. Throughput and round trip are
+The channel width is checked by ``scripts/check_floorplan.tcl`` with the other
+floorplan targets. The SLVT share, the placed cell count, and the clock skew
+and insertion delay are measured by scripts of our own that are not yet
+written. Throughput and round trip are
 printed by the testbench runs ``workload`` and ``round_trip``.
 
 Protocol models
@@ -775,3 +886,20 @@ as in the design review.
 * Counters (R2), macro models (R1), port buffer rows (R5), age order (R7) and
   the extent rule for a hit that cannot extend (R8), as listed in the design
   review.
+
+Changes while building
+----------------------
+
+Work on the RTL, the protocol models and the first placed timing changed the
+following. The faults are numbered D1 to D4 as in the design review.
+
+* Drain hold-off (D1). A drain waits two edges after an insert read, and the
+  match vectors leave out the entry that is freed at the read edge, so stage I2
+  can merge by the registered match vector without a second compare.
+* Insert port during the clear (D2). ``md_ins_ready`` stays low until every
+  tile has cleared its table.
+* Late ``probe_soon`` (D3). The arbiter applies ``probe_soon`` last, as a
+  select at the macro pins.
+* Reset registers (D4). Every top unit keeps its own reset register through
+  synthesis.
+* Queue depth. ``QUEUE_DEPTH`` is 8, from run R01 (see `Queue depth`_).
