@@ -50,6 +50,7 @@
       "rtl/reg_block.v",
       "rtl/command_sync.v",
       "rtl/dedup_top.v",
+      "tb/macros/fakeregfile_64x64.v",
       "tb/dedup_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,24 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are at the SS corner
+(0.63 V, 100 C) with 5% OCV, 10% on the typical-only macro views and 30 ps of setup uncertainty.
+Until the clock tree is built, clocks are ideal and parasitics are estimated from placement, so
+slack at placement is an estimate of what routing will give.
+
+=====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
+Run    What                                   Stage       WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Area (um2)
+=====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
+R01    First synthesis, QUEUE_DEPTH chosen    synthesis   n/r        n/r       n/r     n/r       n/r    tile 8,152; top 6,564
+R02    First placement, both levels           placement   tile +5.5  tile 0    n/r     n/r       n/r    tile die 17,544
+                                                          top -70.9  top -135  n/r     n/r       n/r    top die 99,832
+R03    Per-unit reset registers kept          placement   top +1.9   top 0     n/r     n/r       n/r    top die 99,832
+R04    Bench, coverage and mutants            RTL         n/r        n/r       n/r     n/r       n/r    n/r
+=====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
+
+n/r: not run at that stage. Hold, global-route overflow and DRC are first measured after the clock
+tree and routing, which have not been run yet. Synthesis area is the mapped netlist's instance area
+with macros (tile) or with the tiles as black boxes (top).
+
+Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
+``r04_bench_mutants.rst``. Layout pictures of the placed levels are in ``pictures/``.
