@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/physical.mk",
     "sdc": [
-      "constraints/dedup_tile.func.sdc",
-      "constraints/dedup_tile.shift.sdc"
+      "constraints/dedup_tile.func.sdc"
     ]
   },
   "goal": {

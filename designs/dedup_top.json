@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/physical.mk",
     "sdc": [
-      "constraints/dedup_top.func.sdc",
-      "constraints/dedup_top.shift.sdc"
+      "constraints/dedup_top.func.sdc"
     ]
   },
   "goal": {

@@ -22,11 +22,9 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# The tile's views join once the tile is routed: its LEF, GDS and one Liberty model per corner.
 [[macro]]
 name = "dedup_tile"
-lef = "build/dedup_tile/views/dedup_tile.lef"
-gds = "build/dedup_tile/6_final.gds"
-lib = { slow = "build/dedup_tile/views/dedup_tile_ss.lib", fast = "build/dedup_tile/views/dedup_tile_ff.lib" }
 
 # Scan ports carry no function in func mode; a bound keeps every endpoint timed.
 [[timing.port]]
