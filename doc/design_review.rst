@@ -7,9 +7,9 @@ step by step: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below comes with the case that fails, and each was
 checked against the kit's views before the plan was fixed. Findings R1 to R8
-come from that review. Later changes to the architecture got the same review
-and are listed as P1 to P6. Faults found afterwards, while the design was
-built, are listed as D1 to D4.
+come from that review. A second reading of the plan against the requirements
+gave P1 to P6. Faults found afterwards, while the design was built, are listed
+as D1 to D4.
 
 A covering test is a run of the testbench by name, the Murphi models
 (``make model``), or one of the runs and scripts of the flow. Where a run has

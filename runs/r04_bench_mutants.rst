@@ -12,9 +12,10 @@ with the Verilator build). The tile's configuration runs the same bench through 
     PASS  coverage     3 of 3 items passed, 45 s
     figures: bench_blocks_per_kcycle=250 bench_probe_round_trip_cycles=9
 
-Coverage over all runs is 100% of lines and 98.75% of branches. The branches not reached are the
-test-mode bypass of the reset synchronizer and two arms of the insert stage's equal-tag priority
-that the insert rule makes unreachable (two ways never hold one tag).
+Coverage over all runs is 100% of lines and 99.58% of branches. The one branch not reached is the
+test-mode bypass of the reset synchronizer, which only scan test uses. (Before the new tests below,
+two arms of the insert stage's equal-tag select, a rewrite of a tag held in way 1 or 2, were not
+reached either; the victim sweep reaches them.)
 
 The first mutant run left six survivors. Each got a better test in the bench:
 
@@ -39,7 +40,7 @@ Insert router's reset register stuck at 0              insert burst then a core 
 =====================================================  ================================  ==============
 
 The bench then caught 29 of 30 mutants over all modules (96.7%, bar 85%) and 20 of 20 in control
-logic (100%, bar 70%). The router's reset register survives: its stuck output changes the router
+logic (100%, bar 70%), in 288 s on eight threads. The router's reset register survives: its stuck output changes the router
 for one cycle, two edges after the reset reaches it, and the hop register above each tile is
 cleared by its own reset register in that same cycle at every reset of legal length. Shorter
 pulses, tried outside the bench, did not show it either. It stays listed as a survivor.

@@ -30,7 +30,7 @@ at SS with ideal clocks, so they are estimates until the clock tree and routing 
 | Channels between tiles | at most 12 um | 10.584 um | R02 |
 | SLVT share | at most 25% of cells | 0.2% (placed) | R02, R03 |
 | Static IR drop | 1.0% tile, 2.0% top | not run | |
-| Coverage | 90% lines and branches | 100% lines, 98.75% branches | R04 |
+| Coverage | 90% lines and branches | 100% lines, 99.58% branches | R04 |
 | Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | R04 |
 
 ## Status
