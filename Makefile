@@ -8,6 +8,7 @@ all: place
 include flow/netlist.mk
 include flow/physical.mk
 include model/model.mk
+include scripts/checks.mk
 
 place: place-tile place-top check-floorplan-tile check-floorplan-top
 
