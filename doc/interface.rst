@@ -445,7 +445,7 @@ length may be missed.
      - 4 ``core_clk`` cycles
      - edge 4 (lanes, ``md_ins``, ``md_rec``)
      - edge 4
-     - edge 263 on ``md_ins``, edge 264 on the lanes
+     - edge 264 on ``md_ins``, edge 265 on the lanes
    * - ``reg_rst_n``
      - 3 ``reg_clk`` cycles (6 ``core_clk`` cycles)
      - ``reg_clk`` edge 3 (AXI4-Lite)
@@ -467,7 +467,7 @@ When ``core_rst_n`` is asserted alone:
 After the core leaves reset, every slice clears its table in 256 cycles and
 the insert counts restart at 0. Counted from the rise of ``core_rst_n``, the
 tables are clear at edge 260 and ``STATUS.ready`` is set at edge 261.
-``md_ins_ready`` rises at edge 262 and the lanes raise ``tready`` at edge 263,
+``md_ins_ready`` rises at edge 263 and the lanes raise ``tready`` at edge 264,
 unless ``CONTROL.lane_stop`` holds them.
 
 The beat count of every lane restarts at 0. A host that resumes a block in the

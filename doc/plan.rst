@@ -319,8 +319,10 @@ Insert router
 
 The inputs of ``md_ins`` are registered beside the pins, and ``md_ins_ready``
 comes from a flop of a two-entry skid buffer. That flop is held at 0 until
-every tile reports ``clear_done``, through a registered copy of their AND at the
-east end, so the port never takes an insert while a table is being cleared.
+every tile reports ``clear_done``, so the port never takes an insert while a
+table is being cleared. The AND of the four flags is registered once in the band
+and again at the east end, because a single hop from ``u_tile0`` to the east
+end took about 800 ps of buffers (run R05).
 The router at the east end sends
 the head insert to slice j = fingerprint [63:62] when its registered copy of
 tile j's ``ins_ready`` is 1. The insert passes the router's output register at

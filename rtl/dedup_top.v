@@ -392,7 +392,14 @@ slice_port #(
 );
 
 // LANE BACK END
-assign tables_clear = &clear_done;
+// The four tiles' flags are combined and registered once in the band, so that
+// no path from a tile crosses the whole die to the east or west end.
+reg tables_clear_q;
+
+always @(posedge core_clk)
+    tables_clear_q <= &clear_done;
+
+assign tables_clear = tables_clear_q;
 
 lane_unit #(
     .LANE (2'd0)

@@ -14,6 +14,7 @@ R02    First placement, both levels           placement   tile +5.5  tile 0    n
                                                           top -70.9  top -135  n/r     n/r       n/r    top die 99,832
 R03    Per-unit reset registers kept          placement   top +1.9   top 0     n/r     n/r       n/r    top die 99,832
 R04    Bench, coverage and mutants            RTL         n/r        n/r       n/r     n/r       n/r    n/r
+R05    Flat timing estimate, both levels      placement   -266.9     -3,131    -16.4   n/r       n/r    n/r
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold, global-route overflow and DRC are first measured after the clock
@@ -21,4 +22,5 @@ tree and routing, which have not been run yet. Synthesis area is the mapped netl
 with macros (tile) or with the tiles as black boxes (top).
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
-``r04_bench_mutants.rst``. Layout pictures of the placed levels are in ``pictures/``.
+``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``. R03's top slack leaves out paths through
+the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed levels are in ``pictures/``.

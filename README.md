@@ -25,7 +25,7 @@ at SS with ideal clocks, so they are estimates until the clock tree and routing 
 | Probe round trip without contention | at most 11 cycles | 9 | bench `round_trip` (R04) |
 | Cells, all levels | about 104,000 | 105,498 synthesized (4 x 18,252 + 32,490), 113,182 placed (4 x 19,235 + 36,242) | R01, R03 |
 | SRAMs | 24 | 24 (16 + 8) | R03 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | placed: tile +5.5 ps, top +1.9 ps | R02, R03 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | placed: tile +5.5 ps, top +1.9 ps alone; flat estimate -266.9 ps, from a wrong tile model and a path since fixed | R02, R03, R05 |
 | Hold at SS and FF | >= 0 | not run (no clock tree yet) | |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.98% (A0); B0 not built | R02 |
 | Channels between tiles | at most 12 um | 10.584 um | R02 |
