@@ -9,6 +9,7 @@ include flow/netlist.mk
 include flow/physical.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/figures.mk
 
 place: place-tile place-top check-floorplan-tile check-floorplan-top
 

@@ -15,8 +15,8 @@ fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and 
 
 ## Targets and results
 
-Figures come from commit 41f9c4a (RTL, constraints and flow as they still stand); the run of each
-is in `runs/`. Placement figures are
+Figures come from commit 41f9c4a and the runs named in `runs/`. The RTL has changed since only by
+one register at the top (commit f5c3aca, run R05), which the bench figures include. Placement figures are
 at SS with ideal clocks, so they are estimates until the clock tree and routing are done.
 
 | Target | Limit | Measured | Run |
