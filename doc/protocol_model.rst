@@ -249,18 +249,23 @@ probed, and each must hit with the PBA of its last insert. ``room_for_two`` is
 driven directly by the ``backpressure`` run, in which one lane alternates hits
 and misses with ``md_rec_ready`` low until its record queue fills.
 
-Two cases are covered only indirectly.
+Two more cases are checked directly.
 
-- ``probe_after_insert``. The allocation bypass serves insert reads too, and
-  the back-to-back inserts of ``evict`` check it there. For a probe, the probe
-  and insert sweep of ``evict`` passes through the adjacent probe and insert,
-  but it accepts either outcome at each offset and checks only that a later
-  insert never turns a miss into a hit. A bypass missing for probes alone
-  would move the crossover by one cycle and still pass.
-- ``rob_stop_margin``. The ``backpressure`` run holds ``md_rec_ready`` low while
-  the lanes run with random gaps, so a lane reaches the stop threshold at full
-  rate only by chance. The ROB itself is checked only through the records at the
-  port.
+- ``probe_after_insert``. The ``evict`` run takes, in every slice, one insert at
+  offsets of -4 to +2 edges from the block's last beat, with the insert path
+  idle and no other probe at the slice. Offsets up to 0 must hit and +1 and +2
+  must miss, as the interface specification states. With the bypass removed
+  for probes alone, in a scratch copy of the RTL, the case fails in every slice.
+- ``rob_stop_margin``. The ``backpressure`` run drives one lane at a time at full
+  rate with every block a miss and ``md_rec_ready`` low. The lane must stop
+  between blocks after 54 to 59 blocks and must not stop earlier, and every
+  record must leave once, in order, when ready returns. The RTL stops at 59.
+
+Note that the reorder buffer's own stop condition (two blocks held) cannot be
+reached at the ports in the design as built. The coalescer keeps writing records
+while the record queue holds up to 61, and the record queue's threshold stops
+the lane at 53, so the reorder buffer never holds two blocks. The condition is
+kept as a margin, and a mutant on it would survive.
 
 What the models leave out
 -------------------------

@@ -2077,6 +2077,7 @@ module dedup_tb;
     wait_quiet();
 
     probe_insert_sweep(slice);
+    probe_insert_exact();
 
     // The sweeps below leave extents open for long stretches
     wait_quiet();
@@ -2329,6 +2330,72 @@ module dedup_tb;
       if (i % 4 == 0)
         push_block(i / 4 % LANES, swept[i], random48(), 0, 1'b0);
     wait_hosts();
+  endtask
+
+  // Case probe_after_insert. With the insert path idle and one lane alone at
+  // the slice, the probe must see an insert taken at or before the block's
+  // last beat and miss one taken an edge later. Every slice is checked.
+  task automatic probe_insert_exact();
+    logic [63:0] fp;
+    logic [47:0] pba;
+    logic [47:0] lba;
+    logic [127:0] first;
+    logic hit;
+    int lane;
+    int base;
+    int limit;
+    int taken;
+    wait_quiet();
+    command(1'b1, 1'b0);
+    wait_quiet();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lane = slice;
+      capture[lane] = 1'b1;
+      for (int offset = -4; offset <= 2; offset++) begin
+        fp = test_fp(take_bucket(slice));
+        pba = random48();
+        lba = random48();
+        captured_records[lane].delete();
+        insert_edges.delete();
+        base = now;
+        while (now < base + 60) begin
+          if (now == base + 24)
+            push_block(lane, fp, lba, 0, 1'b0);
+          if (now == base + 39 + offset)
+            push_insert(fp, pba, 1'b1);
+          @(negedge core_clk);
+        end
+        command(1'b1, 1'b0);
+        limit = now + 200;
+        while (captured_records[lane].size() == 0)
+          step(limit, "the probed block's record");
+        wait_cycles(20);
+
+        // Outcome decided by the insert's offset from the last beat
+        if (insert_edges.size() != 1) begin
+          fail("bench: probed insert not taken once");
+          taken = offset;
+        end else begin
+          taken = insert_edges[0] - last_block_edge[lane];
+        end
+        if (taken != offset)
+          fail($sformatf("bench: insert planned %0d edges after the last beat was taken %0d edges after it", offset, taken));
+        first = captured_records[lane][0];
+        hit = first == extent_record(lba, pba, 1);
+        if (captured_records[lane].size() != 1 || (!hit && first != block_record(lba, fp)))
+          fail($sformatf("probe_after_insert in slice %0d at offset %0d: %0d records, first %s",
+                         slice, offset, captured_records[lane].size(), describe(first)));
+        else if (hit != (taken <= 0))
+          fail($sformatf("probe_after_insert in slice %0d: an insert taken %0d edges after the last beat was %s",
+                         slice, taken, hit ? "seen" : "missed"));
+        if (hit)
+          model_hits[lane]++;
+        else
+          model_misses[lane]++;
+        model_records[lane]++;
+      end
+      capture[lane] = 1'b0;
+    end
   endtask
 
   // Counters against the model, reads and clears in the cycle of an increment
@@ -3064,6 +3131,8 @@ module dedup_tb;
     wait_quiet();
     for (int lane = 0; lane < LANES; lane++)
       record_queue_fill(lane);
+    for (int lane = 0; lane < LANES; lane++)
+      rob_stop_margin(lane);
   endtask
 
   // One lane alone with md_rec_ready low. A hit followed by a miss gives two
@@ -3096,6 +3165,64 @@ module dedup_tb;
     record_hold = 1'b0;
     queue_watch[lane] = 1'b0;
     wait_quiet();
+  endtask
+
+  // Case rob_stop_margin. One lane at full rate, every block a miss, with
+  // md_rec_ready low from before its first block. The lane may stop only once
+  // 53 records are in its queue, and must stop before the block after the one
+  // in flight then. Up to five records wait beyond the queue, so the lane takes
+  // 54 to 59 blocks, and every one of them must reach the record queue.
+  task automatic rob_stop_margin(int lane);
+    int fewest;
+    int most;
+    int first_beats;
+    int beats;
+    int blocks;
+    int limit;
+    fewest = RECORD_QUEUE - RECORD_STOP_FREE + 2;
+    most = fewest + RECORD_OUTPUT_PLACES;
+    command(1'b1, 1'b0);
+    wait_quiet();
+
+    queue_written[lane].delete();
+    queue_taken[lane] = 0;
+    queue_peak[lane] = LONG_AGO;
+    queue_watch[lane] = 1'b1;
+    record_hold = 1'b1;
+    wait_cycles(2);
+    seen_records[lane].delete();
+    first_beats = beats_accepted[lane];
+    stall_cycles[lane] = 0;
+    for (int i = 0; i < most + 12; i++)
+      push_block(lane, new_block_fp(), random48(), 0, 1'b0);
+
+    // Full rate until the stop, which falls between blocks
+    limit = now + (most + 12) * BLOCK_BEATS + 400;
+    while (stall_run[lane] < 300 && now < limit) begin
+      if (lane_tvalid[lane] && !lane_tready[lane] && host_beat[lane] != 0)
+        fail($sformatf("rob_stop_margin: lane %0d stalled at beat %0d of a block", lane, host_beat[lane]));
+      @(negedge core_clk);
+    end
+    beats = beats_accepted[lane] - first_beats;
+    blocks = beats / BLOCK_BEATS;
+    if (stall_run[lane] < 300)
+      fail($sformatf("rob_stop_margin: lane %0d did not stop with md_rec_ready low, %0d blocks taken", lane, blocks));
+    else if (stall_cycles[lane] != stall_run[lane])
+      fail($sformatf("rob_stop_margin: lane %0d stalled before its record queue filled", lane));
+    if (beats % BLOCK_BEATS != 0)
+      fail($sformatf("rob_stop_margin: lane %0d stopped %0d beats into a block", lane, beats % BLOCK_BEATS));
+    if (blocks < fewest || blocks > most)
+      fail($sformatf("rob_stop_margin: lane %0d took %0d blocks after md_rec_ready fell, expected %0d to %0d",
+                     lane, blocks, fewest, most));
+    note($sformatf("lane %0d took %0d blocks at full rate before stopping with md_rec_ready low", lane, blocks));
+    check_counters($sformatf("with lane %0d stopped", lane));
+
+    // Every record once and in order after the release
+    record_hold = 1'b0;
+    wait_quiet();
+    queue_watch[lane] = 1'b0;
+    if (seen_records[lane].size() != most + 12)
+      fail($sformatf("rob_stop_margin: lane %0d gave %0d records for %0d blocks", lane, seen_records[lane].size(), most + 12));
   endtask
 
   // Short, long and lost blocks between good ones
