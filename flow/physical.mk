@@ -5,10 +5,18 @@ PHYSICAL_TILE = build/dedup_tile
 PHYSICAL_TOP = build/dedup_top
 PHYSICAL_LIB = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/pins.tcl flow/lib/reports.tcl
 
+# Stream-out uses the kit's own cell layouts, and the way macros have no layout.
+PHYSICAL_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PHYSICAL_KLAYOUT_LEFS = $(PHYSICAL_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PHYSICAL_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PHYSICAL_PLATFORM)/lef/fakeram_256x128.lef
+PHYSICAL_GDS = $(foreach vt,R L SL,$(PHYSICAL_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # The GUI draws the layout pictures offscreen. A session that hangs is stopped after ten minutes.
 PHYSICAL_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1200 timeout 600 openroad -threads 4 -gui -no_init flow/lib/image.tcl
 
 .PHONY: floorplan-tile pdn-tile place-tile abstract-tile check-floorplan-tile
+.PHONY: cts-tile route-tile final-tile views-tile
 .PHONY: floorplan-top pdn-top place-top check-floorplan-top
 
 # TILE
@@ -45,6 +53,60 @@ abstract-tile: place-tile
 
 check-floorplan-tile: place-tile
 	env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) scripts/check_floorplan.tcl
+
+cts-tile: place-tile
+	python3 flow/stage.py $(PHYSICAL_TILE)/6_1_cts.stamp \
+		--inputs $(PHYSICAL_TILE)/5_place.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/dedup_tile/clock.tcl \
+		--outputs $(PHYSICAL_TILE)/6_1_cts.odb \
+		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/6_1_cts.log flow/dedup_tile/clock.tcl
+	python3 flow/stage.py $(PHYSICAL_TILE)/6_cts.stamp \
+		--inputs $(PHYSICAL_TILE)/6_1_cts.odb constraints/dedup_tile.shift.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/shift_hold.tcl \
+		--outputs $(PHYSICAL_TILE)/6_cts.odb \
+		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/6_cts.log flow/lib/shift_hold.tcl
+
+route-tile: cts-tile
+	python3 flow/stage.py $(PHYSICAL_TILE)/7_route.stamp \
+		--inputs $(PHYSICAL_TILE)/6_cts.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/dedup_tile/route.tcl \
+		--outputs $(PHYSICAL_TILE)/7_route.odb \
+		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/dedup_tile/route.tcl
+
+final-tile: route-tile
+	python3 flow/stage.py $(PHYSICAL_TILE)/8_final.stamp \
+		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_LIB) flow/dedup_tile/setup.tcl flow/dedup_tile/finish.tcl \
+		--outputs $(PHYSICAL_TILE)/8_final.odb $(PHYSICAL_TILE)/8_final.def \
+		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/8_final.log flow/dedup_tile/finish.tcl
+	python3 flow/stage.py $(PHYSICAL_TILE)/klayout.stamp \
+		--inputs $(PHYSICAL_KLAYOUT_LEFS) \
+		--outputs $(PHYSICAL_TILE)/klayout.lyt \
+		-- python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PHYSICAL_PLATFORM)/KLayout/asap7.lyt \
+			--output $(PHYSICAL_TILE)/klayout.lyt --reference-dir $(PHYSICAL_TILE) \
+			--lef-files $(PHYSICAL_KLAYOUT_LEFS)
+	python3 flow/stage.py $(PHYSICAL_TILE)/8_final_gds.stamp \
+		--inputs $(PHYSICAL_TILE)/8_final.def $(PHYSICAL_TILE)/klayout.lyt \
+		--outputs $(PHYSICAL_TILE)/8_final.gds \
+		-- env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dedup_tile \
+			-rd in_def=$(PHYSICAL_TILE)/8_final.def -rd in_files="$(PHYSICAL_GDS)" -rd seal_file= \
+			-rd out_file=$(PHYSICAL_TILE)/8_final.gds -rd tech_file=$(PHYSICAL_TILE)/klayout.lyt -rd layer_map= \
+			-r $(FLOW_HOME)/util/def2stream.py
+	python3 flow/stage.py $(PHYSICAL_TILE)/8_final_image.stamp \
+		--inputs $(PHYSICAL_TILE)/8_final.odb flow/lib/image.tcl \
+		--outputs $(PHYSICAL_TILE)/reports/final/layout.png \
+		-- env IMAGE_DB=$(PHYSICAL_TILE)/8_final.odb IMAGE_PNG=$(PHYSICAL_TILE)/reports/final/layout.png $(PHYSICAL_IMAGE)
+
+views-tile: final-tile
+	python3 flow/stage.py $(PHYSICAL_TILE)/views_ss.stamp \
+		--inputs $(PHYSICAL_TILE)/8_final.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/views.tcl \
+		--outputs $(PHYSICAL_TILE)/views/dedup_tile.lef $(PHYSICAL_TILE)/views/dedup_tile_ss.lib \
+		-- env DESIGN=dedup_tile CORNER=ss $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/views_ss.log flow/lib/views.tcl
+	python3 flow/stage.py $(PHYSICAL_TILE)/views_ff.stamp \
+		--inputs $(PHYSICAL_TILE)/8_final.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/views.tcl \
+		--outputs $(PHYSICAL_TILE)/views/dedup_tile_ff.lib \
+		-- env DESIGN=dedup_tile CORNER=ff $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/views_ff.log flow/lib/views.tcl
 
 # TOP
 floorplan-top: scan-top abstract-tile

@@ -15,6 +15,8 @@ R02    First placement, both levels           placement   tile +5.5  tile 0    n
 R03    Per-unit reset registers kept          placement   top +1.9   top 0     n/r     n/r       n/r    top die 99,832
 R04    Bench, coverage and mutants            RTL         n/r        n/r       n/r     n/r       n/r    n/r
 R05    Flat timing estimate, both levels      placement   -266.9     -3,131    -16.4   n/r       n/r    n/r
+R06    Tile clock tree                        clock tree  +0.3       0         +3.6    n/r       n/r    n/r
+R06    Tile global route with repair          global rt   -307.4     -2,262    +4.1    n/r      n/r    n/r
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold, global-route overflow and DRC are first measured after the clock
@@ -22,5 +24,5 @@ tree and routing, which have not been run yet. Synthesis area is the mapped netl
 with macros (tile) or with the tiles as black boxes (top).
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
-``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``. R03's top slack leaves out paths through
+``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``. R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed levels are in ``pictures/``.

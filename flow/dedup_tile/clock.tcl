@@ -1,0 +1,206 @@
+source flow/dedup_tile/setup.tcl
+source flow/lib/timing.tcl
+
+define_corners ss ff
+read_corner_liberty ss $macro_libs
+read_corner_liberty ff $macro_libs
+read_db $build_dir/5_place.odb
+read_checked_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# The tree is routed on M4 and M5, whose resistance is well below the platform's clock estimate.
+set_wire_rc -clock -layer M5
+
+# The kit's clock-slew limit, held at the slow corner while the tree is built and repaired.
+set_max_transition -clock_path 60 [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# TILE REGIONS
+# No horizontal layer crosses the way macros, so a clock net with registers in both macro
+# channels detours around the middle pair, and the tree builder does not see it (a queue entry's
+# leaf net came out at 55 fF with a 640 ps edge). The registers are therefore grouped by the part
+# of the tile that holds them: the west channel, the east channel, the rows above the macros and
+# the logic below them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set macro_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $macro_boxes]
+set split [expr {([[lindex $macro_boxes 1] xMax] + [[lindex $macro_boxes 2] xMin]) / 2}]
+set band_low [[lindex $macro_boxes 0] yMin]
+set band_high [[lindex $macro_boxes 0] yMax]
+
+proc tile_region {inst} {
+  global split band_low band_high
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y > $band_high} {
+    return north
+  } elseif {$y < $band_low} {
+    return south
+  } elseif {$x < $split} {
+    return west
+  }
+  return east
+}
+
+# CLOCK GATES
+# Each clock gate is copied once for every region that holds its registers, and each copy sits at
+# the centre of its own registers.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set parts [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend parts [tile_region [$iterm getInst]] $iterm
+    }
+  }
+
+  set master [$gate getMaster]
+  set copy $gate
+  dict for {region sinks} $parts {
+    if {$copy eq ""} {
+      set copy [odb::dbInst_create $block $master [$gate getName]_$region]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated getName]_$region]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+      }
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      set box [[$sink getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    $copy setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] \
+      [expr {$y / [llength $sinks] - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    set copy ""
+  }
+}
+detailed_placement
+
+# WAY MACRO CLOCKS
+# The tree builder would give the way macros a branch of their own, which reaches them well
+# before the registers. Their clock pins are taken off the net here and fed from the register
+# tree once it is built.
+set way_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend way_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# TREE
+# With two corners loaded the tree builder takes its dummy loads from the fast libraries and then
+# fails to find their cells among the masters (CTS-0118), so it balances without them. The root
+# nets get no double spacing, which the global router would otherwise drop one net at a time in
+# the crowded channel.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# A strong buffer beside the clock pin takes the wire to the root off the port's own driver.
+set port [[$block findBTerm core_clk] getBBox]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net core_clk \
+  -location [list [expr {[$port xMax] / double($dbu) + 1.0}] [expr {[$port yMin] / double($dbu)}]] \
+  -buffer_name clkbuf_port -net_name clknet_port
+
+# Leaf buffers of the ungated tree are the buffers below core_clk, before any clock gate, that
+# drive register clock pins.
+set leaves {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    lappend nets $output
+    foreach load [$output getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+
+# Each macro gets a copy of the leaf buffer nearest its clock pin, fed from the same net, so that
+# it is clocked with the registers around it.
+foreach iterm $way_clocks {
+  set pin [$iterm getBBox]
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set source [[$nearest findITerm A] getNet]
+  $iterm connect $source
+  set way [[$iterm getInst] getName]
+  set location [list [expr {[$pin xMin] / double($dbu)}] [expr {[$pin yMin] / double($dbu)}]]
+  insert_buffer -buffer_cell [[$nearest getMaster] getName] -net [$source getName] \
+    -load_pins [list $way/clk] -location $location \
+    -buffer_name clkbuf_way_[string map {. _} $way] -net_name clknet_way_[string map {. _} $way]
+}
+detailed_placement
+
+# TIMING AFTER THE TREE
+# The port budgets follow the tree's mean arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_checked_sdc $func_sdc
+set_max_transition -clock_path 60 [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_arrivals core_clk scan_en
+report_corner_slack
+
+# REPAIR
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 6
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# CHECKS
+global_connect
+check_legal
+check_macros
+check_supply
+check_constrained
+
+report_clock_arrivals core_clk scan_en
+report_corner_slack
+report_placed $build_dir/reports/cts
+finish_stage $build_dir/6_1_cts.odb
