@@ -41,9 +41,15 @@ with twelve runs, constraints for `func` and `shift` at both levels, synthesis, 
 (eight chains a level, tile chains threaded through the top), floorplan, power grid and placement of
 both levels within 5% of the period.
 
-Open: clock trees, routing, GDS, the hand-off views and the first full sign-off run of each level;
-the B0 outline; gate-level simulation, scan shift simulation, the four-state reset simulation, flat
-timing and the other own scripts that `make signoff` will run. Nothing is signed off. The router's
+In progress: the tile's clock tree is built and meets timing (R06); its global route completes but
+setup is at -307 ps after repair, so detailed routing has not started. The project's own checks
+exist and run on the current netlists: scan shift through every chain (passes at both levels),
+the four-state reset simulation (passes on RTL; the synthesized netlists fail on an X-pessimism
+artefact listed in `signoff/pending`), design figures and flat timing (estimates until routing).
+
+Open: routing, GDS, the hand-off views and the first full sign-off run of each level; the top's
+clock tree and routing; the B0 outline and the A0/B0 pin comparison; `make signoff`. Nothing is
+signed off. The router's
 reset-register mutant survives (its one-cycle effect is masked by the hop register's reset at every
 legal reset length); it stays listed.
 
@@ -59,6 +65,7 @@ the project needs and does not contain. Only SIGNOFF PASS from `signoff` counts 
 | `make test` | The CI gate: lock, design, bench, mutants and coverage; the tile through placement with its floorplan check; `signoff run --early` on both levels |
 | `make place` | Both levels through placement, with the floorplan checks |
 | `make model` | The two Murphi models and the reference model's self test |
+| `make check-scan-tile check-scan-top check-xprop check-figures` | The project's own checks |
 
 Stages rerun only when the content of their inputs changes (`flow/stage.py`). Outputs go to
 `build/`.
