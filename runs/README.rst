@@ -16,7 +16,8 @@ R03    Per-unit reset registers kept          placement   top +1.9   top 0     n
 R04    Bench, coverage and mutants            RTL         n/r        n/r       n/r     n/r       n/r    n/r
 R05    Flat timing estimate, both levels      placement   -266.9     -3,131    -16.4   n/r       n/r    n/r
 R06    Tile clock tree                        clock tree  +0.3       0         +3.6    n/r       n/r    n/r
-R06    Tile global route with repair          global rt   -307.4     -2,262    +4.1    n/r      n/r    n/r
+R06    Tile global route with repair          global rt   -1.4       -1.4      +6.7    n/r       n/r    n/r
+R06    Tile detailed route and fill           routed      -81.7      -1,279    -5.3    n/r       0      tile die 17,544
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold, global-route overflow and DRC are first measured after the clock

@@ -2,8 +2,8 @@ R06: tile clock tree and first global route
 ===========================================
 
 The placed tile (R02) was taken through clock tree synthesis, setup and hold repair with the SS and
-FF corners loaded, hold repair in shift mode, and global routing with timing repair. Detailed
-routing was not started, because timing after global routing is far from met.
+FF corners loaded, hold repair in shift mode, and global routing with timing repair. The first route attempt was stopped at global
+routing, because timing was far from met. The second reached detailed routing.
 
 Clock tree
 ----------
@@ -38,14 +38,29 @@ After repair           -307.4            -2,262         +4.1
 Part of the loss came from the repair itself: repair places its buffers on straight estimates,
 detailed placement moves those that land on a macro, and the incremental router then detoured the
 changed nets. A full route of the same placement gave about -50 ps. The route stage therefore
-follows each repair pass with a full route. Its result has not been measured yet.
+follows each repair pass with a full route, which brought setup to -1.4 ps at global route.
 
 The worst endpoints in the first repair pass were the way macros' write-data pins
 (``u_way1.u_ram/wd_in[41]``): the queue head's 118-bit word fans out to all four macros, which span
-the tile's width. The full diagnosis is not done. Detailed routing, fill, the GDS, the tile's
-views and the first full sign-off run are not run yet. The routing stage also stopped on a
-deprecated option of the detailed router (DRT-0509), which must be changed to
-``set_routing_layers`` before it runs.
+the tile's width. Detailed routing then finished with no router violations (0 after the eighth iteration, 1,803 s
+for the whole route stage, 5.9 GB peak). The final stage added fill in the threshold voltage of each
+gap's neighbours and wrote the database, DEF and GDS. With the routed wires::
+
+    core_clk ss: mean arrival 305.6 ps, spread 74.2 ps, 1505 port registers within 36.2 ps
+    ss: setup worst slack -81.7, TNS -1279.2; hold worst slack 15.2, TNS 0.0 (ps)
+    ff: setup worst slack 201.6, TNS 0.0; hold worst slack -5.3, TNS -5.3 (ps)
+
+=====================  ================  =============  =============
+Point                  SS setup (ps)     SS TNS (ps)    FF hold (ps)
+=====================  ================  =============  =============
+Global route, repair   -1.4              -1.4           +6.7
+Detailed route         -81.7             -1,279         -5.3
+=====================  ================  =============  =============
+
+These are the flow's figures, not sign-off's. The tile's first full sign-off run, the ECO stage for
+the remaining setup and hold misses, and a diagnosis of the 80 ps lost between global and detailed
+routing are still to come. Port registers at SS lie within 36.2 ps of the mean, over the 30 ps that
+sign-off allows at ASAP7 when 5% of the period does not apply.
 
 Also seen: the kit's FF library of the RVT SIMPLE cells is the 250407 release, whose XOR2, XNOR2
 and HAxp5 arcs differ from the SS library (STA-1111), so FF timing of those cells in two-corner

@@ -3,11 +3,20 @@ source flow/dedup_tile/setup.tcl
 read_db $build_dir/7_route.odb
 
 # FILL
-# Plain fill only. Decap placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fill only, since decap placed after routing can break spacing to the wires. Each gap is
+# filled in the threshold voltage of its neighbours.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_legal
 check_supply
+
+# CELLS
+file mkdir $build_dir/reports/final
+report_cell_usage -verbose -file $build_dir/reports/final/cell_usage.rpt
 
 # DATABASE
 # The database and the DEF are written before any extraction, which would drop the router's

@@ -41,8 +41,9 @@ with twelve runs, constraints for `func` and `shift` at both levels, synthesis, 
 (eight chains a level, tile chains threaded through the top), floorplan, power grid and placement of
 both levels within 5% of the period.
 
-In progress: the tile's clock tree is built and meets timing (R06); its global route completes but
-setup is at -307 ps after repair, so detailed routing has not started. The project's own checks
+In progress: the tile is routed with no router violations and has a GDS (R06), at -81.7 ps of
+setup at SS and -5.3 ps of hold at FF by the flow's own figures; its ECO and first full sign-off run
+are next. The project's own checks
 exist and run on the current netlists: scan shift through every chain (passes at both levels),
 the four-state reset simulation (passes on RTL; the synthesized netlists fail on an X-pessimism
 artefact listed in `signoff/pending`), design figures and flat timing (estimates until routing).
