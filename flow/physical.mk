@@ -70,12 +70,18 @@ route-tile: cts-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_route.stamp \
 		--inputs $(PHYSICAL_TILE)/6_cts.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
 			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/dedup_tile/route.tcl \
-		--outputs $(PHYSICAL_TILE)/7_route.odb \
+		--outputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/dedup_tile/route.tcl
 
 final-tile: route-tile
+	python3 flow/stage.py $(PHYSICAL_TILE)/7_route_swaps.stamp \
+		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
+			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/vt_swap.tcl \
+		--outputs $(PHYSICAL_TILE)/7_route.swaps \
+		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route_swaps.log flow/lib/vt_swap.tcl
 	python3 flow/stage.py $(PHYSICAL_TILE)/8_final.stamp \
-		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_LIB) flow/dedup_tile/setup.tcl flow/dedup_tile/finish.tcl \
+		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.swaps \
+			$(PHYSICAL_LIB) flow/dedup_tile/setup.tcl flow/dedup_tile/finish.tcl \
 		--outputs $(PHYSICAL_TILE)/8_final.odb $(PHYSICAL_TILE)/8_final.def \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/8_final.log flow/dedup_tile/finish.tcl
 	python3 flow/stage.py $(PHYSICAL_TILE)/klayout.stamp \

@@ -186,7 +186,12 @@ report_clock_arrivals core_clk scan_en
 report_corner_slack
 
 # REPAIR
+# Case analysis on scan_en hides its net from repair_design, which then leaves the enable's slew
+# over the limit at every gate copy, so it is lifted for this step.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_checked_sdc $func_sdc
+set_max_transition -clock_path 60 [all_clocks]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 6
 detailed_placement

@@ -31,9 +31,12 @@ report_corner_slack
 # Repair places its buffers on straight estimates, detailed placement moves those that land on a
 # macro, and the incremental router then detoured the changed nets badly (-307 ps, where a full
 # route of the same placement gave -50 ps). Each repair is therefore followed by a full route,
-# and a second pass repairs what the first one's route revealed.
+# and a second pass repairs what the first one's route revealed. The scan enable is repaired
+# with its case analysis lifted, as at the clock tree.
 foreach pass {1 2} {
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  read_checked_sdc $func_sdc
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 6
   detailed_placement
