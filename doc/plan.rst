@@ -424,6 +424,16 @@ port registers within the skew bound of the sign-off timing check around that
 mean. The insertion delay that the SoC must balance is given in the
 integration notes.
 
+The tile budgets count from the tile's own mean arrival, which lies about
+300 ps (SS) behind its ``core_clk`` pin. At the top the tile pins are therefore
+fed by a branch of their own, a two-level tree of equal arms from the port
+buffer, and each register tree of the top is delayed behind its port buffer by
+a chain of buffers until its mean arrival at SS equals the tile pins' arrival
+plus the tile's mean arrival. The tile's mean arrival at each corner is
+written beside its timing model. The record macros' clock pins are taken off
+the tree before it is built and fed from copies of the nearest leaf buffers,
+as the way macros are inside the tile.
+
 In ``shift`` mode ``scan_clk`` runs at 100 MHz on both clock ports, with
 ``scan_en`` and ``test_mode`` at 1. Every clock gate is a ``clock_gate``
 wrapper of ``ICGx1_ASAP7_75t_L`` with its test enable driven by ``scan_en``.

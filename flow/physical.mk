@@ -10,14 +10,26 @@ PHYSICAL_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PHYSICAL_KLAYOUT_LEFS = $(PHYSICAL_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PHYSICAL_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PHYSICAL_PLATFORM)/lef/fakeram_256x128.lef
+PHYSICAL_TOP_KLAYOUT_LEFS = $(PHYSICAL_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PHYSICAL_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PHYSICAL_PLATFORM)/lef/fakeregfile_64x64.lef $(PHYSICAL_TILE)/views/dedup_tile.lef
 PHYSICAL_GDS = $(foreach vt,R L SL,$(PHYSICAL_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The GUI draws the layout pictures offscreen. A session that hangs is stopped after ten minutes.
 PHYSICAL_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1200 timeout 600 openroad -threads 4 -gui -no_init flow/lib/image.tcl
 
+define tile_view
+python3 flow/stage.py $(PHYSICAL_TILE)/views_$(1).stamp \
+		--inputs $(PHYSICAL_TILE)/8_final.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/views.tcl \
+		--outputs $(PHYSICAL_TILE)/views/dedup_tile_$(1).lib $(PHYSICAL_TILE)/views/dedup_tile_$(1).arrival \
+			$(if $(filter ss,$(1)),$(PHYSICAL_TILE)/views/dedup_tile.lef) \
+		-- env DESIGN=dedup_tile CORNER=$(1) $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/views_$(1).log flow/lib/views.tcl
+endef
+
 .PHONY: floorplan-tile pdn-tile place-tile abstract-tile check-floorplan-tile
 .PHONY: cts-tile route-tile final-tile views-tile
-.PHONY: floorplan-top pdn-top place-top check-floorplan-top
+.PHONY: floorplan-top pdn-top place-top check-floorplan-top cts-top route-top final-top
 
 # TILE
 floorplan-tile: scan-tile
@@ -45,11 +57,11 @@ place-tile: pdn-tile
 		-- env IMAGE_DB=$(PHYSICAL_TILE)/5_place.odb IMAGE_PNG=$(PHYSICAL_TILE)/reports/place/layout.png $(PHYSICAL_IMAGE)
 
 abstract-tile: place-tile
-	python3 flow/stage.py $(PHYSICAL_TILE)/views.stamp \
+	python3 flow/stage.py $(PHYSICAL_TILE)/abstract.stamp \
 		--inputs $(PHYSICAL_TILE)/5_place.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
 			flow/dedup_tile/setup.tcl flow/dedup_tile/abstract.tcl \
-		--outputs $(PHYSICAL_TILE)/views/dedup_tile.lef $(PHYSICAL_TILE)/views/dedup_tile_ss.lib \
-		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/views.log flow/dedup_tile/abstract.tcl
+		--outputs $(PHYSICAL_TILE)/abstract/dedup_tile.lef $(PHYSICAL_TILE)/abstract/dedup_tile_ss.lib \
+		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/abstract.log flow/dedup_tile/abstract.tcl
 
 check-floorplan-tile: place-tile
 	env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) scripts/check_floorplan.tcl
@@ -69,18 +81,23 @@ cts-tile: place-tile
 route-tile: cts-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_route.stamp \
 		--inputs $(PHYSICAL_TILE)/6_cts.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
-			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/dedup_tile/route.tcl \
+			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/route.tcl \
 		--outputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef \
-		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/dedup_tile/route.tcl
+		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/lib/route.tcl
 
 final-tile: route-tile
-	python3 flow/stage.py $(PHYSICAL_TILE)/7_route_swaps.stamp \
+	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco.stamp \
 		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
+			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/dedup_tile/eco.tcl \
+		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
+		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/dedup_tile/eco.tcl
+	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco_swaps.stamp \
+		--inputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef constraints/dedup_tile.func.sdc \
 			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/vt_swap.tcl \
-		--outputs $(PHYSICAL_TILE)/7_route.swaps \
-		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route_swaps.log flow/lib/vt_swap.tcl
+		--outputs $(PHYSICAL_TILE)/7_eco.swaps \
+		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco_swaps.log flow/lib/vt_swap.tcl
 	python3 flow/stage.py $(PHYSICAL_TILE)/8_final.stamp \
-		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.swaps \
+		--inputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.swaps \
 			$(PHYSICAL_LIB) flow/dedup_tile/setup.tcl flow/dedup_tile/finish.tcl \
 		--outputs $(PHYSICAL_TILE)/8_final.odb $(PHYSICAL_TILE)/8_final.def \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/8_final.log flow/dedup_tile/finish.tcl
@@ -102,20 +119,14 @@ final-tile: route-tile
 		--outputs $(PHYSICAL_TILE)/reports/final/layout.png \
 		-- env IMAGE_DB=$(PHYSICAL_TILE)/8_final.odb IMAGE_PNG=$(PHYSICAL_TILE)/reports/final/layout.png $(PHYSICAL_IMAGE)
 
+# Each corner's timing model is written in a session of its own.
 views-tile: final-tile
-	python3 flow/stage.py $(PHYSICAL_TILE)/views_ss.stamp \
-		--inputs $(PHYSICAL_TILE)/8_final.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
-			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/views.tcl \
-		--outputs $(PHYSICAL_TILE)/views/dedup_tile.lef $(PHYSICAL_TILE)/views/dedup_tile_ss.lib \
-		-- env DESIGN=dedup_tile CORNER=ss $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/views_ss.log flow/lib/views.tcl
-	python3 flow/stage.py $(PHYSICAL_TILE)/views_ff.stamp \
-		--inputs $(PHYSICAL_TILE)/8_final.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
-			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/views.tcl \
-		--outputs $(PHYSICAL_TILE)/views/dedup_tile_ff.lib \
-		-- env DESIGN=dedup_tile CORNER=ff $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/views_ff.log flow/lib/views.tcl
+	$(call tile_view,ss)
+	$(call tile_view,tt)
+	$(call tile_view,ff)
 
 # TOP
-floorplan-top: scan-top abstract-tile
+floorplan-top: scan-top views-tile
 	python3 flow/stage.py $(PHYSICAL_TOP)/3_floorplan.stamp \
 		--inputs $(PHYSICAL_TOP)/2_scan.v $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
 			flow/dedup_top/setup.tcl flow/dedup_top/floorplan.tcl flow/dedup_top/pins.tcl \
@@ -141,3 +152,46 @@ place-top: pdn-top
 
 check-floorplan-top: place-top
 	env DESIGN=dedup_top $(PHYSICAL_OPENROAD) scripts/check_floorplan.tcl
+
+cts-top: place-top
+	python3 flow/stage.py $(PHYSICAL_TOP)/6_1_cts.stamp \
+		--inputs $(PHYSICAL_TOP)/5_place.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/dedup_top/clock.tcl \
+		--outputs $(PHYSICAL_TOP)/6_1_cts.odb \
+		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/6_1_cts.log flow/dedup_top/clock.tcl
+	python3 flow/stage.py $(PHYSICAL_TOP)/6_cts.stamp \
+		--inputs $(PHYSICAL_TOP)/6_1_cts.odb constraints/dedup_top.shift.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/shift_hold.tcl \
+		--outputs $(PHYSICAL_TOP)/6_cts.odb \
+		-- env DESIGN=dedup_top $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/6_cts.log flow/lib/shift_hold.tcl
+
+route-top: cts-top
+	python3 flow/stage.py $(PHYSICAL_TOP)/7_route.stamp \
+		--inputs $(PHYSICAL_TOP)/6_cts.odb constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl \
+		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
+		-- env DESIGN=dedup_top $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
+
+# The tiles' cells come from the tile's own GDS, and the record macros have no layout.
+final-top: route-top final-tile
+	python3 flow/stage.py $(PHYSICAL_TOP)/8_final.stamp \
+		--inputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_LIB) flow/dedup_top/setup.tcl flow/dedup_top/finish.tcl \
+		--outputs $(PHYSICAL_TOP)/8_final.odb $(PHYSICAL_TOP)/8_final.def \
+		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/8_final.log flow/dedup_top/finish.tcl
+	python3 flow/stage.py $(PHYSICAL_TOP)/klayout.stamp \
+		--inputs $(PHYSICAL_TOP_KLAYOUT_LEFS) \
+		--outputs $(PHYSICAL_TOP)/klayout.lyt \
+		-- python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PHYSICAL_PLATFORM)/KLayout/asap7.lyt \
+			--output $(PHYSICAL_TOP)/klayout.lyt --reference-dir $(PHYSICAL_TOP) \
+			--lef-files $(PHYSICAL_TOP_KLAYOUT_LEFS)
+	python3 flow/stage.py $(PHYSICAL_TOP)/8_final_gds.stamp \
+		--inputs $(PHYSICAL_TOP)/8_final.def $(PHYSICAL_TOP)/klayout.lyt $(PHYSICAL_TILE)/8_final.gds \
+		--outputs $(PHYSICAL_TOP)/8_final.gds \
+		-- env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dedup_top \
+			-rd in_def=$(PHYSICAL_TOP)/8_final.def -rd in_files="$(PHYSICAL_GDS) $(PHYSICAL_TILE)/8_final.gds" -rd seal_file= \
+			-rd out_file=$(PHYSICAL_TOP)/8_final.gds -rd tech_file=$(PHYSICAL_TOP)/klayout.lyt -rd layer_map= \
+			-r $(FLOW_HOME)/util/def2stream.py
+	python3 flow/stage.py $(PHYSICAL_TOP)/8_final_image.stamp \
+		--inputs $(PHYSICAL_TOP)/8_final.odb flow/lib/image.tcl \
+		--outputs $(PHYSICAL_TOP)/reports/final/layout.png \
+		-- env IMAGE_DB=$(PHYSICAL_TOP)/8_final.odb IMAGE_PNG=$(PHYSICAL_TOP)/reports/final/layout.png $(PHYSICAL_IMAGE)

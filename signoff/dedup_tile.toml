@@ -3,8 +3,8 @@ design = "designs/dedup_tile.json"
 
 [files]
 synth = "build/dedup_tile/1_synth.v"
-odb = "build/dedup_tile/6_final.odb"
-gds = "build/dedup_tile/6_final.gds"
+odb = "build/dedup_tile/8_final.odb"
+gds = "build/dedup_tile/8_final.gds"
 
 [[mode]]
 name = "func"

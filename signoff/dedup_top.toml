@@ -3,8 +3,8 @@ design = "designs/dedup_top.json"
 
 [files]
 synth = "build/dedup_top/1_synth.v"
-odb = "build/dedup_top/6_final.odb"
-gds = "build/dedup_top/6_final.gds"
+odb = "build/dedup_top/8_final.odb"
+gds = "build/dedup_top/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +22,12 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
-# The tile's views join once the tile is routed: its LEF, GDS and one Liberty model per corner.
+# The tile's views are written from its routed database, one corner a session.
 [[macro]]
 name = "dedup_tile"
+lef = "build/dedup_tile/views/dedup_tile.lef"
+gds = "build/dedup_tile/8_final.gds"
+lib = { slow = "build/dedup_tile/views/dedup_tile_ss.lib", typical = "build/dedup_tile/views/dedup_tile_tt.lib", fast = "build/dedup_tile/views/dedup_tile_ff.lib" }
 
 # Scan ports carry no function in func mode; a bound keeps every endpoint timed.
 [[timing.port]]

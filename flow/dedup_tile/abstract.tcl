@@ -11,14 +11,14 @@ source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
 # VIEWS
-file mkdir $build_dir/views
-write_timing_model -library_name dedup_tile_ss -cell_name dedup_tile $build_dir/views/dedup_tile_ss.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/views/dedup_tile.lef
+file mkdir $build_dir/abstract
+write_timing_model -library_name dedup_tile_ss -cell_name dedup_tile $build_dir/abstract/dedup_tile_ss.lib
+write_abstract_lef -bloat_occupied_layers $build_dir/abstract/dedup_tile.lef
 
 # OBSTRUCTIONS
 # write_abstract_lef also obstructs the threshold-voltage implant layers. The top routes over
 # the tile from M6 up and needs obstructions on M1 to M5 only, so the others are dropped.
-set lef [open $build_dir/views/dedup_tile.lef]
+set lef [open $build_dir/abstract/dedup_tile.lef]
 set lines [split [read $lef] \n]
 close $lef
 set kept {}
@@ -33,6 +33,6 @@ foreach line $lines {
     lappend kept $line
   }
 }
-set lef [open $build_dir/views/dedup_tile.lef w]
+set lef [open $build_dir/abstract/dedup_tile.lef w]
 puts -nonewline $lef [join $kept \n]
 close $lef

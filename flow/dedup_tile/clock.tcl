@@ -188,7 +188,7 @@ report_corner_slack
 # REPAIR
 # Case analysis on scan_en hides its net from repair_design, which then leaves the enable's slew
 # over the limit at every gate copy, so it is lifted for this step.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $test_ports]
 repair_design
 read_checked_sdc $func_sdc
 set_max_transition -clock_path 60 [all_clocks]

@@ -2,8 +2,9 @@ source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/timing.tcl
 
 define_corners ss ff
-read_corner_liberty ss $macro_libs
-read_corner_liberty ff $macro_libs
+foreach corner {ss ff} {
+  read_corner_liberty $corner [corner_macro_libs $corner]
+}
 read_db $build_dir/6_1_cts.odb
 set ::clock_tree_built 1
 read_checked_sdc [string map {.func.sdc .shift.sdc} $func_sdc]
@@ -22,6 +23,6 @@ detailed_placement
 estimate_parasitics -placement
 
 check_legal
-report_clock_arrivals scan_clk scan_en
+report_clock_arrivals scan_clk $test_ports
 report_corner_slack
 finish_stage $build_dir/6_cts.odb

@@ -18,6 +18,13 @@ file mkdir $build_dir/views
 # PARASITICS
 extract_routed $build_dir/8_final_$corner.spef $corner
 
+# CLOCK LATENCY
+# The top clocks the tile's pin early by the tile's own mean register arrival, which is written
+# beside the model of each corner.
+set arrival [open $build_dir/views/${design}_$corner.arrival w]
+puts $arrival [format %.1f [mean_clock_arrival core_clk]]
+close $arrival
+
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
 

@@ -2,9 +2,10 @@ source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/timing.tcl
 
 define_corners ss ff
-read_corner_liberty ss $macro_libs
-read_corner_liberty ff $macro_libs
-read_db $build_dir/7_route.odb
+foreach corner {ss ff} {
+  read_corner_liberty $corner [corner_macro_libs $corner]
+}
+read_db $build_dir/7_eco.odb
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -20,7 +21,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M5 -clock M4-M5
 global_route -allow_congestion
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_route.spef
+  read_spef -corner $corner $build_dir/7_eco.spef
 }
 report_corner_slack
 
@@ -33,7 +34,7 @@ repair_timing -setup -sequence vt_swap -repair_tns 100
 
 # Repair may also size a cell up, which would overlap its neighbours, so only swaps that keep
 # the width are listed.
-set swaps [open $build_dir/7_route.swaps w]
+set swaps [open $build_dir/7_eco.swaps w]
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
   set after [$inst getMaster]

@@ -50,7 +50,10 @@ foreach block $hardened_blocks {
 # GENERIC SYNTHESIS
 # Adders are not mapped to the kit's full-adder cells, whose carry chains are
 # slow at the slow corner. They are built as Kogge-Stone prefix trees instead.
-synth -top $top -flatten -noabc -latches error -extra-map +/choices/kogge-stone.v
+# State machines keep the encoding that the RTL gives them. Recoding made the pending queue's
+# two-bit fresh-way register one-hot, and the proof against the RTL then paired the one-hot
+# bits with the RTL's binary ones and failed on every register that the queue match feeds.
+synth -top $top -flatten -noabc -nofsm -latches error -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # FLOPS
