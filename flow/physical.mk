@@ -28,7 +28,7 @@ python3 flow/stage.py $(PHYSICAL_TILE)/views_$(1).stamp \
 endef
 
 .PHONY: floorplan-tile pdn-tile place-tile abstract-tile check-floorplan-tile
-.PHONY: cts-tile route-tile final-tile views-tile
+.PHONY: cts-tile route-tile eco-tile final-tile views-tile
 .PHONY: floorplan-top pdn-top place-top check-floorplan-top cts-top route-top final-top
 
 # TILE
@@ -86,18 +86,13 @@ route-tile: cts-tile
 		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/lib/route.tcl
 
 final-tile: route-tile
-	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco.stamp \
+	python3 flow/stage.py $(PHYSICAL_TILE)/7_route_swaps.stamp \
 		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
-			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/dedup_tile/eco.tcl \
-		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
-		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/dedup_tile/eco.tcl
-	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco_swaps.stamp \
-		--inputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef constraints/dedup_tile.func.sdc \
 			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/vt_swap.tcl \
-		--outputs $(PHYSICAL_TILE)/7_eco.swaps \
-		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco_swaps.log flow/lib/vt_swap.tcl
+		--outputs $(PHYSICAL_TILE)/7_route.swaps \
+		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route_swaps.log flow/lib/vt_swap.tcl
 	python3 flow/stage.py $(PHYSICAL_TILE)/8_final.stamp \
-		--inputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.swaps \
+		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.swaps \
 			$(PHYSICAL_LIB) flow/dedup_tile/setup.tcl flow/dedup_tile/finish.tcl \
 		--outputs $(PHYSICAL_TILE)/8_final.odb $(PHYSICAL_TILE)/8_final.def \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/8_final.log flow/dedup_tile/finish.tcl
@@ -118,6 +113,15 @@ final-tile: route-tile
 		--inputs $(PHYSICAL_TILE)/8_final.odb flow/lib/image.tcl \
 		--outputs $(PHYSICAL_TILE)/reports/final/layout.png \
 		-- env IMAGE_DB=$(PHYSICAL_TILE)/8_final.odb IMAGE_PNG=$(PHYSICAL_TILE)/reports/final/layout.png $(PHYSICAL_IMAGE)
+
+# The ECO on the routed database is not yet part of the main flow: its first runs left the
+# detailed route with opens and spacing violations.
+eco-tile: route-tile
+	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco.stamp \
+		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
+			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/dedup_tile/eco.tcl \
+		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
+		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/dedup_tile/eco.tcl
 
 # Each corner's timing model is written in a session of its own.
 views-tile: final-tile
@@ -165,12 +169,14 @@ cts-top: place-top
 		--outputs $(PHYSICAL_TOP)/6_cts.odb \
 		-- env DESIGN=dedup_top $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/6_cts.log flow/lib/shift_hold.tcl
 
+# One repair pass, and setup repair of the worst paths only: the full repair of the first top
+# route had not finished its first pass after an hour.
 route-top: cts-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_route.stamp \
 		--inputs $(PHYSICAL_TOP)/6_cts.odb constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
 			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl \
 		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
-		-- env DESIGN=dedup_top $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
+		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_TNS=0 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
 
 # The tiles' cells come from the tile's own GDS, and the record macros have no layout.
 final-top: route-top final-tile

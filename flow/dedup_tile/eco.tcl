@@ -33,15 +33,16 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Hold is repaired first, on the extracted parasitics alone. Once a cell is resized or buffered,
+# the nets on it are estimated again at the long-net figure above, and that hid a 4 ps miss on a
+# scan link when hold came last. It is repaired once more for what setup repair takes away.
+repair_timing -hold -hold_margin 6
+
 # The test inputs are repaired with their case analysis lifted, as in the route stage, and then
 # held at their functional value again.
 unset_case_analysis [get_ports $test_ports]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports $test_ports]
-
-# Hold is repaired before setup as well as after it. A net on a cell that setup repair resizes
-# loses its extracted parasitics for the longer estimate, which hid a 3 ps miss on a scan link.
-repair_timing -hold -hold_margin 6
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 6
 

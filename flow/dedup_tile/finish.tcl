@@ -1,11 +1,11 @@
 source flow/dedup_tile/setup.tcl
 
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
 
 # THRESHOLD-VOLTAGE SWAPS
 # The swaps found on the extracted wires keep every pin in place, so the routing stands.
-set swaps [open $build_dir/7_eco.swaps]
+set swaps [open $build_dir/7_route.swaps]
 foreach {name master} [read $swaps] {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }

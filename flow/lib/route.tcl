@@ -28,12 +28,16 @@ report_corner_slack
 # macro, and the incremental router then detoured the changed nets badly (-307 ps, where a full
 # route of the same placement gave -50 ps). Each repair is therefore followed by a full route,
 # and a second pass repairs what the first one's route revealed. The test inputs are repaired
-# with their case analysis lifted, as at the clock tree.
-foreach pass {1 2} {
+# with their case analysis lifted, as at the clock tree. A level can ask for fewer passes and
+# for setup repair of the worst paths only (REPAIR_PASSES, REPAIR_TNS), where a full repair
+# would take hours.
+set passes [expr {[info exists ::env(REPAIR_PASSES)] ? $::env(REPAIR_PASSES) : 2}]
+set tns_percent [expr {[info exists ::env(REPAIR_TNS)] ? $::env(REPAIR_TNS) : 100}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
   unset_case_analysis [get_ports $test_ports]
   repair_design
   read_checked_sdc $func_sdc
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns $tns_percent
   repair_timing -hold -hold_margin 6
   detailed_placement
   file delete -force $build_dir/reports/route/congestion.rpt

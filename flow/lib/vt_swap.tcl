@@ -5,7 +5,7 @@ define_corners ss ff
 foreach corner {ss ff} {
   read_corner_liberty $corner [corner_macro_libs $corner]
 }
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_route.odb
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -21,7 +21,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M5 -clock M4-M5
 global_route -allow_congestion
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_eco.spef
+  read_spef -corner $corner $build_dir/7_route.spef
 }
 report_corner_slack
 
@@ -34,7 +34,7 @@ repair_timing -setup -sequence vt_swap -repair_tns 100
 
 # Repair may also size a cell up, which would overlap its neighbours, so only swaps that keep
 # the width are listed.
-set swaps [open $build_dir/7_eco.swaps w]
+set swaps [open $build_dir/7_route.swaps w]
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
   set after [$inst getMaster]
