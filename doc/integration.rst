@@ -29,9 +29,11 @@ clocks.
 The port budgets below count from the mean clock arrival at the block's port
 registers, not from the clock port. The SoC must therefore balance the flops
 that drive or capture our ports against the block's insertion delay from
-``core_clk`` and from ``reg_clk``. That delay is not yet measured, because the
-clock tree is built in the next stage, and it will be given here from the top's
-clock tree.
+``core_clk`` and from ``reg_clk``. The top's trees are delayed on purpose so
+that they meet the tiles' own latency, and the flow's figures after the clock
+tree (run R08, estimated wires) put the mean arrival at the registers at about
+707 ps (SS) and 432 ps (FF) on ``core_clk`` and 728 ps (SS) and 427 ps (FF) on
+``reg_clk``. Sign-off's figures will replace these once the top is routed.
 
 In shift mode the SoC applies the scan clock (100 MHz) at both ``core_clk``
 and ``reg_clk``.

@@ -18,12 +18,18 @@ R05    Flat timing estimate, both levels      placement   -266.9     -3,131    -
 R06    Tile clock tree                        clock tree  +0.3       0         +3.6    n/r       n/r    n/r
 R06    Tile global route with repair          global rt   -1.4       -1.4      +6.7    n/r       n/r    n/r
 R06    Tile detailed route and fill           routed      -81.7      -1,279    -5.3    n/r       0      tile die 17,544
+R07    Tile rebuilt, netlist without FSM      routed      -692.0     -35,483   -7.4    n/r       0      tile die 17,544
+       recoding (flow figures)
+R07    Tile sign-off run                      sign-off    -670.7     -32,910   -7.4    n/r       0      tile die 17,544
+R08    Top clock tree with the tile branch    clock tree  -53.9      -333      -107.7  n/r       n/r    top die 99,832
+R08    Top global route before repair         global rt   -330.9     -171,206  -229.0  n/r       n/r    top die 99,832
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
-n/r: not run at that stage. Hold, global-route overflow and DRC are first measured after the clock
-tree and routing, which have not been run yet. Synthesis area is the mapped netlist's instance area
+n/r: not run at that stage. Hold is the worst at FF. R07's sign-off TNS is the sum of the 52
+missing endpoints at SS. Synthesis area is the mapped netlist's instance area
 with macros (tile) or with the tiles as black boxes (top).
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
-``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``. R03's top slack leaves out paths through
+``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
+``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``. R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed levels are in ``pictures/``.

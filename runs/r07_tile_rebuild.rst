@@ -51,3 +51,43 @@ ECO
 A scripted ECO stage (``flow/dedup_tile/eco.tcl``) works on the routed database with the extracted
 parasitics: electrical and setup repair, hold repair, legalization of the new and resized cells
 only, new wires for the touched nets, and an incremental detailed route.
+Its first runs on the real database left the detailed route with opens on four nets (two of them
+clock nets) and several thousand spacing and minimum-area violations, which the sign-off run of
+that layout showed (routing, DRC and LVS failed). Setup had come from -692.0 ps to -470.7 ps after
+one round and fell back to -568.4 ps after a second. The stage is therefore kept out of the main
+flow (``make eco-tile`` runs it alone), and the layout below is the detailed route with the
+threshold-voltage swaps only.
+
+Sign-off
+--------
+
+The swap list held 94 same-width swaps. The flow's session that chose them reported -130.9 ps
+afterwards, but sign-off's own extraction gives -670.7 ps on the same layout, so that figure of
+the flow is not to be trusted on the detoured nets. The full run (``make signoff-tile``) ends
+SIGNOFF OPEN with 24 checks passing, among them rtl, equiv, gatesim, routing (0 router
+violations), DRC, LVS, crossings, power and mutants::
+
+    open  slack       setup/func/SS -0.67073 ns, u_way2.u_ram/rd_out[112] to res_pba[7]_reg/D; 52 of 6479 endpoints miss
+                      hold/func/FF -0.00736 ns, u_insert.stage_tag[36]_reg/QN to entry_words[808]_reg/D; 70 endpoints miss
+    open  electrical  slew/func/SS: 76 pins over; worst wire5053/A 0.6168 ns (at most 0.32)
+    open  clocks      slew/func/TT: 82.896 ps (at most 60), u_fingerprint.desc_valid_q_reg/CLK; 5 of 2954 pins over
+    open  ir          drop/VSS: 1.2083 % (at most 1), 8.46 mV at clkbuf_1_0__f_core_clk (65.826, 60.48)
+
+=====================  ==========================================
+Figure                 Value
+=====================  ==========================================
+Cells as routed        20,661, utilization 52.5%
+Setup WNS              -670.7 (SS), -526.8 (TT), -458.0 (FF) ps
+Hold WNS               +5.7 (SS), +5.9 (TT), -7.4 (FF) ps
+Clock insertion        308.6 (SS), 236.7 (TT), 196.3 (FF) ps
+Port registers         within 45.5 ps of the mean (bound 50 ps)
+Power, workload        25.45 mW, of which 19.37 mW the way macros
+IR drop                1.21% (VSS)
+=====================  ==========================================
+
+The four open items are listed in ``signoff/pending``. The IR drop's cause has not been analysed.
+
+The project's own checks were run on the same results: the scan shift simulation on sign-off's
+final netlist of the tile passes on all eight chains (369 or 370 flops each), and the design
+figures give 20,661 cells with 4.3% SLVT and a register insertion delay of 308.6 ps (SS) spread
+over 81.4 ps. Four-state reset simulation and flat timing were not run on this layout.

@@ -53,7 +53,9 @@ Global route
 ------------
 
 With the repeated branch, global route took about 25 minutes and gave -393.9 ps of setup at SS
-and -227.8 ps of hold at FF (TNS -70 ns). Which paths carry those hold misses was not analysed.
+and -227.8 ps of hold at FF (TNS -70 ns). A second start of the same stage on the same database
+gave -330.9 ps and -229.0 ps, so the global route does not repeat exactly here. Which paths carry
+those hold misses was not analysed.
 The full repair that followed had not finished its first pass
 after an hour and was stopped. The route stage now runs one repair pass for the top and repairs
 setup on the worst paths only.

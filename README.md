@@ -15,44 +15,51 @@ fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and 
 
 ## Targets and results
 
-Figures come from commit 41f9c4a and the runs named in `runs/`. The RTL has changed since only by
-one register at the top (commit f5c3aca, run R05), which the bench figures include. Placement figures are
-at SS with ideal clocks, so they are estimates until the clock tree and routing are done.
+Figures come from the runs named in `runs/`. Tile figures are sign-off's, from the full run of
+the routed tile (`make signoff-tile`, R07). The top is routed by the flow but has no sign-off run
+yet, so its figures are the flow's own, with estimated or globally routed wires (R08).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | bench `workload` (R04) |
-| Probe round trip without contention | at most 11 cycles | 9 | bench `round_trip` (R04) |
-| Cells, all levels | about 104,000 | 105,498 synthesized (4 x 18,252 + 32,490), 113,182 placed (4 x 19,235 + 36,242) | R01, R03 |
+| Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | bench `workload` (R04, R07) |
+| Probe round trip without contention | at most 11 cycles | 9 | bench `round_trip` (R04, R07) |
+| Cells, all levels | about 104,000 | 104,336 synthesized (4 x 18,100 + 31,936); tile 20,661 as routed, top 35,751 as placed | R07, R08 |
 | SRAMs | 24 | 24 (16 + 8) | R03 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | placed: tile +5.5 ps, top +1.9 ps alone; flat estimate -266.9 ps, from a wrong tile model and a path since fixed | R02, R03, R05 |
-| Hold at SS and FF | >= 0 | not run (no clock tree yet) | |
-| Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.98% (A0); B0 not built | R02 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -670.7 ps (52 endpoints); top not signed off, -330.9 ps at global route | R07, R08 |
+| Hold at SS and FF | >= 0 | tile +5.7 ps (SS), -7.4 ps (FF); top not signed off | R07 |
+| Tile clock | port registers within 50 ps, clock slew 60 ps at TT | 45.5 ps, 82.9 ps; insertion 308.6 ps (SS), 196.3 ps (FF) | R07 |
+| Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.92% (A0); B0 not built | R07 |
 | Channels between tiles | at most 12 um | 10.584 um | R02 |
-| SLVT share | at most 25% of cells | 0.2% (placed) | R02, R03 |
-| Static IR drop | 1.0% tile, 2.0% top | not run | |
-| Coverage | 90% lines and branches | 100% lines, 99.58% branches | R04 |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 100% | R04 |
+| SLVT share | at most 25% of cells | tile 4.3% as routed, top 0.1% as placed | R07, R08 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 1.21% (VSS); top not run | R07 |
+| Tile power, workload | | 25.45 mW (19.3 mW of it the way macros' stated power) | R07 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (tile run) | R07 |
+| Mutants | 85% of 30, 70% of 20 | 100%, 95% (tile run) | R07 |
 
 ## Status
 
+The RTL is frozen at this pass: later changes to `rtl/` come only from a listed fault.
+
 Closed: specification, reference model and Murphi models, full RTL at `QUEUE_DEPTH` 8, testbench
-with twelve runs, constraints for `func` and `shift` at both levels, synthesis, scan insertion
-(eight chains a level, tile chains threaded through the top), floorplan, power grid and placement of
-both levels within 5% of the period.
+with twelve runs, constraints for `func` and `shift` at both levels, synthesis, scan insertion,
+floorplan, power grid and placement of both levels. The tile is routed to GDS, and its full
+sign-off run ends SIGNOFF OPEN: 24 checks pass (among them rtl, equiv, gatesim, routing, DRC and
+LVS, crossings, power and mutants) and four are open in `signoff/pending`.
 
-In progress: the tile is routed with no router violations and has a GDS (R06), at -81.7 ps of
-setup at SS and -5.3 ps of hold at FF by the flow's own figures; its ECO and first full sign-off run
-are next. The project's own checks
-exist and run on the current netlists: scan shift through every chain (passes at both levels),
-the four-state reset simulation (passes on RTL; the synthesized netlists fail on an X-pessimism
-artefact listed in `signoff/pending`), design figures and flat timing (estimates until routing).
+Open:
+- Tile setup (-670.7 ps), slew (76 pins), clock slew (5 pins) and IR drop (1.21%). Way read data
+  that the placer puts in the far macro channel is routed round the middle macro pair (R07). The
+  floorplan must change, and the ECO stage (`make eco-tile`) is not yet clean enough for the main
+  flow.
+- Top: the clock tree meets the tiles' latency but spreads over 158.6 ps, and the route with one
+  repair pass is the flow's first; GDS and the top's full sign-off run are next (R08).
+- B0 outline and the A0/B0 pin comparison; `make signoff` has not yet run through the top.
+- The router's reset-register mutant survives (its one-cycle effect is masked by the hop
+  register's reset at every legal reset length); it stays listed.
+- Four-state simulation of the synthesized netlists fails on an X-pessimism artefact, listed in
+  `signoff/pending`.
 
-Open: routing, GDS, the hand-off views and the first full sign-off run of each level; the top's
-clock tree and routing; the B0 outline and the A0/B0 pin comparison; `make signoff`. Nothing is
-signed off. The router's
-reset-register mutant survives (its one-cycle effect is masked by the hop register's reset at every
-legal reset length); it stays listed.
+Nothing is signed off.
 
 ## Use
 
@@ -65,6 +72,9 @@ the project needs and does not contain. Only SIGNOFF PASS from `signoff` counts 
 |---|---|
 | `make test` | The CI gate: lock, design, bench, mutants and coverage; the tile through placement with its floorplan check; `signoff run --early` on both levels |
 | `make place` | Both levels through placement, with the floorplan checks |
+| `make layout` | Both levels to GDS (tile through clock tree, route and fill; top after the tile) |
+| `make views` | The tile's hand-off views: abstract LEF and one timing model a corner, with its mean clock arrival |
+| `make signoff` | The full sign-off run of the tile, then of the top, then the project's own checks on their results |
 | `make model` | The two Murphi models and the reference model's self test |
 | `make check-scan-tile check-scan-top check-xprop check-figures` | The project's own checks |
 
@@ -80,7 +90,7 @@ Stages rerun only when the content of their inputs changes (`flow/stage.py`). Ou
 | `model/` | Python reference model and Murphi models |
 | `tests/cases/` | CRC vectors written by `tests/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, scan, floorplan, power grid and placement scripts |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, route, ECO and finish scripts |
 | `designs/`, `signoff/` | sign-off design files, configurations and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run table, run records and layout pictures |
