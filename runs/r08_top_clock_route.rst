@@ -59,3 +59,9 @@ those hold misses was not analysed.
 The full repair that followed had not finished its first pass
 after an hour and was stopped. The route stage now runs one repair pass for the top and repairs
 setup on the worst paths only.
+
+An early sign-off run on the top's clock-tree database, with the R07 tile's views
+(``signoff run signoff/dedup_top.toml --early build/dedup_top/6_cts.odb``), passes lock,
+placement, exceptions, constrained (19 items) and sdc, over 41,252 timed endpoints. Detailed
+routing, GDS and the top's full sign-off run have not been done, so none of the top's layout,
+timing, power or IR checks has run.

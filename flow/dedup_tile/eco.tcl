@@ -33,10 +33,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold is repaired first, on the extracted parasitics alone. Once a cell is resized or buffered,
-# the nets on it are estimated again at the long-net figure above, and that hid a 4 ps miss on a
-# scan link when hold came last. It is repaired once more for what setup repair takes away.
+# Hold is repaired first, on the extracted parasitics alone. Once repair has touched a net, the
+# net is estimated again at the long-net figure above, and that hid a 4 ps miss on a scan link
+# when hold came last. It is repaired once more for what setup repair takes away. Hold repair
+# leaves the estimator on global routes, which the stored guides do not fully cover (RSZ-0074
+# in repair_design), so it is set back to placement.
 repair_timing -hold -hold_margin 6
+est::set_parasitics_src placement
 
 # The test inputs are repaired with their case analysis lifted, as in the route stage, and then
 # held at their functional value again.
@@ -46,7 +49,7 @@ set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 6
 
-# LEGALISATION
+# LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked around the placer.
 set locked {}
 foreach inst [$block getInsts] {
@@ -90,7 +93,25 @@ if {[file exists $report_dir/congestion.rpt]} {
 }
 
 # DETAILED ROUTE
+# The router can leave a spacing violation at a way macro's edge that its own passes do not
+# clear. The nets named in such a marker lose their wires and are routed again, and one more
+# pass over them has cleared it.
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set drc [open $report_dir/drc.rpt]
+  set sources [lsort -unique [regexp -all -inline {net:[^\s]+} [read $drc]]]
+  close $drc
+  if {[llength $sources] == 0} {
+    break
+  }
+  foreach source $sources {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+}
 check_antennas -report_file $report_dir/antennas.rpt
 global_connect
 finish_stage $build_dir/7_eco.odb

@@ -38,7 +38,7 @@ yet, so its figures are the flow's own, with estimated or globally routed wires 
 
 ## Status
 
-The RTL is frozen at this pass: later changes to `rtl/` come only from a listed fault.
+The RTL is frozen at this pass. Later changes to `rtl/` are made only to fix a listed defect.
 
 Closed: specification, reference model and Murphi models, full RTL at `QUEUE_DEPTH` 8, testbench
 with twelve runs, constraints for `func` and `shift` at both levels, synthesis, scan insertion,
