@@ -91,3 +91,12 @@ The project's own checks were run on the same results: the scan shift simulation
 final netlist of the tile passes on all eight chains (369 or 370 flops each), and the design
 figures give 20,661 cells with 4.3% SLVT and a register insertion delay of 308.6 ps (SS) spread
 over 81.4 ps. Four-state reset simulation and flat timing were not run on this layout.
+
+The ECO stage was developed further on a copy of the R06 layout (flow figures, not sign-off's).
+With a full reroute of the signal nets it took setup from -235.3 ps to -132.7 ps at SS, and to
+-94.7 ps after threshold-voltage swaps, with hold met at FF (+3.0 ps), but left one M2 spacing
+violation at the west edge of ``u_way1.u_ram`` and 59 pins over the slew limit. An incremental
+route of the same edits left one violation and -223.4 ps. A second round moved setup by 100 to
+200 ps the wrong way. The stage therefore stays out of the main flow. Note also that the SDC sets
+no ``set_max_transition``: the 320 ps slew limit is Liberty's default, and the way macro's
+library sets 227 ps on its own pins.

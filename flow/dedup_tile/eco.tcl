@@ -93,25 +93,7 @@ if {[file exists $report_dir/congestion.rpt]} {
 }
 
 # DETAILED ROUTE
-# The router can leave a spacing violation at a way macro's edge that its own passes do not
-# clear. The nets named in such a marker lose their wires and are routed again, and one more
-# pass over them has cleared it.
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  set drc [open $report_dir/drc.rpt]
-  set sources [lsort -unique [regexp -all -inline {net:[^\s]+} [read $drc]]]
-  close $drc
-  if {[llength $sources] == 0} {
-    break
-  }
-  foreach source $sources {
-    set net [$block findNet [string range $source 4 end]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-}
 check_antennas -report_file $report_dir/antennas.rpt
 global_connect
 finish_stage $build_dir/7_eco.odb
