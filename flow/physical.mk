@@ -29,7 +29,7 @@ endef
 
 .PHONY: floorplan-tile pdn-tile place-tile abstract-tile check-floorplan-tile
 .PHONY: cts-tile route-tile eco-tile final-tile views-tile
-.PHONY: floorplan-top pdn-top place-top check-floorplan-top cts-top route-top final-top
+.PHONY: floorplan-top pdn-top bumps-top place-top check-floorplan-top cts-top route-top final-top
 
 # TILE
 floorplan-tile: scan-tile
@@ -143,6 +143,12 @@ pdn-top: floorplan-top
 		--outputs $(PHYSICAL_TOP)/4_pdn.odb \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/4_pdn.log flow/dedup_top/pdn.tcl
 
+# The bump sites for sign-off's IR analysis follow the M9 straps. The file is committed, since
+# sign-off reads it; this target writes it again after a change to the power grid.
+bumps-top: pdn-top
+	env ODB=$(PHYSICAL_TOP)/4_pdn.odb OUT=signoff/dedup_top.power.toml \
+		$(PHYSICAL_OPENROAD) scripts/power/bump_sites.tcl
+
 place-top: pdn-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/5_place.stamp \
 		--inputs $(PHYSICAL_TOP)/4_pdn.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
@@ -169,14 +175,16 @@ cts-top: place-top
 		--outputs $(PHYSICAL_TOP)/6_cts.odb \
 		-- env DESIGN=dedup_top $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/6_cts.log flow/lib/shift_hold.tcl
 
-# One repair pass, and setup repair of the worst paths only: the full repair of the first top
-# route had not finished its first pass after an hour.
+# No repair at global route: the full repair of the first top route had not finished its first
+# pass after an hour, and one lean pass spent over an hour on hold misses (-255 ps at FF, TNS
+# -198 ns) that come from the clock tree's spread on global-route wires (run R09). The top is
+# routed as its clock stage left it, and its misses are listed for the next pass.
 route-top: cts-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_route.stamp \
 		--inputs $(PHYSICAL_TOP)/6_cts.odb constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
 			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl \
 		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
-		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_TNS=0 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
+		-- env DESIGN=dedup_top REPAIR_PASSES=0 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
 
 # The tiles' cells come from the tile's own GDS, and the record macros have no layout.
 final-top: route-top final-tile

@@ -1,5 +1,8 @@
-include = "signoff/dedup_top.limits.toml"
+include = ["signoff/dedup_top.limits.toml", "signoff/dedup_top.power.toml"]
 design = "designs/dedup_top.json"
+# The top holds four tiles flat for the layout checks, about 120,000 cells in all: every tool gets
+# three times its usual time.
+patience = 3
 
 [files]
 synth = "build/dedup_top/1_synth.v"

@@ -19,8 +19,13 @@ foreach {layers adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -allow_congestion
+file delete -force $build_dir/reports/route/congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $build_dir/reports/route/congestion.rpt
 estimate_parasitics -global_routing
+foreach clock $clock_ports {
+  report_clock_arrivals $clock $test_ports
+}
 report_corner_slack
 
 # REPAIR ON ROUTED WIRES
@@ -51,7 +56,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 }
 write_db $build_dir/7_1_grt.odb
 
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow. The router writes its
+# report only where it finds congestion.
 if {[file exists $build_dir/reports/route/congestion.rpt]} {
   set handle [open $build_dir/reports/route/congestion.rpt]
   set overflow [regexp -all -line {^violation type:} [read $handle]]
