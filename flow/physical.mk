@@ -198,6 +198,11 @@ final-top: route-top final-tile
 		-- python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PHYSICAL_PLATFORM)/KLayout/asap7.lyt \
 			--output $(PHYSICAL_TOP)/klayout.lyt --reference-dir $(PHYSICAL_TOP) \
 			--lef-files $(PHYSICAL_TOP_KLAYOUT_LEFS)
+	# KLayout reads every LEF beside the DEF by default, and the scan stage's port LEF of the tile
+	# there would define the tile twice.
+	grep -q '<read-lef-with-def>false' $(PHYSICAL_TOP)/klayout.lyt || \
+		sed -i 's#<lefdef>#<lefdef><read-lef-with-def>false</read-lef-with-def>#' $(PHYSICAL_TOP)/klayout.lyt
+	grep -q '<read-lef-with-def>false' $(PHYSICAL_TOP)/klayout.lyt
 	python3 flow/stage.py $(PHYSICAL_TOP)/8_final_gds.stamp \
 		--inputs $(PHYSICAL_TOP)/8_final.def $(PHYSICAL_TOP)/klayout.lyt $(PHYSICAL_TILE)/8_final.gds \
 		--outputs $(PHYSICAL_TOP)/8_final.gds \
