@@ -23,13 +23,18 @@ R07    Tile rebuilt, netlist without FSM      routed      -692.0     -35,483   -
 R07    Tile sign-off run                      sign-off    -670.7     -32,910   -7.4    n/r       0      tile die 17,544
 R08    Top clock tree with the tile branch    clock tree  -53.9      -333      -107.7  n/r       n/r    top die 99,832
 R08    Top global route before repair         global rt   -330.9     -171,206  -229.0  n/r       n/r    top die 99,832
+R09    Top clock tree, R07 tile views         clock tree  -59.9      -358      -21.2   n/r       n/r    top die 99,832
+R09    Top global route, no repair            global rt   -329.2     -167,725  -255.0  0         n/r    top die 99,832
+R09    Top detailed route and fill            routed      -333.7     -162,427  -257.8  n/r       0      top die 99,832
+R09    Top sign-off run                       sign-off    -333.7     -176,900  -257.8  n/r       0      top die 99,832
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
-n/r: not run at that stage. Hold is the worst at FF. R07's sign-off TNS is the sum of the 52
-missing endpoints at SS. Synthesis area is the mapped netlist's instance area
+n/r: not run at that stage. Hold is the worst at FF. Sign-off TNS is the sum over the missing
+endpoints at SS (52 in R07, 1,763 in R09). DRC in the table is the router's count; R09's
+sign-off run found 404 markers of the deck in the power grid. Synthesis area is the mapped netlist's instance area
 with macros (tile) or with the tiles as black boxes (top).
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
 ``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
-``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``. R03's top slack leaves out paths through
-the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed levels are in ``pictures/``.
+``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``. R03's top slack leaves out paths through
+the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed and routed levels are in ``pictures/``.

@@ -19,7 +19,7 @@ check-figures:
 		SPEF_DIR=$(FIGURES_TOP_SPEF_DIR) $(FIGURES_OPENROAD) scripts/figures/figures.tcl
 
 # FLAT TIMING
-# The inputs are sign-off's own netlists and parasitics of each level. PARASITICS=none times
+# Every mode and corner runs, and the target fails if any of them does. The inputs are sign-off's own netlists and parasitics of each level. PARASITICS=none times
 # other netlists without wires, as an estimate that never counts as sign-off.
 FLAT_TILE_OUT ?= build/signoff/dedup_tile
 FLAT_TOP_OUT ?= build/signoff/dedup_top
@@ -32,7 +32,7 @@ FLAT_CORNERS ?= SS FF
 
 check-flat-timing:
 	mkdir -p $(FIGURES_BUILD)/flat_timing
-	set -o pipefail; \
+	set -o pipefail; status=0; \
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			env MODE=$$mode CORNER=$$corner PARASITICS=$(FLAT_PARASITICS) \
@@ -41,9 +41,10 @@ check-flat-timing:
 				TOP_SDC=constraints/dedup_top.$$mode.sdc TOP_FIGURES=$(FLAT_TOP_FIGURES) \
 				WORK_DIR=$(FIGURES_BUILD)/flat_timing \
 				sta -threads 4 -no_init -no_splash -exit scripts/flat_timing/flat_timing.tcl \
-				| tee $(FIGURES_BUILD)/flat_timing/$${mode}_$$corner.log || exit 1; \
+				| tee $(FIGURES_BUILD)/flat_timing/$${mode}_$$corner.log || status=1; \
 		done; \
-	done
+	done; \
+	exit $$status
 
 # Placed netlists, for a flat estimate before the levels are routed
 $(FIGURES_BUILD)/%.place.v: build/%/5_place.odb scripts/flat_timing/write_netlist.tcl

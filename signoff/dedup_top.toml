@@ -3,6 +3,9 @@ design = "designs/dedup_top.json"
 # The top holds four tiles flat for the layout checks, about 120,000 cells in all: every tool gets
 # three times its usual time.
 patience = 3
+# The register clock is divided from the core clock by the SoC and is synchronous to it, so
+# paths between the two are timed, not synchronized.
+related_clocks = [["core_clk", "reg_clk"]]
 
 [files]
 synth = "build/dedup_top/1_synth.v"
@@ -44,3 +47,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; the RTL threads the tile chains and the top's own flops join them later"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.u_sync.first_stage_reg"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_reg_sync.u_sync.first_stage_reg"]
+modes = ["func"]
+reason = "asynchronous register reset, asserted at once and released through a two-flop synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of a response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+         "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+         "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "address bits [1:0] are ignored and no writable register has a bit above 15 (interface specification, AXI4-Lite and register map)"

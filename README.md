@@ -15,26 +15,27 @@ fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and 
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`. Tile figures are sign-off's, from the full run of
-the routed tile (`make signoff-tile`, R07). The top is routed by the flow but has no sign-off run
-yet, so its figures are the flow's own, with estimated or globally routed wires (R08).
+Figures come from the runs named in `runs/`, and are sign-off's, from the full runs of the routed
+tile (`make signoff-tile`, R07) and of the routed top (`make signoff-top`, R09).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | bench `workload` (R04, R07) |
 | Probe round trip without contention | at most 11 cycles | 9 | bench `round_trip` (R04, R07) |
-| Cells, all levels | about 104,000 | 104,336 synthesized (4 x 18,100 + 31,936); tile 20,661 as routed, top 35,751 as placed | R07, R08 |
+| Cells, all levels | about 104,000 | 104,336 synthesized (4 x 18,100 + 31,936); 125,264 as routed (4 x 20,661 + 42,620), 1.20 of the plan | R07, R09 |
 | SRAMs | 24 | 24 (16 + 8) | R03 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -670.7 ps (52 endpoints); top not signed off, -330.9 ps at global route | R07, R08 |
-| Hold at SS and FF | >= 0 | tile +5.7 ps (SS), -7.4 ps (FF); top not signed off | R07 |
-| Tile clock | port registers within 50 ps, clock slew 60 ps at TT | 45.5 ps, 82.9 ps; insertion 308.6 ps (SS), 196.3 ps (FF) | R07 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -670.7 ps (52 endpoints); top -333.7 ps (1,763 endpoints) | R07, R09 |
+| Hold at SS and FF | >= 0 | tile +5.7 ps (SS), -7.4 ps (FF); top -238.7 ps (SS), -257.8 ps (FF) | R07, R09 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile 45.5 ps, 82.9 ps; top 136.3 ps, 471.4 ps | R07, R09 |
+| Clock insertion at SS | | tile 308.6 ps; top core_clk 900.9 ps, reg_clk 725.8 ps (flow figures) | R07, R09 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.92% (A0); B0 not built | R07 |
 | Channels between tiles | at most 12 um | 10.584 um | R02 |
-| SLVT share | at most 25% of cells | tile 4.3% as routed, top 0.1% as placed | R07, R08 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 1.21% (VSS); top not run | R07 |
-| Tile power, workload | | 25.45 mW (19.3 mW of it the way macros' stated power) | R07 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (tile run) | R07 |
-| Mutants | 85% of 30, 70% of 20 | 100%, 95% (tile run) | R07 |
+| SLVT share | at most 25% of cells | tile 4.3%, top 0.8%, engine 3.1% as routed | R07, R09 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 1.21% (VSS); top 6.04% (VDD), 8.71% (VSS) at modelled bumps | R07, R09 |
+| Power, workload | | tile 25.45 mW (19.3 mW of it the way macros' stated power); top 156.43 mW with the four tiles | R07, R09 |
+| DRC | no class beyond a stock block's | tile clean; top 404 markers in the power grid's via stacks | R07, R09 |
+| Coverage | 90% lines and branches | tile run 100% and 100%; top run 100% lines, 99.6% branches | R07, R09 |
+| Mutants | 85% of 30, 70% of 20 | tile run 100%, 95%; top run 96.7%, 100% | R07, R09 |
 
 ## Status
 
@@ -42,18 +43,32 @@ The RTL is frozen at this pass. Later changes to `rtl/` are made only to fix a l
 
 Closed: specification, reference model and Murphi models, full RTL at `QUEUE_DEPTH` 8, testbench
 with twelve runs, constraints for `func` and `shift` at both levels, synthesis, scan insertion,
-floorplan, power grid and placement of both levels. The tile is routed to GDS, and its full
-sign-off run ends SIGNOFF OPEN: 24 checks pass (among them rtl, equiv, gatesim, routing, DRC and
-LVS, crossings, power and mutants) and four are open in `signoff/pending`.
+floorplan, power grid and placement of both levels. Both levels are routed to GDS and have had a
+full sign-off run. The tile's run ends SIGNOFF OPEN: 24 checks pass (among them rtl, equiv, gatesim,
+routing, DRC and LVS, crossings, power and mutants) and four are open in `signoff/pending`. The
+top's run passes equiv, rtl, gatesim, bench, coverage, mutants, routing, LVS, power and the
+constraint checks, and six of its checks are open (R09).
 
 Open:
 - Tile setup (-670.7 ps), slew (76 pins), clock slew (5 pins) and IR drop (1.21%). Way read data
   that the placer puts in the far macro channel is routed round the middle macro pair (R07). The
   floorplan must change, and the ECO stage (`make eco-tile`) is not yet clean enough for the main
   flow.
-- Top: the clock tree meets the tiles' latency but spreads over 158.6 ps, and the route with one
-  repair pass is the flow's first; GDS and the top's full sign-off run are next (R08).
-- B0 outline and the A0/B0 pin comparison; `make signoff` has not yet run through the top.
+- Top clock tree. On routed wires `core_clk` spreads over 327 ps and arrives 175 ps after
+  `reg_clk`, which gives the top's setup (-333.7 ps) and hold (-257.8 ps) misses, its port skew
+  and its clock slew. The tree builder leaves the 509 ungated registers on leaves up to 200 um
+  wide. The tree must be built and balanced on global-route wires (a trial is recorded in R09),
+  and the top is routed without repair until it is.
+- Top IR drop (6.04% VDD, 8.71% VSS against 2.0%) and 404 DRC markers in the power grid's M5 to
+  M8 via stacks in the band.
+- The tile's route stage will run again under `make`, because the shared route script changed
+  after it ran. A rerun of that stage in a scratch folder gave the same slack and the same
+  parasitics (SPEF equal but for its date).
+- Cells as routed are 125,264, 1.20 of the planned 104,000. Both levels grow from synthesis
+  through scan insertion, the clock stages and repair (R09).
+- Flat timing over both levels (`make check-flat-timing`) fails: setup -670.6 ps and hold
+  -267.6 ps in func mode at SS, and every tile's input budgets are over (R09).
+- B0 outline and the A0/B0 pin comparison.
 - The router's reset-register mutant survives (its one-cycle effect is masked by the hop
   register's reset at every legal reset length); it stays listed.
 - Four-state simulation of the synthesized netlists fails on an X-pessimism artefact, listed in
@@ -74,6 +89,7 @@ the project needs and does not contain. Only SIGNOFF PASS from `signoff` counts 
 | `make place` | Both levels through placement, with the floorplan checks |
 | `make layout` | Both levels to GDS (tile through clock tree, route and fill; top after the tile) |
 | `make views` | The tile's hand-off views: abstract LEF and one timing model a corner, with its mean clock arrival |
+| `make bumps-top` | Writes the top's bump sites for the IR analysis (`signoff/dedup_top.power.toml`) from its power grid |
 | `make signoff` | The full sign-off run of the tile, then of the top, then the project's own checks on their results |
 | `make model` | The two Murphi models and the reference model's self test |
 | `make check-scan-tile check-scan-top check-xprop check-figures` | The project's own checks |
