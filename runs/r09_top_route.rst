@@ -31,18 +31,18 @@ The same database on global-route wires (``7_route.log``, the same figures in tw
     ff: setup worst slack -9.6, TNS -9.6; hold worst slack -255.0, TNS -196221.0 (ps)
 
 ``core_clk`` comes 187 ps later on routed wires than the clock stage estimated, and ``reg_clk``
-12 ps, so the two clocks, balanced at the clock stage, stand 152 ps apart at SS. The register
-trees also arrive about 110 ps later than the tile pins plus the tile's latency. The worst setup
+17 ps, so the two clocks, balanced at the clock stage, stand 152 ps apart at SS. The worst setup
 endpoints are tile inputs (``u_tile3/probe_valid``), the worst hold endpoint is
 ``flush_pulse_reg/D`` at the register block.
 
 Cause. The tree builder puts the 108 clock gates on a tree of their own and the 509 registers
-that no gate drives on another (``core_clk_regs``). That second tree spans the band with two
-first-level nets of 19 and 23 loads (81 fF, up to 253 um wide), which also feed the eight record
-macros' leaf copies, and its leaves reach 200 um (``clkbuf_leaf_22_core_clk_regs``) although the
-clustering diameter is 30 um. Between estimated and global-route wires the register arrivals
-moved by 39 to 226 ps, and the means of the gated branches by 61 to 158 ps (standard deviation
-28 ps), so no single wire estimate gives the tree builder the right balance.
+that no gate drives on another (``core_clk_regs``). Its leaves reach 200 um
+(``clkbuf_leaf_22_core_clk_regs``) although the clustering diameter is 30 um. In the R08 tree,
+measured the same way, that second tree spanned the band with two first-level nets of 19 and
+23 loads (81 fF, up to 253 um wide), which also fed the eight record macros' leaf copies, and
+between estimated and global-route wires the register arrivals moved by 39 to 226 ps and the
+means of the gated branches by 61 to 158 ps (standard deviation 28 ps). No single wire estimate
+gives the tree builder the right balance.
 
 A lean repair pass at global route (one pass, setup on the worst endpoint) spent over an hour
 on the hold misses and was stopped. The route stage now takes the top from global to detailed
@@ -71,8 +71,8 @@ block. The next are the register block's configuration copies (``control_idle_li
 ``u_slice3.slot_valid[2]_reg`` with a clock of 1,047.7 ps and a clock slew of 488 ps at its pin,
 and captures at ``probe_fp[197]_reg`` at 755.3 ps: 292 ps of the miss is clock skew. The
 launching register hangs on ``clknet_leaf_22_core_clk_regs``, whose 20 registers spread from
-x = 271 to 471 um. 446 pins
-exceed the 320 ps slew limit, the worst 1,109 ps on ``place7468/A``. In the picture
+x = 271 to 471 um. 445 pins exceed the 320 ps slew limit at SS, the worst 1,109 ps on
+``place7468/A``. In the picture
 (``pictures/dedup_top_final.png``) wires from the band detour down over the middle tiles on M6
 and M7 below the record macros. Fill added 572,467 filler cells (87 s), and the GDS was streamed
 with the tile's GDS merged. The first stream-out stopped on a second ``dedup_tile`` macro, read
@@ -94,7 +94,7 @@ Target at the 99th percentile   762.3       154.5       64.1             284
 Target at the latest register   799.3       164.9       64.6             292
 ==============================  ==========  ==========  ===============  ==================
 
-On the same estimate the balance gave a 5 to 95 percentile band of 32 ps, but a second global
+On placement estimates of the R08 database the balance gave a 5 to 95 percentile band of 32 ps, but a second global
 route does not route the clock nets as the first one did, and the spread stays at 155 to 165 ps.
 On global-route wires the four tile pins, fed by arms of equal length, came at 452.4, 454.2,
 509.0 and 487.1 ps (SS). Splitting the wide leaves into parts of 40 um, each with a copy of the
@@ -102,10 +102,9 @@ leaf buffer, made the spread worse (341 ps on estimated wires), because the copi
 first-level nets further. The trial then pads the early tile arms (one buffer each for
 ``u_tile0`` and ``u_tile1``) and stopped when it read the tile pins' arrival again (no
 ``core_clk`` arrival at a tile pin after the padding), so its chain and repair steps have not
-run. The trial is not in the flow. What it shows: the tree must be built
-on wires that the router then keeps (clock nets routed first and held), the ungated registers
-need a tree of their own by band column, and the record macros' clocks must come off the
-first-level nets.
+run. The trial is not in the flow. It suggests that the tree must be built on wires that the
+router then keeps (clock nets routed first and held), that the ungated registers need leaves by
+band column, and that the record macros' clocks should come off the first-level nets.
 
 Sign-off
 --------
@@ -132,13 +131,13 @@ slack          setup -333.7 ps at SS on 1,763 of 20,444 endpoints; hold -257.8 p
 electrical     445 pins over the 320 ps slew limit at SS (worst 1,109 ps), one over capacitance
 clocks         port registers up to 136.3 ps from the ``core_clk`` mean; clock slew 471.4 ps at TT
 ir             VDD 6.04%, VSS 8.71% (limit 2.0%), worst at the record macros
-drc            360 M6.W.2 and 44 V7.M7.EN.1 markers in the power grid's M5 to M8 via stacks
+drc            360 M6.W.2 and 44 V7.M7.EN.1 markers at the power grid's M5 to M8 via stacks
 levels         the tile's own run is OPEN
 =============  ====================================================================================
 
 The M6.W.2 markers stand where the band's M8 strap at y = 168.48 um crosses the M5 straps
-(every 5.4 um from x = 200.67 um): the via stack's M6 landing is as tall as the 1.6 um M8 strap,
-against 640 nm. The IR drop is 42 to 61 mV at the eight record macros and 50 to 54 mV at the
+(every 5.4 um from x = 200.67 um), that is at the power grid's via stacks from M5 to M8. The
+geometry of those stacks was not read back, so which of their shapes is too wide is not known. The IR drop is 42 to 61 mV at the eight record macros and 50 to 54 mV at the
 tiles' centres, each tile counted with its own run's 25.45 mW. Sign-off's power for the top is
 156.43 mW, with 579,070 um of wire and a cell area of 6,513.5 um2 as sign-off counts it.
 

@@ -33,7 +33,7 @@ tile (`make signoff-tile`, R07) and of the routed top (`make signoff-top`, R09).
 | SLVT share | at most 25% of cells | tile 4.3%, top 0.8%, engine 3.1% as routed | R07, R09 |
 | Static IR drop | 1.0% tile, 2.0% top | tile 1.21% (VSS); top 6.04% (VDD), 8.71% (VSS) at modelled bumps | R07, R09 |
 | Power, workload | | tile 25.45 mW (19.3 mW of it the way macros' stated power); top 156.43 mW with the four tiles | R07, R09 |
-| DRC | no class beyond a stock block's | tile clean; top 404 markers in the power grid's via stacks | R07, R09 |
+| DRC | no class beyond a stock block's | tile clean; top 404 markers at the power grid's via stacks | R07, R09 |
 | Coverage | 90% lines and branches | tile run 100% and 100%; top run 100% lines, 99.6% branches | R07, R09 |
 | Mutants | 85% of 30, 70% of 20 | tile run 100%, 95%; top run 96.7%, 100% | R07, R09 |
 
@@ -59,7 +59,7 @@ Open:
   and its clock slew. The tree builder leaves the 509 ungated registers on leaves up to 200 um
   wide. The tree must be built and balanced on global-route wires (a trial is recorded in R09),
   and the top is routed without repair until it is.
-- Top IR drop (6.04% VDD, 8.71% VSS against 2.0%) and 404 DRC markers in the power grid's M5 to
+- Top IR drop (6.04% VDD, 8.71% VSS against 2.0%) and 404 DRC markers at the power grid's M5 to
   M8 via stacks in the band.
 - The tile's route stage will run again under `make`, because the shared route script changed
   after it ran. A rerun of that stage in a scratch folder gave the same slack and the same
