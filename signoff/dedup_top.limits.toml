@@ -74,3 +74,7 @@ min = 250
 [[goal]]
 figure = "bench_probe_round_trip_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 100830
