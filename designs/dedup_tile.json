@@ -11,6 +11,7 @@
     "rtl/insert_fifo.v",
     "rtl/slice_arbiter.v",
     "rtl/pending_queue.v",
+    "rtl/way_compare.v",
     "rtl/slice_decide.v",
     "rtl/insert_stage.v",
     "rtl/dedup_tile.v"
@@ -65,13 +66,13 @@
       "+test=evict",
       "+test=counters",
       "+test=core_reset",
-      "+test=reg_reset",
-      "+test=reset_both",
+      "+test=reg_reset,reset_both",
       "+test=age_wrap",
       "+test=extent",
       "+test=backpressure",
-      "+test=framing",
-      "+test=axil"
+      "+test=framing,axil",
+      "+test=queue_same_way",
+      "+test=update_prev_cycle"
     ],
     "timescale": "1ns/1ps"
   },

@@ -186,10 +186,10 @@ Probe round trip
 ~~~~~~~~~~~~~~~~
 
 The round trip of a good block is the number of edges from edge L to the edge
-that writes the block's probe result into the lane's reorder buffer. It is 9
+that writes the block's probe result into the lane's reorder buffer. It is 11
 when no other probe meets the block's probe at its slice. A slice takes one
 probe per cycle in round-robin order among the lanes, so a probe waits at most
-3 cycles and the round trip is never more than 12. ``LANE_RT_MAX`` holds the
+3 cycles and the round trip is never more than 14. ``LANE_RT_MAX`` holds the
 largest round trip of the lane since the last core reset or counter clear.
 
 Index behaviour
@@ -242,7 +242,7 @@ block at a time, to its coalescer. The coalescer has at most one open extent
 * A flush command closes the open extent of every lane.
 
 Without probe contention, and while the lane's record queue has room, the
-coalescer takes a block at edge L + 10, one edge after its round trip.
+coalescer takes a block at edge L + 12, one edge after its round trip.
 
 A core reset discards the open extents without a record. Every good block that
 is not lost to a core reset appears in exactly one record. For example, 300
@@ -296,12 +296,12 @@ lanes as free.
 
 For a miss with no probe contention, no open extent on its lane, no other
 record waiting and ``md_rec_ready`` high, ``md_rec_valid`` is set at edge
-L + 17 and the record is transferred at L + 18. When the miss also closes an
+L + 19 and the record is transferred at L + 20. When the miss also closes an
 open extent, the extent reference comes first and the new-block record one
 cycle later.
 
 An extent closed by the idle limit, with the record path idle, has
-``md_rec_valid`` set at edge L + ``IDLE_LIMIT`` + 18, where L is the last beat
+``md_rec_valid`` set at edge L + ``IDLE_LIMIT`` + 20, where L is the last beat
 of its last block.
 
 Insert port
@@ -391,11 +391,11 @@ increment.
 Counter            Increments at
 =================  ======================================================================================
 LANE_BLOCKS        edge L + 5
-LANE_HITS          edge L + 10, no probe contention
-LANE_MISSES        edge L + 10, no probe contention
+LANE_HITS          edge L + 12, no probe contention
+LANE_MISSES        edge L + 12, no probe contention
 LANE_RECORDS       5 edges before ``md_rec_valid`` is set for the record, record path idle
 LANE_FRAME_ERRORS  2 edges after the beat that shows the error (``tlast`` before beat 15, or beat 15 without it)
-LANE_RT_MAX        edge L + 10, no probe contention
+LANE_RT_MAX        edge L + 12, no probe contention
 SLICE_INSERTS      8 edges after the insert's transfer on ``md_ins``, idle insert path and no probe at the slice
 SLICE_EVICTIONS    as ``SLICE_INSERTS``
 =================  ======================================================================================
@@ -527,16 +527,16 @@ path, which means that no other insert of the slice is waiting in the engine
 or in the slice's pending queue.
 
 * With no probe of another lane at the slice, the block's probe sees the
-  insert when T is at or before L, and does not see it when T is L + 1 or
+  insert when T is at or before L + 1, and does not see it when T is L + 2 or
   later.
 * Probes of other lanes can hold the insert's read back by up to 8 cycles. The
-  probe then sees the insert when T is at or before L - 8, and the outcome is
-  free for T from L - 7 to L.
-* An insert transferred at L + 1 or later is never seen by the block's probe,
+  probe then sees the insert when T is at or before L - 7, and the outcome is
+  free for T from L - 6 to L + 1.
+* An insert transferred at L + 2 or later is never seen by the block's probe,
   whatever the contention.
 
 Inserts waiting ahead of it in the engine delay an insert further, and the
-outcome is then free up to L.
+outcome is then free up to L + 1.
 
 Probe and insert of one bucket in adjacent cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,7 +573,7 @@ probe every 16 cycles, so no probe is ever refused. The slice takes the waiting
 probes one per cycle in round-robin order among the lanes. Their order is free
 and does not change their results, because probes do not write the table. Each
 result returns to its own lane and is put back into block order there. The
-round trip grows by the wait, to at most 12, and the throughput is not
+round trip grows by the wait, to at most 14, and the throughput is not
 reduced.
 
 Counter read in the cycle of an increment
@@ -602,7 +602,7 @@ extend it closes the old extent and opens its own, which the flush then closes
 as a record of one block. A block that would be taken at W + 4 is taken one
 edge later, after the flush, and finds no extent open.
 
-Without probe contention, the blocks with L at or before W - 7 are in the
+Without probe contention, the blocks with L at or before W - 9 are in the
 flushed extents and later ones are not. In every case each block is in exactly
 one record.
 

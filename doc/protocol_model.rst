@@ -7,23 +7,24 @@ the slice, the reorder buffers, the coalescers and the metadata engine.
 ``model/slice_pipeline.m`` follows one slice edge by edge as the RTL builds it,
 with its way SRAMs, pending-update queue and insert FIFO. Both are run by
 ``make model`` (fragment ``model/model.mk``), which translates them with rumur,
-compiles the verifier with ``cc -O2 -mcx16``, runs it on four threads and fails
-on any error, invariant violation or deadlock. The same target runs the self
+compiles the verifier with ``cc -O2 -mcx16``, runs it on ``MODEL_THREADS``
+threads (four unless set) and fails on any error, invariant violation or
+deadlock. The same target runs the self
 test of the Python reference model.
 
 Results
 -------
 
-The figures below are from ``make model`` on the shared build machine, with four
-verifier threads. The whole target takes about four minutes. The liveness check
-of the slice model runs on one thread after the search and takes about 105 s of
-its 140 s.
+The figures below are from ``make model MODEL_THREADS=2`` on the shared build
+machine. The whole target took 320 s with compilation. The liveness check of
+the slice model runs on one thread after the search and takes about 100 s of
+its 163 s.
 
 ================  ==========  =============  ========  ==========================
 Model             States      Rules fired    Time      Result
 ================  ==========  =============  ========  ==========================
-messages          18,201,240  112,682,158    92 s      no error, no deadlock
-slice_pipeline    1,922,225   10,332,051     140 s     no error, liveness holds
+messages          18,201,240  112,682,158    150 s     no error, no deadlock
+slice_pipeline    1,954,661   10,495,941     163 s     no error, liveness holds
 ================  ==========  =============  ========  ==========================
 
 Messages model
@@ -98,10 +99,14 @@ access latched at edge e:
 - The match vectors of a read are computed in the cycle before e, one bit per
   way and queue entry, from the valid entries that hold the read's bucket. The
   entry whose valid bit clears at e is left out. The vectors are registered at
-  e (``match_q``). An entry allocated at e with the read's bucket is added in
-  the decide cycle from its way and slot, registered at e (``fresh_q``).
-- The decide cycle takes, for each way, the matched queue entry, else the word
-  read from the way macro.
+  e (``match_q``), and so is the entry that each way's vector names, as the
+  queue holds it before e (the queue selection).
+- The queue write of stage I2 at e, a merge or an allocation, is registered at
+  e with its way and entry when its bucket is the read's (``bypass_q``). An
+  allocated entry is also added to the match vectors from its way and slot
+  (``fresh_q``), for the merge of a later stage I2.
+- The decide cycle takes, for each way, the bypass if it names the way, else
+  the queue selection, else the word read from the way macro.
 - For an insert, stage I1 registers the merged valid bits, the tag compares,
   the age distances and the match vectors at e + 1. Stage I2 chooses the way and
   at e + 2 overwrites the entries that the registered match vector of that way
@@ -135,7 +140,7 @@ Buckets, ways          256, 4                           2, 2
 Tags                   54 bits                          3 values
 Age, insert count      16 bits                          modulo 4
 PBA                    48 bits                          the age stands for it
-QUEUE_DEPTH            16                               2
+QUEUE_DEPTH            8                                2
 Insert FIFO            8, ``ins_ready`` at 5 free       2, offered while not full
 Inserts                unbounded                        6 after reset
 =====================  ===============================  ============================
@@ -143,13 +148,13 @@ Inserts                unbounded                        6 after reset
 The age is the insert count at the write, so it identifies each write and the
 model uses it in place of the PBA. Six inserts are enough to fill a bucket,
 rewrite a tag, evict, wrap the count and fill the queue. A run with
-QUEUE_DEPTH 3 explores 3,316,142 states in 237 s and also passes. It is left
-out of ``make model`` to keep the run short.
+QUEUE_DEPTH 3 explores 3,446,390 states in 305 s on two threads and also
+passes. It is left out of ``make model`` to keep the run short.
 
 Decisions
 ---------
 
-Three rules of the slice need a reason, which the model gives.
+Four rules of the slice need a reason, which the model gives.
 
 - The head pointer advances at the edge of the drain write and the valid bit
   clears one edge later. A head that moved only with the valid bit would let
@@ -161,6 +166,11 @@ Three rules of the slice need a reason, which the model gives.
   one edge after the insert read frees the entry before I2 merges into it, and
   a drain in the I2 cycle writes the macro at the same edge as the merge. Both
   lose the rewrite (case ``rewrite_across_drain``).
+- The queue selection is registered at the read edge, so the write of stage I2
+  at that same edge reaches the decide cycle only through the bypass. That
+  holds for a merge as much as for an allocation. A merge changes an entry
+  that the selection already holds with its old word (case
+  ``merge_at_read_edge``).
 - An insert takes effect when stage I2 decides it. With the ``probe_soon`` rule
   no probe read falls between an insert read and its decision, so the order of
   reads and the order of decisions are the same.
@@ -176,7 +186,7 @@ The models also showed these properties of the rules as they stand.
 - The queue logic needs a QUEUE_DEPTH of at least 2. At depth 1 the advanced
   head points at the leaving entry, which is drained twice, and ``occupancy``
   falls below zero. The parameter range of 8 to 24 is clear of this.
-- Without the ``probe_soon`` rule every check still passes (2,412,917 states),
+- Without the ``probe_soon`` rule every check still passes (2,445,353 states),
   but the order of reads and decisions then differs. A probe read at the edge
   after an insert read decides without that insert.
 - Under the crossbar timing (one block per lane every 16 cycles, a slot wait of at
@@ -212,6 +222,11 @@ Case                          Model            Trace                            
                                                drain one edge after the second read frees
                                                the first entry before stage I2 merges the
                                                rewrite into it.
+``merge_at_read_edge``        slice_pipeline   With the bypass for allocations only, a tag   evict,
+                                               inserted twice has its rewrite merged into    age_wrap
+                                               its queue entry at the edge where a probe
+                                               read of that bucket is latched. The probe
+                                               decides with the first insert's PBA.
 ``rob_stop_margin``           messages         With the stop threshold equal to the ROB      backpressure
                                                size, a lane at full rate allocates an entry
                                                whose block has not retired.
@@ -249,13 +264,17 @@ probed, and each must hit with the PBA of its last insert. ``room_for_two`` is
 driven directly by the ``backpressure`` run, in which one lane alternates hits
 and misses with ``md_rec_ready`` low until its record queue fills.
 
-Two more cases are checked directly.
+Three more cases are checked directly.
 
 - ``probe_after_insert``. The ``evict`` run takes, in every slice, one insert at
   offsets of -4 to +2 edges from the block's last beat, with the insert path
   idle and no other probe at the slice. Offsets up to 0 must hit and +1 and +2
   must miss, as the interface specification states. With the bypass removed
   for probes alone, in a scratch copy of the RTL, the case fails in every slice.
+- ``merge_at_read_edge``. With the bypass of merges removed, in a scratch copy
+  of the RTL, the ``evict`` run fails (probes of tags that must have been
+  evicted hit) and so does ``age_wrap``. An insert read at the edge of a merge
+  then sees the old word of the merged way and chooses its way from it.
 - ``rob_stop_margin``. The ``backpressure`` run drives one lane at a time at full
   rate with every block a miss and ``md_rec_ready`` low. The lane must stop
   between blocks after 54 to 59 blocks and must not stop earlier, and every
@@ -280,6 +299,10 @@ What the models leave out
   run) and more than six inserts in the slice model. The CRC, the insert rule on
   full-width ages and the record encoding are covered by the Python reference
   model and its self test.
+- The split of the decide stage by place. The model registers the selected
+  entry's tag where the RTL registers only its compare with the read's tag,
+  and it takes the macro words whole where the RTL compares them in the macro
+  channels.
 - The way macro controls in the slice model. The model latches the access that
   the arbiter decides, and the late select on ``probe_soon`` in
   ``slice_arbiter`` gives the same enable, write and address for every case.

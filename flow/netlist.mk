@@ -23,7 +23,7 @@ check_constraints = python3 flow/stage.py $(NETLIST_BUILD)/$(1)/2_scan.$(2).stam
 synth-tile:
 	python3 flow/stage.py $(TILE_DIR)/1_synth.stamp \
 		--inputs $(NETLIST_DESIGNS)/dedup_tile.json $(call design_files,$(NETLIST_DESIGNS)/dedup_tile.json) \
-			flow/synth/synth.tcl flow/synth/dedup_tile.tcl \
+			flow/synth/synth.tcl flow/synth/sync_reset_map.v flow/synth/dedup_tile.tcl \
 		--outputs $(TILE_DIR)/1_synth.v $(TILE_DIR)/1_synth.stat \
 		-- env DESIGN_JSON=$(NETLIST_DESIGNS)/dedup_tile.json RESULT_DIR=$(TILE_DIR) TMPDIR=/tmp TERM=dumb \
 		yosys -q -l $(TILE_DIR)/1_synth.log -c flow/synth/dedup_tile.tcl
@@ -31,7 +31,7 @@ synth-tile:
 synth-top: synth-tile
 	python3 flow/stage.py $(TOP_DIR)/1_synth.stamp \
 		--inputs $(NETLIST_DESIGNS)/dedup_top.json $(call design_files,$(NETLIST_DESIGNS)/dedup_top.json) \
-			flow/synth/synth.tcl flow/synth/dedup_top.tcl \
+			flow/synth/synth.tcl flow/synth/sync_reset_map.v flow/synth/dedup_top.tcl \
 		--outputs $(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.stat \
 		-- env DESIGN_JSON=$(NETLIST_DESIGNS)/dedup_top.json RESULT_DIR=$(TOP_DIR) TMPDIR=/tmp TERM=dumb \
 		yosys -q -l $(TOP_DIR)/1_synth.log -c flow/synth/dedup_top.tcl

@@ -46,6 +46,12 @@ type
     slot: slot_t;
   end;
 
+  bypass_t: record                 -- bypass_q, fresh_way_q, bypass_word_q
+    valid: boolean;
+    way: way_t;
+    word: entry_t;
+  end;
+
   probe_t: record
     valid: boolean;
     bucket: bucket_t;
@@ -64,6 +70,8 @@ type
     bucket: bucket_t;              -- way macro address
     tag: tag_t;                    -- read_tag of an insert
     match: match_t;                -- match_q
+    select: ways_t;                -- queue selection, valid where selected
+    bypass: bypass_t;
     fresh: fresh_t;
   end;
 
@@ -123,6 +131,22 @@ begin
     end;
   end;
   return matches;
+end;
+
+-- The entry that each way's match names, as the queue holds it before the edge.
+function select_next(matches: match_t): ways_t;
+var selection: ways_t;
+begin
+  undefine selection;
+  for w: way_t do
+    selection[w].valid := false;
+    for k: slot_t do
+      if matches[w][k] then
+        selection[w] := queue_word(k);
+      endif;
+    end;
+  end;
+  return selection;
 end;
 
 function valid_count(): 0..QUEUE_DEPTH;
@@ -266,19 +290,26 @@ begin
   undefine next_stage;
   next_stage.valid := false;
   if read.kind != Idle then
+    -- The update written at the read edge wins over the queue selection,
+    -- which wins over the macro word.
     for w: way_t do
       hits := 0;
-      view[w] := sram[read.bucket][w];
       for k: slot_t do
         decided[w][k] := read.match[w][k]
                          | (read.fresh.valid & read.fresh.way = w & read.fresh.slot = k);
         if decided[w][k] then
           hits := hits + 1;
-          view[w] := queue_word(k);
         endif;
       end;
       if hits > 1 then
         error "two queue entries merged into one way";
+      endif;
+      if read.bypass.valid & read.bypass.way = w then
+        view[w] := read.bypass.word;
+      elsif read.select[w].valid then
+        view[w] := read.select[w];
+      else
+        view[w] := sram[read.bucket][w];
       endif;
     end;
 
@@ -343,6 +374,14 @@ begin
       next_read.tag := fifo[0].tag;
     endif;
     next_read.match := match_next(next_read.bucket);
+    next_read.select := select_next(next_read.match);
+    next_read.bypass.valid := stage.valid & stage.bucket = next_read.bucket;
+    if next_read.bypass.valid then
+      next_read.bypass.way := chosen;
+      next_read.bypass.word.valid := true;
+      next_read.bypass.word.tag := stage.tag;
+      next_read.bypass.word.age := insert_count;
+    endif;
     next_read.fresh.valid := allocate & stage.bucket = next_read.bucket;
     if next_read.fresh.valid then
       next_read.fresh.way := chosen;

@@ -185,6 +185,7 @@ module dedup_tile #(
 
     way_ram u_way0 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .chip_enable  (ram_enable[0]),
         .write_enable (ram_write),
         .address      (ram_address),
@@ -194,6 +195,7 @@ module dedup_tile #(
 
     way_ram u_way1 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .chip_enable  (ram_enable[1]),
         .write_enable (ram_write),
         .address      (ram_address),
@@ -203,6 +205,7 @@ module dedup_tile #(
 
     way_ram u_way2 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .chip_enable  (ram_enable[2]),
         .write_enable (ram_write),
         .address      (ram_address),
@@ -212,6 +215,7 @@ module dedup_tile #(
 
     way_ram u_way3 (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .chip_enable  (ram_enable[3]),
         .write_enable (ram_write),
         .address      (ram_address),
@@ -219,15 +223,46 @@ module dedup_tile #(
         .read_data    (ram_words[3*128 +: 128])
     );
 
+    // MACRO CHANNELS
+    wire [53:0]     read_tag;
+    wire [3:0]      way_hit;
+    wire [3:0]      way_valid;
+    wire [4*48-1:0] way_pba;
+    wire [4*16-1:0] way_age;
+
+    way_compare u_channel0 (
+        .ram_words (ram_words[0*128 +: 256]),
+        .read_tag  (read_tag),
+        .way_hit   (way_hit[1:0]),
+        .way_valid (way_valid[1:0]),
+        .way_pba   (way_pba[0*48 +: 96]),
+        .way_age   (way_age[0*16 +: 32])
+    );
+
+    way_compare u_channel1 (
+        .ram_words (ram_words[2*128 +: 256]),
+        .read_tag  (read_tag),
+        .way_hit   (way_hit[3:2]),
+        .way_valid (way_valid[3:2]),
+        .way_pba   (way_pba[2*48 +: 96]),
+        .way_age   (way_age[2*16 +: 32])
+    );
+
     // PENDING QUEUE
-    wire [4*QUEUE_DEPTH-1:0]   match;
-    wire [118*QUEUE_DEPTH-1:0] entry_words;
-    wire                       write_enable;
-    wire                       write_merge;
-    wire [QUEUE_DEPTH-1:0]     write_merge_slot;
-    wire [1:0]                 write_way;
-    wire [7:0]                 write_bucket;
-    wire [117:0]               write_word;
+    wire [53:0]              read_tag_next = probe_read ? probe_fp[61:8] : fifo_tag;
+    wire [4*QUEUE_DEPTH-1:0] match;
+    wire [3:0]               select_valid;
+    wire [3:0]               select_tag_equal;
+    wire [4*64-1:0]          select_words;
+    wire [3:0]               bypass_select;
+    wire                     bypass_tag_equal;
+    wire [63:0]              bypass_word;
+    wire                     write_enable;
+    wire                     write_merge;
+    wire [QUEUE_DEPTH-1:0]   write_merge_slot;
+    wire [1:0]               write_way;
+    wire [7:0]               write_bucket;
+    wire [117:0]             write_word;
 
     pending_queue #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -237,8 +272,14 @@ module dedup_tile #(
         .scan_en          (scan_en),
         .read_latch       (probe_read | insert_read),
         .read_bucket      (read_bucket),
+        .read_tag_next    (read_tag_next),
         .match            (match),
-        .entry_words      (entry_words),
+        .select_valid     (select_valid),
+        .select_tag_equal (select_tag_equal),
+        .select_words     (select_words),
+        .bypass_select    (bypass_select),
+        .bypass_tag_equal (bypass_tag_equal),
+        .bypass_word      (bypass_word),
         .write_enable     (write_enable),
         .write_merge      (write_merge),
         .write_merge_slot (write_merge_slot),
@@ -258,30 +299,35 @@ module dedup_tile #(
     wire [3:0]      tag_equal;
     wire [4*16-1:0] merged_ages;
 
-    slice_decide #(
-        .QUEUE_DEPTH (QUEUE_DEPTH)
-    ) u_decide (
-        .clk          (core_clk),
-        .rst_n        (rst_q),
-        .scan_en      (scan_en),
-        .probe_read   (probe_read),
-        .insert_read  (insert_read),
-        .probe_tag    (probe_fp[61:8]),
-        .probe_lane   (probe_lane),
-        .probe_seq    (probe_seq),
-        .fifo_tag     (fifo_tag),
-        .probe_decide (probe_decide),
-        .ram_words    (ram_words),
-        .match        (match),
-        .entry_words  (entry_words),
-        .merged_valid (merged_valid),
-        .tag_equal    (tag_equal),
-        .merged_ages  (merged_ages),
-        .res_valid    (res_valid),
-        .res_lane     (res_lane),
-        .res_seq      (res_seq),
-        .res_hit      (res_hit),
-        .res_pba      (res_pba)
+    slice_decide u_decide (
+        .clk              (core_clk),
+        .rst_n            (rst_q),
+        .scan_en          (scan_en),
+        .probe_read       (probe_read),
+        .insert_read      (insert_read),
+        .read_tag_next    (read_tag_next),
+        .probe_lane       (probe_lane),
+        .probe_seq        (probe_seq),
+        .probe_decide     (probe_decide),
+        .read_tag         (read_tag),
+        .way_hit          (way_hit),
+        .way_valid        (way_valid),
+        .way_pba          (way_pba),
+        .way_age          (way_age),
+        .select_valid     (select_valid),
+        .select_tag_equal (select_tag_equal),
+        .select_words     (select_words),
+        .bypass_select    (bypass_select),
+        .bypass_tag_equal (bypass_tag_equal),
+        .bypass_word      (bypass_word),
+        .merged_valid     (merged_valid),
+        .tag_equal        (tag_equal),
+        .merged_ages      (merged_ages),
+        .res_valid        (res_valid),
+        .res_lane         (res_lane),
+        .res_seq          (res_seq),
+        .res_hit          (res_hit),
+        .res_pba          (res_pba)
     );
 
     // INSERT STAGES

@@ -1,7 +1,5 @@
-// Result register, reorder buffer, coalescer, record queue and counters of one lane.
-module lane_unit #(
-    parameter [1:0] LANE = 2'd0
-) (
+// Descriptor launch, result register, reorder buffer, coalescer, record queue and counters of one lane.
+module lane_unit (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -14,9 +12,13 @@ module lane_unit #(
     input  wire         frame_error,
     output reg          lane_stop,
 
-    // results of all four slices
+    // descriptor hop, first register
+    output reg          desc_launch_valid,
+    output reg  [63:0]  desc_launch_fp,
+    output reg  [1:0]   desc_launch_seq,
+
+    // results for this lane from the four slices
     input  wire [3:0]   res_valid,
-    input  wire [7:0]   res_lane,
     input  wire [7:0]   res_seq,
     input  wire [3:0]   res_hit,
     input  wire [191:0] res_pba,
@@ -57,6 +59,7 @@ wire         two_in_flight;
 wire         room;
 wire         nearly_full;
 wire [127:0] record_data;
+wire         desc_launch_clk;
 
 // RESET AND COMMANDS
 always @(posedge clk) begin
@@ -72,15 +75,31 @@ always @(posedge clk)
     else
         lane_stop <= stop_request | ~tables_clear | two_in_flight | nearly_full;
 
+// DESCRIPTOR LAUNCH
+always @(posedge clk)
+    if (reset_q)
+        desc_launch_valid <= 1'b0;
+    else
+        desc_launch_valid <= desc_valid;
+
+clock_gate u_desc_launch_gate (
+    .clk         (clk),
+    .enable      (desc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (desc_launch_clk)
+);
+
+always @(posedge desc_launch_clk) begin
+    desc_launch_fp <= desc_fp;
+    desc_launch_seq <= desc_seq;
+end
+
 // RESULT REGISTER
-result_port #(
-    .LANE (LANE)
-) u_result (
+result_port u_result (
     .clk          (clk),
     .reset        (reset_q),
     .scan_en      (scan_en),
     .res_valid    (res_valid),
-    .res_lane     (res_lane),
     .res_seq      (res_seq),
     .res_hit      (res_hit),
     .res_pba      (res_pba),

@@ -10,19 +10,19 @@ module record_arbiter (
     output reg  [5:0] read_address
 );
 
-reg        reset_q;
-reg  [3:0] written_q;
-reg  [6:0] credit [0:3];
-reg  [5:0] read_pointer [0:3];
-reg  [2:0] reserved;                     // output FIFO entries plus reads in flight
-reg  [3:0] eligible;
-reg  [1:0] priority_lane;
-reg  [1:0] grant_lane;
-reg  [1:0] candidate;
-reg        grant_found;
-wire       grant_now;
-integer    lane;
-integer    step;
+reg         reset_q;
+reg  [3:0]  written_q;
+reg  [27:0] credit;                      // 7 bits for each lane
+reg  [23:0] read_pointer;                // 6 bits for each lane
+reg  [2:0]  reserved;                    // output FIFO entries plus reads in flight
+wire [3:0]  eligible;
+reg  [1:0]  priority_lane;
+reg  [1:0]  grant_lane;
+reg  [1:0]  candidate;
+reg         grant_found;
+wire        grant_now;
+integer     lane;
+integer     step;
 
 // Pulses from the lanes cross the die, so they are captured before any logic
 always @(posedge clk)
@@ -35,9 +35,12 @@ always @(posedge clk)
         written_q <= record_written;
 
 // ROUND-ROBIN PICK
+assign eligible[0] = (credit[6:0] != 7'd0);
+assign eligible[1] = (credit[13:7] != 7'd0);
+assign eligible[2] = (credit[20:14] != 7'd0);
+assign eligible[3] = (credit[27:21] != 7'd0);
+
 always @* begin
-    for (lane = 0; lane < 4; lane = lane + 1)
-        eligible[lane] = (credit[lane] != 7'd0);
     grant_lane = priority_lane;
     grant_found = 1'b0;
     candidate = priority_lane;
@@ -54,24 +57,24 @@ end
 assign grant_now = grant_found & ~reserved[2];
 
 // CREDITS AND POINTERS
+// Plain vectors, not arrays, so that synthesis sees the reset of each bit as a
+// reset and keeps it in front of the flop.
 always @(posedge clk)
     if (reset_q) begin
-        for (lane = 0; lane < 4; lane = lane + 1) begin
-            credit[lane] <= 7'd0;
-            read_pointer[lane] <= 6'd0;
-        end
+        credit <= 28'd0;
+        read_pointer <= 24'd0;
         priority_lane <= 2'd0;
         reserved <= 3'd0;
         grant <= 4'd0;
     end else begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
             if (written_q[lane] && !(grant_now && grant_lane == lane[1:0]))
-                credit[lane] <= credit[lane] + 7'd1;
+                credit[7 * lane +: 7] <= credit[7 * lane +: 7] + 7'd1;
             else if (!written_q[lane] && grant_now && grant_lane == lane[1:0])
-                credit[lane] <= credit[lane] - 7'd1;
+                credit[7 * lane +: 7] <= credit[7 * lane +: 7] - 7'd1;
         end
         if (grant_now) begin
-            read_pointer[grant_lane] <= read_pointer[grant_lane] + 6'd1;
+            read_pointer[6 * grant_lane +: 6] <= read_pointer[6 * grant_lane +: 6] + 6'd1;
             priority_lane <= grant_lane + 2'd1;
         end
         if (grant_now && !pop)
@@ -83,6 +86,6 @@ always @(posedge clk)
 
 always @(posedge clk)
     if (grant_now)
-        read_address <= read_pointer[grant_lane];
+        read_address <= read_pointer[6 * grant_lane +: 6];
 
 endmodule

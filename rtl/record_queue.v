@@ -28,6 +28,7 @@ wire         read_clk;
 // MACROS
 record_ram u_record_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (record_valid),
     .write_address (tail),
     .write_data    (record_data[63:0]),
@@ -38,6 +39,7 @@ record_ram u_record_low (
 
 record_ram u_record_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (record_valid),
     .write_address (tail),
     .write_data    (record_data[127:64]),

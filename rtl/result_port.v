@@ -1,14 +1,11 @@
-// Result crossbar register placed above one lane.
-module result_port #(
-    parameter [1:0] LANE = 2'd0
-) (
+// Result crossbar register placed above one lane, the second register of the result hop.
+module result_port (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
 
-    // results of all four slices
+    // results for this lane from the four slices
     input  wire [3:0]   res_valid,
-    input  wire [7:0]   res_lane,
     input  wire [7:0]   res_seq,
     input  wire [3:0]   res_hit,
     input  wire [191:0] res_pba,
@@ -19,10 +16,10 @@ module result_port #(
     output reg  [47:0]  result_pba
 );
 
-reg  [3:0]  match;
 reg  [1:0]  selected_seq;
 reg         selected_hit;
 reg  [47:0] selected_pba;
+wire        arrival;
 wire        result_clk;
 integer     slice;
 
@@ -32,22 +29,23 @@ always @* begin
     selected_hit = 1'b0;
     selected_pba = 48'd0;
     for (slice = 0; slice < 4; slice = slice + 1) begin
-        match[slice] = res_valid[slice] & (res_lane[2 * slice +: 2] == LANE);
-        selected_seq = selected_seq | ({2{match[slice]}} & res_seq[2 * slice +: 2]);
-        selected_hit = selected_hit | (match[slice] & res_hit[slice]);
-        selected_pba = selected_pba | ({48{match[slice]}} & res_pba[48 * slice +: 48]);
+        selected_seq = selected_seq | ({2{res_valid[slice]}} & res_seq[2 * slice +: 2]);
+        selected_hit = selected_hit | (res_valid[slice] & res_hit[slice]);
+        selected_pba = selected_pba | ({48{res_valid[slice]}} & res_pba[48 * slice +: 48]);
     end
 end
+
+assign arrival = |res_valid;
 
 always @(posedge clk)
     if (reset)
         result_valid <= 1'b0;
     else
-        result_valid <= |match;
+        result_valid <= arrival;
 
 clock_gate u_gate (
     .clk         (clk),
-    .enable      (|match),
+    .enable      (arrival),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
 );

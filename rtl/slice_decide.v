@@ -1,43 +1,49 @@
-// Decide stage of a slice: merges queued updates over the way words and resolves probes.
-module slice_decide #(
-    parameter QUEUE_DEPTH = 16
-) (
-    input  wire                       clk,
-    input  wire                       rst_n,
-    input  wire                       scan_en,
+// Decide stage of a slice: merges the queue's view over the channel results and resolves probes.
+module slice_decide (
+    input  wire              clk,
+    input  wire              rst_n,
+    input  wire              scan_en,
 
     // READ LATCH
-    input  wire                       probe_read,
-    input  wire                       insert_read,
-    input  wire [53:0]                probe_tag,
-    input  wire [1:0]                 probe_lane,
-    input  wire [1:0]                 probe_seq,
-    input  wire [53:0]                fifo_tag,
-    input  wire                       probe_decide,
+    input  wire              probe_read,
+    input  wire              insert_read,
+    input  wire [53:0]       read_tag_next,
+    input  wire [1:0]        probe_lane,
+    input  wire [1:0]        probe_seq,
+    input  wire              probe_decide,
+    output reg  [53:0]       read_tag,
 
-    // MERGE SOURCES
-    input  wire [4*128-1:0]           ram_words,
-    input  wire [4*QUEUE_DEPTH-1:0]   match,
-    input  wire [118*QUEUE_DEPTH-1:0] entry_words,
+    // CHANNEL RESULTS
+    input  wire [3:0]        way_hit,
+    input  wire [3:0]        way_valid,
+    input  wire [4*48-1:0]   way_pba,
+    input  wire [4*16-1:0]   way_age,
+
+    // QUEUE SELECTION AND BYPASS
+    input  wire [3:0]        select_valid,
+    input  wire [3:0]        select_tag_equal,
+    input  wire [4*64-1:0]   select_words,
+    input  wire [3:0]        bypass_select,
+    input  wire              bypass_tag_equal,
+    input  wire [63:0]       bypass_word,
 
     // TO INSERT STAGE
-    output reg  [3:0]                 merged_valid,
-    output reg  [3:0]                 tag_equal,
-    output wire [4*16-1:0]            merged_ages,
+    output reg  [3:0]        merged_valid,
+    output reg  [3:0]        tag_equal,
+    output wire [4*16-1:0]   merged_ages,
 
     // RESULT
-    output wire                       res_valid,
-    output reg  [1:0]                 res_lane,
-    output reg  [1:0]                 res_seq,
-    output reg                        res_hit,
-    output reg  [47:0]                res_pba
+    output wire              res_valid,
+    output reg  [1:0]        res_lane,
+    output reg  [1:0]        res_seq,
+    output reg               res_hit,
+    output reg  [47:0]       res_pba
 );
 
     // READ STAGE
-    wire       read_clk;
-    reg [53:0] read_tag;
-    reg [1:0]  read_lane;
-    reg [1:0]  read_seq;
+    wire      read_clk;
+    reg [1:0] read_lane;
+    reg [1:0] read_seq;
 
     clock_gate u_read_gate (
         .clk         (clk),
@@ -47,39 +53,43 @@ module slice_decide #(
     );
 
     always @(posedge read_clk) begin
-        read_tag <= probe_read ? probe_tag : fifo_tag;
+        read_tag <= read_tag_next;
         read_lane <= probe_lane;
         read_seq <= probe_seq;
     end
 
     // MERGED WAYS
-    reg [4*118-1:0] queue_words;
-    reg [4*118-1:0] merged_words;
-    reg [3:0]       queue_hit;
+    // The update written at the read edge is newer than the entry selected
+    // before that edge, and a selected entry is newer than the macro word.
+    reg [4*64-1:0] merged_words;
     integer way;
-    integer entry;
 
     always @* begin
         for (way = 0; way < 4; way = way + 1) begin
-            queue_words[118*way +: 118] = 118'd0;
-            for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
-                queue_words[118*way +: 118] = queue_words[118*way +: 118] | ({118{match[QUEUE_DEPTH*way + entry]}} & entry_words[118*entry +: 118]);
+            if (bypass_select[way]) begin
+                merged_valid[way] = 1'b1;
+                tag_equal[way] = bypass_tag_equal;
+                merged_words[64*way +: 64] = bypass_word;
+            end else if (select_valid[way]) begin
+                merged_valid[way] = 1'b1;
+                tag_equal[way] = select_tag_equal[way];
+                merged_words[64*way +: 64] = select_words[64*way +: 64];
+            end else begin
+                merged_valid[way] = way_valid[way];
+                tag_equal[way] = way_hit[way];
+                merged_words[64*way +: 64] = {way_pba[48*way +: 48], way_age[16*way +: 16]};
             end
-            queue_hit[way] = |match[QUEUE_DEPTH*way +: QUEUE_DEPTH];
-            merged_valid[way] = queue_hit[way] | ram_words[128*way + 127];
-            merged_words[118*way +: 118] = queue_hit[way] ? queue_words[118*way +: 118] : ram_words[128*way + 9 +: 118];
-            tag_equal[way] = merged_valid[way] & (merged_words[118*way + 64 +: 54] == read_tag);
         end
     end
 
-    assign merged_ages = {merged_words[118*3 +: 16], merged_words[118*2 +: 16], merged_words[118*1 +: 16], merged_words[118*0 +: 16]};
+    assign merged_ages = {merged_words[64*3 +: 16], merged_words[64*2 +: 16], merged_words[64*1 +: 16], merged_words[64*0 +: 16]};
 
     // HIT SELECT
     // Two ways never hold one tag, but the lowest way wins if they did
-    wire [47:0] hit_pba = tag_equal[0] ? merged_words[118*0 + 16 +: 48] :
-                          tag_equal[1] ? merged_words[118*1 + 16 +: 48] :
-                          tag_equal[2] ? merged_words[118*2 + 16 +: 48] :
-                                         merged_words[118*3 + 16 +: 48];
+    wire [47:0] hit_pba = tag_equal[0] ? merged_words[64*0 + 16 +: 48] :
+                          tag_equal[1] ? merged_words[64*1 + 16 +: 48] :
+                          tag_equal[2] ? merged_words[64*2 + 16 +: 48] :
+                                         merged_words[64*3 + 16 +: 48];
     wire        hit = |tag_equal;
 
     // RESULT REGISTER

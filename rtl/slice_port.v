@@ -1,4 +1,4 @@
-// Probe slots, round-robin arbiter and insert hop placed above one slice.
+// Probe slots, round-robin arbiter, result launch and insert hop placed above one slice.
 module slice_port #(
     parameter [1:0] SLICE = 2'd0
 ) (
@@ -6,7 +6,7 @@ module slice_port #(
     input  wire         rst_n,
     input  wire         scan_en,
 
-    // descriptors of all four lanes
+    // descriptor launch registers of all four lanes
     input  wire [3:0]   desc_valid,
     input  wire [255:0] desc_fp,
     input  wire [7:0]   desc_seq,
@@ -17,6 +17,19 @@ module slice_port #(
     output reg  [1:0]   probe_lane,
     output reg  [1:0]   probe_seq,
     output wire         probe_soon,
+
+    // result of the tile below
+    input  wire         res_valid,
+    input  wire [1:0]   res_lane,
+    input  wire [1:0]   res_seq,
+    input  wire         res_hit,
+    input  wire [47:0]  res_pba,
+
+    // result hop, first register
+    output reg  [3:0]   result_launch_valid,   // one bit for each lane
+    output reg  [1:0]   result_launch_seq,
+    output reg          result_launch_hit,
+    output reg  [47:0]  result_launch_pba,
 
     // insert from the router
     input  wire         route_valid,
@@ -47,6 +60,7 @@ reg  [1:0]  candidate;
 reg         grant_found;
 wire        grant;
 wire        probe_clk;
+wire        result_launch_clk;
 wire        hop_clk;
 wire [31:0] inserts;
 wire [31:0] evictions;
@@ -111,6 +125,8 @@ always @(posedge clk)
             priority_lane <= grant_lane + 2'd1;
     end
 
+// The tile's arbiter reads probe_soon as a probe_valid one cycle ahead, so no
+// register may be added between the slots and the probe register.
 assign probe_soon = |slot_valid;
 
 // PROBE REGISTER
@@ -131,6 +147,28 @@ always @(posedge probe_clk) begin
     probe_fp <= slot_fp[62 * grant_lane +: 62];
     probe_lane <= grant_lane;
     probe_seq <= slot_seq[2 * grant_lane +: 2];
+end
+
+// RESULT LAUNCH
+// The lane is decoded beside the tile, so that the result register above the
+// lane takes its valid bit straight from a flop at the end of the long wire.
+always @(posedge clk)
+    if (reset_q)
+        result_launch_valid <= 4'd0;
+    else
+        result_launch_valid <= {4{res_valid}} & (4'd1 << res_lane);
+
+clock_gate u_result_launch_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_launch_clk)
+);
+
+always @(posedge result_launch_clk) begin
+    result_launch_seq <= res_seq;
+    result_launch_hit <= res_hit;
+    result_launch_pba <= res_pba;
 end
 
 // INSERT HOP

@@ -56,6 +56,18 @@ foreach block $hardened_blocks {
 synth -top $top -flatten -noabc -nofsm -latches error -extra-map +/choices/kogge-stone.v
 opt -purge
 
+# SYNCHRONOUS RESETS
+# No kit flop has a reset pin. Left in the logic, a reset was folded by ABC into
+# the AND of a register bit with its own inverse (u_record_arbiter.credit), which
+# stays unknown in a four-state simulation. Every reset that comes straight from
+# a register is therefore mapped to an AND2 or OR2 at the flop's D input before
+# ABC runs. Resets that synthesis merged with a data condition (res_pba zeroed on
+# a miss) stay in the logic, since a fixed gate would sit on their late input.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_SDFF_P??_} 01
+select -set flop_outputs {t:$_DFF_P_} {t:$_SDFF_P??_} %u {%co1:+[Q]} w:* %i
+select -set registered_resets @flop_outputs {%co1:+[R]} {t:$_SDFF_P??_} %i
+techmap -map [file dirname [info script]]/sync_reset_map.v @registered_resets
+
 # FLOPS
 # Name each flop after the register bit it holds, so that equivalence and scan
 # chains can refer to RTL names.
