@@ -26,10 +26,14 @@ proc sequential_copy {vt corner} {
   close $handle
   regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
   file mkdir $build_dir/liberty
+  # Sessions of one build folder may run side by side, so the copy is written under a name of
+  # its own and renamed into place.
   set copy $build_dir/liberty/[file tail $source]
-  set handle [open $copy w]
+  set partial $copy.[pid]
+  set handle [open $partial w]
   puts -nonewline $handle $text
   close $handle
+  file rename -force $partial $copy
   return $copy
 }
 
@@ -117,17 +121,28 @@ proc report_clock_arrivals {clock skipped_ports} {
 }
 
 # PARASITICS
-# The extraction rules hold no via resistance, so the cut layers get the platform's values. The
-# result is read back for every corner, since the timer annotates only one corner otherwise.
-proc extract_routed {spef corners} {
+# The extraction rules hold no via resistance, so the cut layers get the platform's values, the
+# same as sign-off's. The result is read back for every corner, since the timer annotates only
+# one corner otherwise. The SDC is read again afterwards, because the port budgets count from
+# the mean clock arrival, which the SDC measures on the parasitics loaded when it is read.
+proc extract_layout {spef} {
   global platform_dir
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+}
+
+proc extract_routed {spef corners {sdc ""}} {
+  extract_layout $spef
+  read_routed_spef $spef $corners $sdc
+}
+
+proc read_routed_spef {spef corners {sdc ""}} {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+  read_checked_sdc [expr {$sdc eq "" ? $::func_sdc : $sdc}]
 }

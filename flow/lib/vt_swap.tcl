@@ -18,11 +18,10 @@ set_dont_use $dont_use_cells
 # callback otherwise crashes the session, and the router then drops the wires of every net on a
 # swapped cell. This session therefore only writes the list of swaps, and the final stage
 # applies it to the routed database.
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_route.spef
-}
+estimate_parasitics -global_routing
+read_routed_spef $build_dir/7_route.spef {ss ff}
 report_corner_slack
 
 set block [ord::get_db_block]
@@ -30,7 +29,17 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
-repair_timing -setup -sequence vt_swap -repair_tns 100
+
+# Repair estimates every net that it touches again, from the global route, and its own figure
+# then hides the detours (it read -130.9 ps where the extracted wires gave -670.7 ps, run R10).
+# The extracted parasitics are read back after each round, since the swaps move no pin, and the
+# figure after the last round is the one that counts.
+foreach round {1 2} {
+  repair_timing -setup -sequence vt_swap -repair_tns 100
+  read_routed_spef $build_dir/7_route.spef {ss ff}
+  puts "after swap round $round, on the extracted wires:"
+  report_corner_slack
+}
 
 # Repair may also size a cell up, which would overlap its neighbours, so only swaps that keep
 # the width are listed.
@@ -45,4 +54,6 @@ foreach inst [$block getInsts] {
   }
 }
 close $swaps
+read_routed_spef $build_dir/7_route.spef {ss ff}
+puts "swaps as listed, on the extracted wires:"
 report_corner_slack
