@@ -1,8 +1,21 @@
 # FLOORPLAN, POWER GRID AND PLACEMENT
 
-PHYSICAL_OPENROAD = openroad -threads 4 -exit -no_init
+# OUTLINE selects the revision: A0, or B0 (make OUTLINE=B0 ...), which builds in build/b0 from
+# the A0 scan netlists with the same scripts.
+OUTLINE ?= A0
+ifeq ($(OUTLINE),B0)
+PHYSICAL_TILE = build/b0/dedup_tile
+PHYSICAL_TOP = build/b0/dedup_top
+PHYSICAL_OPENROAD = env OUTLINE=B0 openroad -threads 4 -exit -no_init
+PHYSICAL_TILE_VIEWS = views-tile-b0
+else
 PHYSICAL_TILE = build/dedup_tile
 PHYSICAL_TOP = build/dedup_top
+PHYSICAL_OPENROAD = openroad -threads 4 -exit -no_init
+PHYSICAL_TILE_VIEWS = views-tile
+endif
+PHYSICAL_TILE_SCAN = build/dedup_tile/2_scan.v
+PHYSICAL_TOP_SCAN = build/dedup_top/2_scan.v
 PHYSICAL_LIB = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/pins.tcl flow/lib/reports.tcl
 
 # Stream-out uses the kit's own cell layouts, and the way macros have no layout.
@@ -18,23 +31,31 @@ PHYSICAL_GDS = $(foreach vt,R L SL,$(PHYSICAL_PLATFORM)/gds/asap7sc7p5t_28_$(vt)
 # The GUI draws the layout pictures offscreen. A session that hangs is stopped after ten minutes.
 PHYSICAL_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1200 timeout 600 openroad -threads 4 -gui -no_init flow/lib/image.tcl
 
-define tile_view
-python3 flow/stage.py $(PHYSICAL_TILE)/views_$(1).stamp \
-		--inputs $(PHYSICAL_TILE)/8_final.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
-			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/views.tcl \
-		--outputs $(PHYSICAL_TILE)/views/dedup_tile_$(1).lib $(PHYSICAL_TILE)/views/dedup_tile_$(1).arrival \
-			$(if $(filter ss,$(1)),$(PHYSICAL_TILE)/views/dedup_tile.lef) \
-		-- env DESIGN=dedup_tile CORNER=$(1) $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/views_$(1).log flow/lib/views.tcl
+
+# Final timing: the layout is extracted once with sign-off's rules, and each mode and corner is
+# timed in a session of its own, as sign-off does. Arguments: build folder, level.
+define final_timing
+python3 flow/stage.py $(1)/8_final_spef.stamp \
+		--inputs $(1)/8_final.odb $(PHYSICAL_LIB) flow/lib/timing.tcl flow/$(2)/setup.tcl flow/lib/extract.tcl \
+		--outputs $(1)/8_final.spef \
+		-- env DESIGN=$(2) $(PHYSICAL_OPENROAD) -log $(1)/8_final_spef.log flow/lib/extract.tcl
+	$(foreach mode,func shift,$(foreach corner,ss ff,python3 flow/stage.py $(1)/timing_$(mode)_$(corner).stamp \
+		--inputs $(1)/8_final.odb $(1)/8_final.spef constraints/$(2).$(mode).sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/$(2)/setup.tcl flow/lib/final_timing.tcl $(if $(filter dedup_top,$(2)),$(PHYSICAL_TILE)/views) \
+		--outputs $(1)/reports/final/timing_$(mode)_$(corner).rpt \
+		-- env DESIGN=$(2) MODE=$(mode) CORNER=$(corner) $(PHYSICAL_OPENROAD) -log $(1)/timing_$(mode)_$(corner).log \
+			flow/lib/final_timing.tcl
+	))
 endef
 
 .PHONY: floorplan-tile pdn-tile place-tile abstract-tile check-floorplan-tile
-.PHONY: cts-tile route-tile eco-tile final-tile views-tile
+.PHONY: cts-tile route-tile eco-tile final-tile
 .PHONY: floorplan-top pdn-top bumps-top place-top check-floorplan-top cts-top route-top final-top
 
 # TILE
 floorplan-tile: scan-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/3_floorplan.stamp \
-		--inputs $(PHYSICAL_TILE)/2_scan.v constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
+		--inputs $(PHYSICAL_TILE_SCAN) constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
 			flow/dedup_tile/setup.tcl flow/dedup_tile/floorplan.tcl flow/dedup_tile/pins.tcl \
 		--outputs $(PHYSICAL_TILE)/3_floorplan.odb \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/3_floorplan.log flow/dedup_tile/floorplan.tcl
@@ -48,7 +69,7 @@ pdn-tile: floorplan-tile
 place-tile: pdn-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/5_place.stamp \
 		--inputs $(PHYSICAL_TILE)/4_pdn.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
-			flow/dedup_tile/setup.tcl flow/dedup_tile/place.tcl \
+			flow/dedup_tile/setup.tcl flow/dedup_tile/place.tcl flow/dedup_tile/channels.tcl \
 		--outputs $(PHYSICAL_TILE)/5_place.odb \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/5_place.log flow/dedup_tile/place.tcl
 	python3 flow/stage.py $(PHYSICAL_TILE)/5_place_image.stamp \
@@ -113,6 +134,7 @@ final-tile: route-tile
 		--inputs $(PHYSICAL_TILE)/8_final.odb flow/lib/image.tcl \
 		--outputs $(PHYSICAL_TILE)/reports/final/layout.png \
 		-- env IMAGE_DB=$(PHYSICAL_TILE)/8_final.odb IMAGE_PNG=$(PHYSICAL_TILE)/reports/final/layout.png $(PHYSICAL_IMAGE)
+	$(call final_timing,$(PHYSICAL_TILE),dedup_tile)
 
 # The ECO on the routed database is not yet part of the main flow: its first runs left the
 # detailed route with opens and spacing violations.
@@ -123,16 +145,10 @@ eco-tile: route-tile
 		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/dedup_tile/eco.tcl
 
-# Each corner's timing model is written in a session of its own.
-views-tile: final-tile
-	$(call tile_view,ss)
-	$(call tile_view,tt)
-	$(call tile_view,ff)
-
 # TOP
-floorplan-top: scan-top views-tile
+floorplan-top: scan-top $(PHYSICAL_TILE_VIEWS)
 	python3 flow/stage.py $(PHYSICAL_TOP)/3_floorplan.stamp \
-		--inputs $(PHYSICAL_TOP)/2_scan.v $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
+		--inputs $(PHYSICAL_TOP_SCAN) $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
 			flow/dedup_top/setup.tcl flow/dedup_top/floorplan.tcl flow/dedup_top/pins.tcl \
 		--outputs $(PHYSICAL_TOP)/3_floorplan.odb \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/3_floorplan.log flow/dedup_top/floorplan.tcl
@@ -166,7 +182,7 @@ check-floorplan-top: place-top
 cts-top: place-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/6_1_cts.stamp \
 		--inputs $(PHYSICAL_TOP)/5_place.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
-			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/dedup_top/clock.tcl \
+			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/dedup_top/clock.tcl flow/dedup_top/clock_chains.tcl \
 		--outputs $(PHYSICAL_TOP)/6_1_cts.odb \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/6_1_cts.log flow/dedup_top/clock.tcl
 	python3 flow/stage.py $(PHYSICAL_TOP)/6_cts.stamp \
@@ -175,16 +191,15 @@ cts-top: place-top
 		--outputs $(PHYSICAL_TOP)/6_cts.odb \
 		-- env DESIGN=dedup_top $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/6_cts.log flow/lib/shift_hold.tcl
 
-# No repair at global route: the full repair of the first top route had not finished its first
-# pass after an hour, and one lean pass spent over an hour on hold misses (-255 ps at FF, TNS
-# -198 ns) that come from the clock tree's spread on global-route wires (run R09). The top is
-# routed as its clock stage left it, and its misses are listed for the next pass.
+# The top's clock chains are set again on the global route's wires before repair, which reroutes
+# only the nets that it changes (flow/dedup_top/balance.tcl, flow/lib/route.tcl).
 route-top: cts-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_route.stamp \
-		--inputs $(PHYSICAL_TOP)/6_cts.odb constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
-			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl \
+		--inputs $(PHYSICAL_TOP)/6_cts.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
+			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl flow/dedup_top/balance.tcl \
+			flow/dedup_top/clock_chains.tcl \
 		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
-		-- env DESIGN=dedup_top REPAIR_PASSES=0 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
+		-- env DESIGN=dedup_top REPAIR_PASSES=1 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
 
 # The tiles' cells come from the tile's own GDS, and the record macros have no layout.
 final-top: route-top final-tile
@@ -214,3 +229,4 @@ final-top: route-top final-tile
 		--inputs $(PHYSICAL_TOP)/8_final.odb flow/lib/image.tcl \
 		--outputs $(PHYSICAL_TOP)/reports/final/layout.png \
 		-- env IMAGE_DB=$(PHYSICAL_TOP)/8_final.odb IMAGE_PNG=$(PHYSICAL_TOP)/reports/final/layout.png $(PHYSICAL_IMAGE)
+	$(call final_timing,$(PHYSICAL_TOP),dedup_top)

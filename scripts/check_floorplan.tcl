@@ -1,5 +1,7 @@
 set design $::env(DESIGN)
-set build_dir build/$design
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "A0"}]
+set outline_dir [expr {$outline eq "B0" ? "build/b0" : "build"}]
+set build_dir $outline_dir/$design
 if {[info exists ::env(DB)]} {
   set db_file $::env(DB)
 } else {
@@ -32,7 +34,7 @@ proc report {check passed detail} {
 # may slide in B0, and every other pin of both levels must stay clear of the strip that B0
 # takes from the tile's north edge.
 if {$design eq "dedup_tile"} {
-  set utilization_target 50.0
+  set utilization_target [expr {$outline eq "B0" ? 56.0 : 50.0}]
   set macro_masters {fakeram_256x128}
   set macro_orientations {MY R0 MY R0}
   set keep_out 2.16
@@ -79,11 +81,11 @@ if {$design eq "dedup_tile"} {
   set tile_db [ord::get_db]
 } else {
   set tile_db [odb::dbDatabase_create]
-  odb::read_db $tile_db build/dedup_tile/5_place.odb
+  odb::read_db $tile_db $outline_dir/dedup_tile/5_place.odb
 }
 set tile_area [netlist_area $tile_db build/dedup_tile/2_scan.v]
 lassign [core_size $tile_db] tile_core_width tile_core_height
-set strip [expr {$tile_core_height - $tile_area / 0.56 / $tile_core_width}]
+set strip [expr {$outline eq "B0" ? 0.0 : $tile_core_height - $tile_area / 0.56 / $tile_core_width}]
 if {$design eq "dedup_tile"} {
   set utilization [expr {100.0 * $tile_area / ($tile_core_width * $tile_core_height)}]
   report utilization [expr {abs($utilization - $utilization_target) <= 1.0}] \

@@ -101,12 +101,18 @@ detailed_placement
 
 # WAY MACRO CLOCKS
 # The tree builder would give the way macros a branch of their own, which reaches them well
-# before the registers. Their clock pins are taken off the net here and fed from the register
-# tree once it is built.
+# before the registers. Each macro's clock gate (or the macro itself, where it has none) is
+# taken off the net here and fed from the register tree once it is built. Left on the tree as a
+# sink, the gate clocked its macro 90 ps before the registers, and the write data missed setup
+# by 82 ps (run R11).
 set way_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
+    }
     lappend way_clocks $iterm
     $iterm disconnect
   }
@@ -170,7 +176,7 @@ foreach iterm $way_clocks {
   set way [[$iterm getInst] getName]
   set location [list [expr {[$pin xMin] / double($dbu)}] [expr {[$pin yMin] / double($dbu)}]]
   insert_buffer -buffer_cell [[$nearest getMaster] getName] -net [$source getName] \
-    -load_pins [list $way/clk] -location $location \
+    -load_pins [list $way/[[$iterm getMTerm] getName]] -location $location \
     -buffer_name clkbuf_way_[string map {. _} $way] -net_name clknet_way_[string map {. _} $way]
 }
 detailed_placement
@@ -193,7 +199,7 @@ repair_design
 read_checked_sdc $func_sdc
 set_max_transition -clock_path 60 [all_clocks]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -39,11 +39,12 @@ lappend way_x [on_grid [expr {[lindex $way_x 2] + $way_width + $channel}] $site_
 set core_width [on_grid [expr {[lindex $way_x 3] + $way_width + $halo}] $site_width]
 
 # OUTLINE
-# The core height follows from the netlist at 50% utilization. B0 later removes the strip that
-# raises it to 56%, so every pin that must stay put lies below that strip.
-set utilization 0.50
-set core_height [on_grid [expr {$netlist_area / $utilization / $core_width}] $row_height]
-set b0_strip [expr {$core_height - $netlist_area / 0.56 / $core_width}]
+# The core height follows from the netlist at 50% utilization. B0 removes the strip that raises
+# it to 56%, so every pin that must stay put lies below that strip in A0 already.
+set a0_core_height [on_grid [expr {$netlist_area / 0.50 / $core_width}] $row_height]
+set b0_core_height [on_grid [expr {$netlist_area / 0.56 / $core_width}] $row_height]
+set b0_strip [expr {$a0_core_height - $b0_core_height}]
+set core_height [expr {$outline eq "B0" ? $b0_core_height : $a0_core_height}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -59,11 +60,13 @@ puts [format "utilization %.2f%%, B0 strip %.2f um" \
   [expr {100.0 * $netlist_area / ($core_width * $core_height)}] $b0_strip]
 
 # WAY MACROS
-# The row sits in the north, below about sixteen rows for the crossbar pins' flops. A macro
-# origin on a multiple of 2.16 um from the die corner is on the row grid and puts the M4 pins
-# on M4 tracks.
+# The row sits in the north, below about sixteen rows for the crossbar pins' flops in the B0
+# outline, whose north edge lies lower by the B0 strip. A0 places the row where B0 needs it, so
+# that both outlines share the macro row, the channels and the logic below them. A macro origin
+# on a multiple of 2.16 um from the die corner is on the row grid and puts the M4 pins on M4
+# tracks.
 set north_rows [expr {16 * $row_height}]
-set way_y [expr {floor(($margin + $core_height - $north_rows - $halo - $way_height) / 2.16) * 2.16}]
+set way_y [expr {floor(($margin + $b0_core_height - $north_rows - $halo - $way_height) / 2.16) * 2.16}]
 foreach way $ways x $way_x orientation {MY R0 MY R0} {
   place_macro -macro_name $way -orientation $orientation \
     -location [list [expr {$margin + $x}] $way_y]

@@ -15,8 +15,25 @@ foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_L/H T
   repair_tie_fanout -separation 2.0 */$tie
 }
 
+# CHANNEL FENCES
+# The way compare of each channel is held beside its macros' read data pins, which lie in the
+# bottom 36.6 um of the macro edge, so that no read data net crosses the middle macro pair
+# (run R07).
+source flow/dedup_tile/channels.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ways {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend ways [list [$inst getName] [[$inst getBBox] xMin]]
+  }
+}
+set ways [lmap entry [lsort -integer -index 1 $ways] {lindex $entry 0}]
+fence_channels $ways 2.16 40.0
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.62
+remove_channel_fences
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR

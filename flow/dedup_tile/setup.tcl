@@ -1,13 +1,17 @@
 source flow/lib/setup.tcl
 
 set design dedup_tile
-# A scratch copy of the build folder can be named by BUILD_DIR.
+# The B0 outline builds in a folder of its own from the A0 scan netlist, which B0 keeps. A
+# scratch copy of the build folder can be named by BUILD_DIR.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "A0"}]
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
+} elseif {$outline eq "B0"} {
+  set build_dir build/b0/dedup_tile
 } else {
   set build_dir build/dedup_tile
 }
-set netlist $build_dir/2_scan.v
+set netlist [expr {$outline eq "B0" ? "build/dedup_tile/2_scan.v" : "$build_dir/2_scan.v"}]
 set func_sdc constraints/dedup_tile.func.sdc
 
 set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef]
@@ -27,3 +31,11 @@ set clock_layers M4-M5
 set layer_adjustments {M2 0.25 M3 0.15 M4-M5 0.05}
 set clock_ports {core_clk}
 set test_ports {scan_en}
+
+# MARGINS
+# Hold is repaired to 10 ps inside the tile: flat timing over both levels reads hold inside a
+# tile 4 to 6 ps worse than the tile alone, and the rest covers the step from global route to
+# extracted wires.
+set hold_margin 10
+# Each repair at global route is followed by a full route (see the route stage).
+set repair_reroute full

@@ -1,5 +1,6 @@
 source flow/dedup_top/setup.tcl
 source flow/lib/timing.tcl
+source flow/dedup_top/clock_chains.tcl
 
 define_corners ss ff
 foreach corner {ss ff} {
@@ -14,250 +15,206 @@ set_max_transition -clock_path 60 [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tree_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set repeat_distance 40.0
 
-# MACRO CLOCKS
-# The tree builder would put the tiles and the record macros on a branch of their own. All of
-# them are taken off the clock nets here. The record macros are fed from the register tree once
-# it is built, and the tiles from a branch of their own that runs ahead of the registers.
-set record_clocks {}
-set tile_clocks {}
+# TILE COLUMNS
+# The tiles stand in a row along the south edge with their clock pins on their west edges, one
+# tile pitch apart. Each tile and the band above it form a column of the tree.
+set tiles {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeregfile_64x64"} {
-    foreach pin {wclk rclk} {
-      set iterm [$inst findITerm $pin]
-      lappend record_clocks $iterm
-      $iterm disconnect
-    }
-  } elseif {$master eq "dedup_tile"} {
-    set iterm [$inst findITerm core_clk]
-    lappend tile_clocks $iterm
-    $iterm disconnect
+  if {[[$inst getMaster] getName] eq "dedup_tile"} {
+    set pin [[$inst findITerm core_clk] getBBox]
+    lappend tiles [list $inst [expr {[$pin xMin] / double($dbu)}] [expr {[$pin yMin] / double($dbu)}]]
   }
 }
+set tiles [lsort -real -index 1 $tiles]
+set tile_names [lmap entry $tiles {[lindex $entry 0] getName}]
+set tile_top [expr {[[[lindex $tiles 0 0] getBBox] yMax] / double($dbu)}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set band_y [expr {$tile_top + 2.0}]
+set band_middle [expr {($tile_top + $core_top) / 2}]
+set column_edges {}
+foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+  lappend column_edges [expr {([[[lindex $left 0] getBBox] xMax] + [[[lindex $right 0] getBBox] xMin]) / 2.0 / $dbu}]
+}
 
-# TREE
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+proc column_of {x} {
+  global column_edges
+  set column 0
+  foreach edge $column_edges {
+    if {$x > $edge} {
+      incr column
+    }
+  }
+  return $column
+}
 
+# PORT BUFFERS
 proc port_point {port dx} {
   global block dbu
   set box [[$block findBTerm $port] getBBox]
   return [list [expr {[$box xMax] / double($dbu) + $dx}] [expr {[$box yMin] / double($dbu)}]]
 }
 
-# PORT BUFFERS
-# insert_buffer appends a number to the names that it is given, so the new buffers are found
-# from the nets instead.
-proc driven_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-}
-
 set port_nets [dict create]
 foreach port {core_clk reg_clk} {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $port -location [port_point $port 1.0] \
-    -buffer_name clkbuf_port_$port -net_name clknet_port_$port
-  dict set port_nets $port [driven_net [[$block findBTerm $port] getNet]]
+  set net [[$block findBTerm $port] getNet]
+  lassign [port_point $port 1.0] x y
+  set buffered [place_clock_buffer clkbuf_port_$port $tree_buffer $net $x $y]
+  move_loads $net $buffered [list [[$block findInst clkbuf_port_$port] findITerm A]]
+  dict set port_nets $port $buffered
 }
 
-# RECORD MACRO CLOCKS
-# Each record macro gets a copy of the leaf buffer nearest its clock pin, fed from the same net.
-set leaves {}
-set nets [list [dict get $port_nets core_clk]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    lappend nets $output
-    foreach load [$output getITerms] {
-      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-        lappend leaves $inst
-        break
-      }
-    }
+# SINKS
+# Every clock pin on core_clk is taken off the port net and sorted by column: clock gates, and
+# everything else (registers and macro clock pins).
+set gates [dict create]
+set registers [dict create]
+foreach iterm [[dict get $port_nets core_clk] getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clkbuf_port_core_clk"} {
+    continue
   }
-}
-foreach iterm $record_clocks {
-  set pin [$iterm getBBox]
-  set nearest ""
-  set best 1e30
-  foreach leaf $leaves {
-    set box [$leaf getBBox]
-    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  $iterm disconnect
+  if {$master eq "dedup_tile"} {
+    continue
   }
-  set source [[$nearest findITerm A] getNet]
-  $iterm connect $source
-  set record [[$iterm getInst] getName]
-  set pin_name [[$iterm getMTerm] getName]
-  set suffix [string map {. _ / _} $record]_$pin_name
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -net [$source getName] \
-    -load_pins [list $record/$pin_name] \
-    -location [list [expr {[$pin xMin] / double($dbu)}] [expr {[$pin yMin] / double($dbu)}]] \
-    -buffer_name clkbuf_record_$suffix -net_name clknet_record_$suffix
+  set box [$inst getBBox]
+  set column [column_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+  if {[string match ICG* $master]} {
+    dict lappend gates $column $iterm
+  } else {
+    dict lappend registers $column $iterm
+  }
 }
 
-# TILE BRANCH
-# The tiles' clock pins lie on their west edges, one tile pitch apart. A two-level tree of equal
-# arms reaches them: a trunk in the band above the middle tiles, a branch above each pair and a
-# leaf down the channel beside each pin. Every arm is repeated at most 40 um apart, so that its
-# delay follows the corners as the buffered register trees do. A first tree with single buffers
-# on wires of up to 190 um came 120 ps later with global-route wires than with estimated ones,
-# and missed hold at most tile inputs.
-proc clock_arm {name input points} {
-  global block dbu
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set stops {}
-  lassign [lindex $points 0] x0 y0
-  foreach point [lrange $points 1 end] {
-    lassign $point x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {max(1, int(ceil($length / 40.0)))}]
-    for {set step 1} {$step <= $count} {incr step} {
-      lappend stops [list [expr {$x0 + ($x1 - $x0) * $step / double($count)}] \
-        [expr {$y0 + ($y1 - $y0) * $step / double($count)}]]
-    }
-    set x0 $x1
-    set y0 $y1
-  }
-  set net $input
-  set index 0
-  foreach stop $stops {
-    lassign $stop x y
-    set inst [odb::dbInst_create $block $master clkbuf_${name}_$index]
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block clknet_${name}_$index]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    incr index
-  }
-  return $net
-}
-
-set tile_pins {}
-foreach iterm $tile_clocks {
-  set box [$iterm getBBox]
-  lappend tile_pins [list [$iterm getInst] $iterm [expr {[$box xMin] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}]]
-}
-set tile_pins [lsort -real -index 2 $tile_pins]
-set pin_x {}
-foreach entry $tile_pins {
-  lappend pin_x [lindex $entry 2]
-}
-set band_y [expr {[[[lindex $tile_pins 0 0] getBBox] yMax] / double($dbu) + 2.0}]
-set trunk_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2 - 1.0}]
-set trunk [clock_arm tiles [dict get $port_nets core_clk] \
-  [list [port_point core_clk 2.0] [list $trunk_x $band_y]]]
+# TRUNK
+# An H-tree from the west port: a trunk to the point midway between the middle tiles' taps, a
+# branch to the middle of each pair, and one to each tap. The taps lie in the band 2 um west of
+# each tile's clock pin, so that every arm below a branch point has the same length.
+set tap_x [lmap entry $tiles {expr {[lindex $entry 1] - 2.0}}]
+set root_x [expr {([lindex $tap_x 1] + [lindex $tap_x 2]) / 2}]
+set root [clock_arm trunk [dict get $port_nets core_clk] [list [port_point core_clk 2.0] [list $root_x $band_y]]]
+set taps {}
 foreach pair {{0 1} {2 3}} side {west east} {
   lassign $pair first second
-  set middle [expr {([lindex $pin_x $first] + [lindex $pin_x $second]) / 2 - 1.0}]
-  set branch [clock_arm tiles_$side $trunk [list [list $trunk_x $band_y] [list $middle $band_y]]]
-  foreach index $pair {
-    lassign [lindex $tile_pins $index] tile iterm x y
-    set leaf [clock_arm [$tile getName] $branch \
-      [list [list $middle $band_y] [list [expr {$x - 2.0}] $band_y] [list [expr {$x - 2.0}] $y]]]
-    $iterm connect $leaf
+  set middle [expr {([lindex $tap_x $first] + [lindex $tap_x $second]) / 2}]
+  set branch [clock_arm trunk_$side $root [list [list $root_x $band_y] [list $middle $band_y]]]
+  foreach column $pair {
+    lappend taps [clock_arm tap_$column $branch [list [list $middle $band_y] [list [lindex $tap_x $column] $band_y]]]
   }
 }
-detailed_placement
 
-# TIMING AFTER THE TREE
+# TILE ARMS
+# Each tap drives the arm down the channel to its tile's clock pin, the same length for every
+# tile, behind a chain that the balance steps lengthen where a tile pin comes early.
+foreach entry $tiles tap $taps x $tap_x column {0 1 2 3} {
+  lassign $entry inst pin_x pin_y
+  set arm_input [start_chain tile_$column $tap $x [expr {$band_y - 0.27}] 0]
+  set arm [clock_arm tile_$column $arm_input [list [list $x $band_y] [list $x $pin_y]]]
+  [$inst findITerm core_clk] connect $arm
+}
+
+# COLUMN ARMS
+# Each tap also drives an arm to the middle of its column in the band, where the column's chains
+# start (see flow/dedup_top/clock_chains.tcl). The tree builder then clusters the sinks below them.
+proc column_chains {column input x y gate_pins register_pins} {
+  global tree_nets
+  set column_net [start_chain column_$column $input $x $y]
+  set register_net [start_chain registers_$column $column_net $x [expr {$y - 0.54}] 0]
+  foreach iterm $register_pins {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+  lappend tree_nets $register_net
+  if {[llength $gate_pins]} {
+    set gate_net [start_chain gates_$column $column_net $x [expr {$y + 0.54}] 0]
+    foreach iterm $gate_pins {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+    lappend tree_nets $gate_net
+  }
+}
+
+set tree_nets {}
+foreach entry $tiles tap $taps x $tap_x column {0 1 2 3} {
+  set box [[lindex $entry 0] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set arm [clock_arm column_$column $tap [list [list $x $band_y] [list $centre $band_middle]]]
+  column_chains $column $arm $centre $band_middle \
+    [expr {[dict exists $gates $column] ? [dict get $gates $column] : {}}] [dict get $registers $column]
+}
+
+# REGISTER CLOCK
+# reg_clk serves the register block at the band's west end. Its chains start beside the block's
+# registers, at their mean position.
+set reg_net [dict get $port_nets reg_clk]
+set x_sum 0.0
+set y_sum 0.0
+set reg_gates {}
+set reg_registers {}
+foreach iterm [$reg_net getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clkbuf_port_reg_clk"} {
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  set x_sum [expr {$x_sum + [$box xMin] / double($dbu)}]
+  set y_sum [expr {$y_sum + [$box yMin] / double($dbu)}]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend reg_gates $iterm
+  } else {
+    lappend reg_registers $iterm
+  }
+}
+set reg_count [expr {[llength $reg_gates] + [llength $reg_registers]}]
+set reg_x [expr {$x_sum / $reg_count}]
+set reg_y [expr {$y_sum / $reg_count}]
+column_chains reg $reg_net $reg_x $reg_y $reg_gates $reg_registers
+puts "register clock: [llength $reg_gates] clock gates and [llength $reg_registers] other sinks at ([format %.1f $reg_x], [format %.1f $reg_y])"
+
+# GATED NETS
+# The tree builder gives a net behind a clock gate a tree only where the net is listed.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend tree_nets $net
+    }
+  }
+}
+
+# TREES BELOW THE CHAINS
+# Net names keep their escaped brackets, so they are passed as one plain string, not a list.
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
+  -root_buf $tree_buffer \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+detailed_placement
+hold_tree 1
+
+# BALANCE ON ESTIMATED WIRES
+# The chains are set here on placement estimates and set again on the global route's wires in
+# the route stage.
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_max_transition -clock_path 60 [all_clocks]
 estimate_parasitics -placement
-
-# TILE LATENCY
-# A tile's registers are clocked later than its pin by the tile's own mean arrival, so the top's
-# registers must be clocked later than the tile pins by the same amount for the tiles' port
-# budgets to hold. Each register tree is delayed behind its port buffer by a chain of buffers
-# until its mean arrival reaches that point, as near as one buffer allows at both corners.
-proc pin_arrival {pin_name clock corner} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  return [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock $corner]
+proc estimate_again {} {
+  detailed_placement
+  estimate_parasitics -placement
 }
-
-proc clock_mean {clock corner} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  return [dict get $means $corner]
-}
-
-clock_mean core_clk ss
-set targets [dict create]
-foreach corner {ss ff} {
-  set arrival [open $tile_views/dedup_tile_$corner.arrival]
-  set tile_latency [expr {[string trim [read $arrival]] * 1e-12}]
-  close $arrival
-  set tile_arrivals {}
-  foreach entry $tile_pins {
-    lappend tile_arrivals [pin_arrival [[lindex $entry 0] getName]/core_clk core_clk $corner]
-  }
-  set target [expr {[tcl::mathop::+ {*}$tile_arrivals] / [llength $tile_arrivals] + $tile_latency}]
-  dict set targets $corner $target
-  puts [format "%s: tile pins at %s ps, tile latency %.1f ps, register target %.1f ps" $corner \
-    [join [lmap value $tile_arrivals {format %.1f [expr {$value * 1e12}]}] " "] \
-    [expr {$tile_latency * 1e12}] [expr {$target * 1e12}]]
-}
-
-# The chain stops where the misses at SS and FF balance.
-proc target_error {clock} {
-  global targets
-  set error 0
-  foreach corner {ss ff} {
-    set error [expr {$error + [clock_mean $clock $corner] - [dict get $targets $corner]}]
-  }
-  return $error
-}
-
-foreach port {core_clk reg_clk} {
-  set net [dict get $port_nets $port]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![string match clkbuf_tiles* [$inst getName]]} {
-      lappend loads $iterm
-    }
-  }
-  set stage 0
-  while {[target_error $port] < -2e-12 && $stage < 40} {
-    set pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins $pins \
-      -location [port_point $port [expr {3.0 + $stage}]] \
-      -buffer_name clkbuf_delay_${port}_$stage -net_name clknet_delay_${port}_$stage
-    # The chain grows toward the port, so the next buffer goes ahead of this one.
-    foreach iterm [[[lindex $loads 0] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set loads [list [[$iterm getInst] findITerm A]]
-      }
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    incr stage
-  }
-  puts [format "%s: %d delay buffers, mean arrival %.1f ps at SS, %.1f ps at FF" $port $stage \
-    [expr {[clock_mean $port ss] * 1e12}] [expr {[clock_mean $port ff] * 1e12}]]
-}
+balance_clock_chains {} estimate_again
+tune_tile_arms {} estimate_again
 
 report_clock_skew -setup -digits 1
 report_clock_arrivals core_clk {scan_en test_mode}
 report_clock_arrivals reg_clk {scan_en test_mode}
+puts "tile pins: [join [lmap name $tile_names {format %.1f [expr {[dict get [pins_mean [list $name/core_clk] core_clk] ss] * 1e12}]}] { }] ps at SS"
 report_corner_slack
 
 # REPAIR
@@ -266,7 +223,7 @@ repair_design
 read_checked_sdc $func_sdc
 set_max_transition -clock_path 60 [all_clocks]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

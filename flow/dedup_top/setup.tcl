@@ -1,18 +1,21 @@
 source flow/lib/setup.tcl
 
 set design dedup_top
-# A scratch copy of the build folder can be named by BUILD_DIR.
+# The B0 outline builds in a folder of its own, from the A0 scan netlist, with the B0 tile's
+# views. A scratch copy of the build folder can be named by BUILD_DIR.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "A0"}]
+set outline_dir [expr {$outline eq "B0" ? "build/b0" : "build"}]
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 } else {
-  set build_dir build/dedup_top
+  set build_dir $outline_dir/dedup_top
 }
-set netlist $build_dir/2_scan.v
+set netlist [expr {$outline eq "B0" ? "build/dedup_top/2_scan.v" : "$build_dir/2_scan.v"}]
 set func_sdc constraints/dedup_top.func.sdc
 
 # The tile's views come from its routed database, one Liberty model for each corner. The record
 # macros have a typical view only, which serves every corner with the SDC's wider derate.
-set tile_views build/dedup_tile/views
+set tile_views $outline_dir/dedup_tile/views
 set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef $tile_views/dedup_tile.lef]
 proc corner_macro_libs {corner} {
   global platform_dir tile_views
@@ -27,3 +30,10 @@ set clock_layers M4-M7
 set layer_adjustments {M2 0.25 M3 0.15 M4-M7 0.05}
 set clock_ports {core_clk reg_clk}
 set test_ports {scan_en test_mode}
+
+# MARGINS
+# Hold is repaired to 6 ps at the top, the step from global route to extracted wires.
+set hold_margin 6
+# Repair at global route reroutes only the nets that it changed, so that the clock nets keep the
+# routes on which the tree was balanced.
+set repair_reroute incremental

@@ -28,14 +28,36 @@ foreach clock $clock_ports {
 }
 report_corner_slack
 
+# CLOCK BALANCE ON ROUTED WIRES
+# A level whose tree is balanced by delay chains sets them again on the global route's wires.
+if {[file exists flow/$::env(DESIGN)/balance.tcl]} {
+  source flow/$::env(DESIGN)/balance.tcl
+}
+
 # REPAIR ON ROUTED WIRES
-# Repair places its buffers on straight estimates, detailed placement moves those that land on a
-# macro, and the incremental router then detoured the changed nets badly (-307 ps, where a full
-# route of the same placement gave -50 ps). Each repair is therefore followed by a full route,
-# and a second pass repairs what the first one's route revealed. The test inputs are repaired
-# with their case analysis lifted, as at the clock tree. A level can ask for fewer passes and
-# for setup repair of the worst paths only (REPAIR_PASSES, REPAIR_TNS), where a full repair
-# would take hours.
+# The test inputs are repaired with their case analysis lifted, as at the clock tree. A level can
+# ask for fewer passes and for setup repair of the worst paths only (REPAIR_PASSES, REPAIR_TNS).
+# After each pass the tile routes again in full: repair places its buffers on straight
+# estimates, detailed placement moves those that land on a macro, and the incremental router
+# then detoured the changed nets badly there (-307 ps, where a full route of the same placement
+# gave -50 ps). The top reroutes only the changed nets, which keeps its balanced clock routes:
+# repair itself keeps the global routes of the nets that it changes, and only the moves of
+# detailed placement are routed afterwards.
+proc reroute_after_repair {} {
+  global build_dir repair_reroute
+  file delete -force $build_dir/reports/route/congestion.rpt
+  if {$repair_reroute eq "incremental"} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/route/congestion.rpt
+  } else {
+    detailed_placement
+    global_route -congestion_iterations 50 -allow_congestion \
+      -congestion_report_file $build_dir/reports/route/congestion.rpt
+  }
+  estimate_parasitics -global_routing
+}
+
 set passes [expr {[info exists ::env(REPAIR_PASSES)] ? $::env(REPAIR_PASSES) : 2}]
 set tns_percent [expr {[info exists ::env(REPAIR_TNS)] ? $::env(REPAIR_TNS) : 100}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -43,18 +65,23 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   repair_design
   read_checked_sdc $func_sdc
   repair_timing -setup -repair_tns $tns_percent
-  repair_timing -hold -hold_margin 6
-  detailed_placement
-  file delete -force $build_dir/reports/route/congestion.rpt
-  global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $build_dir/reports/route/congestion.rpt
-  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin
+  reroute_after_repair
   foreach clock $clock_ports {
     report_clock_arrivals $clock $test_ports
   }
   report_corner_slack
 }
 write_db $build_dir/7_1_grt.odb
+
+# An experiment can stop here and be judged at global route (GLOBAL_ONLY=1).
+if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes ss \
+    -fields {fanout cap slew} -digits 1 > $build_dir/reports/route/global_setup_paths.rpt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes ff \
+    -fields {fanout cap slew} -digits 1 > $build_dir/reports/route/global_hold_paths.rpt
+  exit
+}
 
 # Detailed routing starts only from a global route without overflow. The router writes its
 # report only where it finds congestion.
@@ -78,7 +105,7 @@ global_connect
 finish_stage $build_dir/7_route.odb
 
 # TIMING ON THE ROUTED WIRES
-extract_routed $build_dir/7_route.spef {ss ff}
+extract_routed $build_dir/7_route.spef {ss ff} $func_sdc
 foreach clock $clock_ports {
   report_clock_arrivals $clock $test_ports
 }

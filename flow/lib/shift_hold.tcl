@@ -18,7 +18,7 @@ report_corner_slack
 # HOLD IN SHIFT MODE
 # The functional session has already repaired its own hold. Shift mode times the scan links and
 # measures the ports from another reference register, so its few misses are repaired here.
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 
