@@ -1,12 +1,15 @@
 SHELL := /bin/bash
 THREADS ?= 4
 
-.PHONY: all test test-function test-flow test-early place views layout signoff signoff-tile signoff-top final-checks
+.PHONY: all test test-function test-flow test-early place views layout layout-b0 signoff signoff-tile signoff-top
+.PHONY: signoff-b0 final-checks final-checks-b0
 
 all: place
 
 include flow/netlist.mk
 include flow/physical.mk
+include flow/views.mk
+include scripts/pins.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/figures.mk
@@ -15,21 +18,42 @@ place: place-tile place-top check-floorplan-tile check-floorplan-top
 
 # HAND-OFF AND SIGN-OFF
 # The tile is signed off first, since the top's run checks that the tile's own run passed.
-views: views-tile
-
 layout: final-tile final-top
 
-signoff: signoff-tile signoff-top
-	$(MAKE) -k final-checks
+# B0 builds in build/b0 from the A0 scan netlists (flow/physical.mk, OUTLINE).
+layout-b0:
+	$(MAKE) OUTLINE=B0 final-tile views-tile-b0 final-top
+
+signoff: signoff-tile signoff-top signoff-b0
+	$(MAKE) -k final-checks final-checks-b0 check-pins
 
 # The project's own checks on the signed-off netlists and parasitics of both levels.
 final-checks:
-	$(MAKE) -k check-scan-tile check-scan-top check-xprop check-figures check-flat-timing \
+	$(MAKE) -k check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-xprop check-figures check-flat-timing \
 		SCAN_TILE_NETLIST=build/signoff/dedup_tile/layout/final.v \
 		SCAN_TOP_NETLIST=build/signoff/dedup_top/layout/final.v \
 		FIGURES_TILE_DB=build/dedup_tile/8_final.odb FIGURES_TOP_DB=build/dedup_top/8_final.odb \
 		FIGURES_TILE_SPEF_DIR=build/signoff/dedup_tile/parasitics \
 		FIGURES_TOP_SPEF_DIR=build/signoff/dedup_top/parasitics
+
+signoff-b0: signoff-tile signoff-top
+	$(MAKE) OUTLINE=B0 final-tile views-tile-b0
+	signoff run signoff/dedup_tile_b0.toml -j $(THREADS) --out build/signoff/dedup_tile_b0
+	$(MAKE) OUTLINE=B0 final-top
+	signoff run signoff/dedup_top_b0.toml -j $(THREADS) --out build/signoff/dedup_top_b0
+
+# The same checks on the B0 layouts, into folders of their own.
+final-checks-b0:
+	$(MAKE) -k check-scan-tile check-scan-top check-xprop check-figures check-flat-timing \
+		CHECKS_BUILD=build/checks_b0 FIGURES_BUILD=build/figures_b0 \
+		SCAN_TILE_NETLIST=build/signoff/dedup_tile_b0/layout/final.v \
+		SCAN_TOP_NETLIST=build/signoff/dedup_top_b0/layout/final.v \
+		FIGURES_TILE_DB=build/b0/dedup_tile/8_final.odb FIGURES_TOP_DB=build/b0/dedup_top/8_final.odb \
+		FIGURES_TILE_SPEF_DIR=build/signoff/dedup_tile_b0/parasitics \
+		FIGURES_TOP_SPEF_DIR=build/signoff/dedup_top_b0/parasitics \
+		FLAT_TILE_OUT=build/signoff/dedup_tile_b0 FLAT_TOP_OUT=build/signoff/dedup_top_b0
+	env OUTLINE=B0 DESIGN=dedup_tile DB=build/b0/dedup_tile/5_place.odb openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl
+	env OUTLINE=B0 DESIGN=dedup_top DB=build/b0/dedup_top/5_place.odb openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl
 
 signoff-tile: views-tile
 	signoff run signoff/dedup_tile.toml -j $(THREADS) --out build/signoff/dedup_tile

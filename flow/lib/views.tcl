@@ -1,22 +1,98 @@
+# The flow's setup asks for four threads, and the session keeps the count given to openroad.
+set threads [thread_count]
 source flow/$::env(DESIGN)/setup.tcl
 source flow/lib/timing.tcl
+set_thread_count $threads
+
+# B0's top reads the B0 tile's models.
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+}
+set handoff_dir $::env(VIEWS_DIR)
+file mkdir $handoff_dir
+
+# MODE CONSTRAINTS
+# The SDC of a mode is written out as the session reads it on the extracted layout, so that the
+# port budgets name their reference registers and the hand-off needs no script of ours.
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  define_corners ss
+  read_corner_liberty ss [corner_macro_libs ss]
+  read_db $build_dir/8_final.odb
+  set ::clock_tree_built 1
+  read_routed_spef $build_dir/8_final.spef ss constraints/$design.$mode.sdc
+  write_sdc -no_timestamp $handoff_dir/$design.$mode.sdc
+  exit
+}
 
 # A session holds one corner, because with two loaded every view gets the slow corner's
 # clock-to-output and the fast view hides hold misses at the top.
 set corner $::env(CORNER)
 define_corners $corner
-read_corner_liberty $corner $macro_libs
+read_corner_liberty $corner [corner_macro_libs $corner]
 read_db $build_dir/8_final.odb
 
-# The SDC leaves the clock port without a driving cell in this session, because
-# write_timing_model would count its delay into every arc of the view.
-set writing_timing_views 1
-set ::clock_tree_built 1
-read_checked_sdc $func_sdc
-file mkdir $build_dir/views
+# NETLISTS
+# The logic netlist leaves out every cell without a Liberty model (fill, taps and decaps). The
+# physical one keeps them, with their supply pins.
+if {$corner eq "ss"} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [[$inst getMaster] getName] 1
+  }
+  set physical {}
+  foreach master [dict keys $masters] {
+    if {[get_lib_cells -quiet */$master] eq ""} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $handoff_dir/$design.v
+  write_verilog -include_pwr_gnd $handoff_dir/$design.physical.v
+  puts "netlists: [join $physical { }] left out of $design.v"
+}
 
-# PARASITICS
-extract_routed $build_dir/8_final_$corner.spef $corner
+# The top hands off no timing model, and its session ends here.
+if {$design ne "dedup_tile"} {
+  exit
+}
+
+# VIEWS SDC
+# write_timing_model counts the clock port's driving cell into every arc, so the views are
+# written from a copy of the mode's SDC without it, and the session's constraints are checked.
+proc drives_clock {line} {
+  global clock_ports
+  foreach port $clock_ports {
+    if {[regexp {^\s*set_driving_cell\M} $line] && [regexp "\\m$port\\M" $line]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set sdc [open $func_sdc]
+set kept {}
+foreach line [split [read $sdc] \n] {
+  if {![drives_clock $line]} {
+    lappend kept $line
+  }
+}
+close $sdc
+set views_sdc $build_dir/$design.views.sdc
+set sdc [open $views_sdc w]
+puts -nonewline $sdc [join $kept \n]
+close $sdc
+
+set ::clock_tree_built 1
+read_routed_spef $build_dir/8_final.spef $corner $views_sdc
+write_sdc -no_timestamp $build_dir/$design.views_read.sdc
+set sdc [open $build_dir/$design.views_read.sdc]
+foreach line [split [read $sdc] \n] {
+  if {[drives_clock $line]} {
+    stage_error "the views SDC still drives a clock port: $line"
+  }
+}
+close $sdc
+file mkdir $build_dir/views
 
 # CLOCK LATENCY
 # The top clocks the tile's pin early by the tile's own mean register arrival, which is written
