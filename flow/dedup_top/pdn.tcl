@@ -2,6 +2,12 @@ source flow/dedup_top/setup.tcl
 
 read_db $build_dir/3_floorplan.odb
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -9,30 +15,48 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# The M8 and M9 mesh covers the whole die and its M9 straps are the top's supply pins. Under
-# it, M5 straps serve the rows of the band, channels and strip, and pdngen cuts them at the
-# tiles. The M5 offset keeps every strap pair at least 2 um from a record macro pin edge.
+# The M9 straps are the top's supply pins. Mesh positions count from the die's south-west corner,
+# so that A0 and B0 share them up to B0's north edge.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+
+# A VSS strap every 10.8 um from y = 6.48 um and a VDD strap 5.4 um above each. The spacing is
+# that of the stacks on every tile strap, which keeps the drop along the 0.12 um straps small.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 \
+  -offset [expr {6.48 - $core_y}] -starts_with GROUND
+
+# The rows below the tiles lie under no mesh strap, so a narrow pair of their own feeds them.
+# Without it pdngen adds repair straps 0.08 um apart, against the 1.0 um that the deck asks of long
+# M8 edges. At 0.48 um, V6 and V7 get the same six rows of cuts.
+add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 1.0 -pitch 50.0 -number_of_straps 1 \
+  -offset [expr {1.32 - $core_y}] -starts_with GROUND
+
+# Every bump site of the 50 um lattice lies on a strap of its own net: VDD at x = 5 + 10k um,
+# VSS at x = 10k um.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 \
+  -offset [expr {5.0 - $core_x}] -starts_with POWER
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# The default via arrays in the M5 to M8 stack and between M8 and M9 break the cut spacing
-# rules, so both get an explicit cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# An M6 landing taller than 0.64 um breaks M6.W.2 and the outer V7 cuts of a full-width stack
+# lose their M7 enclosure, so every stack from M5 to M8 is held to eight rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-# Stacked vias drop from each M8 strap onto the tile's M5 straps of the same net.
-define_pdn_grid -name tiles -macro -cells dedup_tile -halo 1.08
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+# Neither macro grid has a halo. The rows already end 1.08 um from every macro, and a halo would
+# strip the vias from the rail along the row boundary next to it.
+# A stack drops from each M8 strap onto every tile strap of its net.
+define_pdn_grid -name tiles -macro -cells dedup_tile
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # RECORD MACROS
-define_pdn_grid -name records -macro -cells fakeregfile_64x64 -halo 1.08
+# The band's straps cross each macro's M4 bars, and their offset keeps every strap pair at least
+# 2 um from a record macro pin edge.
+define_pdn_grid -name records -macro -cells fakeregfile_64x64
 add_pdn_connect -grid records -layers {M4 M5}
 
 pdngen
