@@ -197,3 +197,85 @@ that hop (see the specification, section Crossbar hop). The other budgets were
 recomputed and close: the decide stage, the CRC fold, the metadata and lane
 ports, the round trip, the east and west pins in the overlap of the A0 and B0
 bands, the channel width and the IR drop of 2.0% at the top.
+
+Review of the decide split and the second crossbar register
+-----------------------------------------------------------
+
+Two later changes of the architecture were reviewed in the same way: the split
+of the slice decide stage by place, with the queue selection registered at the
+read edge and a bypass for the write of stage I2 at that edge, and the launch
+register added to every descriptor and result hop. The way and record macros
+are now clocked only on access. Findings S1 and S2 come from this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Each way macro's clock pin (25 fF) is driven by its ``way_ram`` gate
+       alone, which the ``clock_gate`` wrapper makes an ``ICGx1``. The tile's
+       clock stage takes the gate's clock input off the tree and feeds it from
+       a leaf copy, so no tree is built behind the gate. On the last routed
+       tile that holds these gates, OpenSTA on its extracted wires gives a gate
+       delay of 124 to 149 ps and an edge of 188 to 218 ps at the macro clock
+       pins at SS, and 125 to 140 ps at TT, against the 60 ps clock slew limit.
+       The edge at the gate output (251 to 291 ps at SS) is also beyond the
+       227 ps that the macro's Liberty tables cover. The gate delay is not in
+       the decide stage budget, although the macro now launches one gate delay
+       after the registers that the gate's input is balanced with.
+     - serious
+     - Each gated macro clock now drives its pin through a ``BUFx6f`` clock
+       buffer beside the pin, held against repair: in the tile's clock stage
+       for the way macros, and in the top's route stage for the 16 record
+       macro clocks. The way macros' gates stay sinks of the register tree
+       (fed from a leaf copy they clocked the macro 290 ps late, run R11).
+     - The clocks check of the top's R12 run. The tile's R11 layout predates
+       the buffer, and its next build carries it.
+   * - S2
+     - The protocol model notes (section Counterexamples) say that the
+       ``evict`` run expects inserts at offsets up to 0 to hit and at +1 and +2
+       to miss, as the interface specification states. With the launch
+       register the interface specification gives T at or before L + 1 as
+       seen, and the RTL sees it: the insert read is latched at L + 5, stage I2
+       writes at L + 7, the edge of the probe read, and the bypass gives the
+       hit.
+     - minor
+     - Notes corrected: offsets up to +1 hit and +2 misses.
+     - ``evict``
+
+We also worked the following cases through the RTL by hand and in a
+randomized tile simulation (200,000 cycles a seed, 3 to 90 probes and 20 to 90
+inserts in 100 cycles, two buckets and six tags, reset pulses in mid-traffic)
+against a table to which every insert is applied at its read. No fault was
+found in them. The simulation reported the lost merge bypass when that bypass
+was removed in a scratch copy.
+
+* A probe read at the edge of a merge or an allocation by stage I2 in its
+  bucket and way, and two inserts of one bucket two edges apart.
+* A drain of the entry that retires at the read edge, and drains at successive
+  edges.
+* A full queue with probes arriving (about 17,000 full cycles in a run), queue
+  depths of 9 and 24, and the insert buffer's ready threshold (at most 6 of
+  its 8 places used).
+* A core reset between a read and its decision, and the table clear after it.
+* The late select on ``probe_soon``, which drives the same macro controls and
+  drain as the arbiter's own decision in every case.
+* Read data are used only in the decide cycle, one edge after a read of all
+  four ways. The table clear opens every way gate. With the macros clocked on
+  access the models no longer turn read data unknown after an idle cycle, so
+  the bench does not check this rule.
+
+The second register gives a round trip of exactly 11 from every lane to every
+slice (descriptor launch at edge 4, slot 5, probe register 6, read 7, decision
+8, result launch 9, result register 10, reorder buffer 11). The ``probe_soon``
+rule still holds, because the launch register sits in front of the slots. Each
+slot is still free when written, and results for one lane still arrive one at
+a time. The reorder buffer holds at most three blocks, and all launch
+registers reset with their unit at the same edge as the tiles. The record
+macros read and write on their own gated clocks, and their read data are used
+only in the cycle after a read. No fault was found in these.

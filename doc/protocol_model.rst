@@ -268,8 +268,8 @@ Three more cases are checked directly.
 
 - ``probe_after_insert``. The ``evict`` run takes, in every slice, one insert at
   offsets of -4 to +2 edges from the block's last beat, with the insert path
-  idle and no other probe at the slice. Offsets up to 0 must hit and +1 and +2
-  must miss, as the interface specification states. With the bypass removed
+  idle and no other probe at the slice. Offsets up to +1 must hit and +2 must
+  miss, as the interface specification states. With the bypass removed
   for probes alone, in a scratch copy of the RTL, the case fails in every slice.
 - ``merge_at_read_edge``. With the bypass of merges removed, in a scratch copy
   of the RTL, the ``evict`` run fails (probes of tags that must have been

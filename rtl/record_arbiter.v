@@ -14,6 +14,7 @@ reg         reset_q;
 reg  [3:0]  written_q;
 reg  [27:0] credit;                      // 7 bits for each lane
 reg  [23:0] read_pointer;                // 6 bits for each lane
+reg  [5:0]  grant_pointer;
 reg  [2:0]  reserved;                    // output FIFO entries plus reads in flight
 wire [3:0]  eligible;
 reg  [1:0]  priority_lane;
@@ -23,6 +24,7 @@ reg         grant_found;
 wire        grant_now;
 integer     lane;
 integer     step;
+integer     slot;
 
 // Pulses from the lanes cross the die, so they are captured before any logic
 always @(posedge clk)
@@ -73,10 +75,12 @@ always @(posedge clk)
             else if (!written_q[lane] && grant_now && grant_lane == lane[1:0])
                 credit[7 * lane +: 7] <= credit[7 * lane +: 7] - 7'd1;
         end
-        if (grant_now) begin
-            read_pointer[6 * grant_lane +: 6] <= read_pointer[6 * grant_lane +: 6] + 6'd1;
-            priority_lane <= grant_lane + 2'd1;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            if (grant_now && grant_lane == lane[1:0])
+                read_pointer[6 * lane +: 6] <= read_pointer[6 * lane +: 6] + 6'd1;
         end
+        if (grant_now)
+            priority_lane <= grant_lane + 2'd1;
         if (grant_now && !pop)
             reserved <= reserved + 3'd1;
         else if (!grant_now && pop)
@@ -84,8 +88,19 @@ always @(posedge clk)
         grant <= {3'd0, grant_now} << grant_lane;
     end
 
+// The granted lane's pointer is picked with constant part-selects. With a
+// variable part-select, the design as Yosys reads it kept reading the first
+// record of lanes 1 to 3 (run R12).
+always @* begin
+    grant_pointer = 6'd0;
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (grant_lane == slot[1:0])
+            grant_pointer = read_pointer[6 * slot +: 6];
+    end
+end
+
 always @(posedge clk)
     if (grant_now)
-        read_address <= read_pointer[6 * grant_lane +: 6];
+        read_address <= grant_pointer;
 
 endmodule
