@@ -50,7 +50,7 @@ endef
 
 .PHONY: floorplan-tile pdn-tile place-tile abstract-tile check-floorplan-tile
 .PHONY: cts-tile route-tile eco-tile final-tile
-.PHONY: floorplan-top pdn-top bumps-top place-top check-floorplan-top cts-top route-top final-top
+.PHONY: floorplan-top pdn-top bumps-top sources-tile place-top check-floorplan-top cts-top route-top final-top
 
 # TILE
 floorplan-tile: scan-tile
@@ -164,6 +164,12 @@ pdn-top: floorplan-top
 bumps-top: pdn-top
 	env ODB=$(PHYSICAL_TOP)/4_pdn.odb OUT=signoff/dedup_top.power.toml \
 		$(PHYSICAL_OPENROAD) scripts/power/bump_sites.tcl
+
+# The tile's IR analysis is fed where the top's via stacks land on its straps. The [power]
+# section of the tile's sign-off configuration is written again from the top's grid.
+sources-tile: pdn-top
+	env ODB=$(PHYSICAL_TOP)/4_pdn.odb OUT=$(if $(filter B0,$(OUTLINE)),signoff/dedup_tile_b0.toml,signoff/dedup_tile.toml) \
+		$(PHYSICAL_OPENROAD) scripts/power/tile_sources.tcl
 
 place-top: pdn-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/5_place.stamp \

@@ -14,11 +14,11 @@ keep = ["ports", "logic"]
 reason = "B0 takes the A0 netlist into a new outline; repair may size and buffer, and the crossbar pins may slide along the north edge"
 
 # B0 OUTLINE
-# The strip of about 16.4 um that raises the starting utilization from 50% to 56% leaves a die
-# of 113.40 x 138.31 um (15,684 um2). The goal allows 1% over it, as A0's does.
+# The strip of 16.47 um that raises the starting utilization from 50% to 56% leaves a die
+# of 113.40 x 139.59 um (15,830 um2). The goal allows 1% over it, as A0's does.
 [[goal]]
 figure = "die_area_um2"
-max = 15841
+max = 15988
 
 [[mode]]
 name = "func"

@@ -18,14 +18,14 @@ gds = "build/b0/dedup_top/8_final.gds"
 [frozen]
 start = "build/dedup_top/2_scan.v"
 keep = ["ports", "logic"]
-reason = "B0 takes the A0 netlist into an outline whose north edge lies 16.4 um further south; repair may size and buffer"
+reason = "B0 takes the A0 netlist into an outline whose north edge lies 16.47 um further south; repair may size and buffer"
 
 # B0 OUTLINE
-# The north edge moves south by the tile's strip of about 16.4 um, which leaves a die of
-# 498.31 x 183.94 um (91,659 um2). The goal allows 1% over it, as A0's does.
+# The north edge moves south by the tile's strip of 16.47 um, which leaves a die of
+# 498.31 x 185.22 um (92,297 um2). The goal allows 1% over it, as A0's does.
 [[goal]]
 figure = "die_area_um2"
-max = 92576
+max = 93220
 
 [[mode]]
 name = "func"

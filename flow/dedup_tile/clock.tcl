@@ -97,21 +97,55 @@ foreach gate $gates {
     set copy ""
   }
 }
+
+# UNGATED REGISTERS
+# Registers that no gate drives are split the same way, behind one buffer for each region at the
+# centre of its registers, so that the tree builder clusters them region by region. On one tree
+# a leaf of six north registers hung on a buffer in the east channel (R11: 67.8 ps of clock slew
+# at TT and a port register 67.4 ps after the mean at SS).
+set clock_net [[$block findBTerm core_clk] getNet]
+set parts [dict create]
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [$master getName]]} {
+    dict lappend parts [tile_region [$iterm getInst]] $iterm
+  }
+}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {region sinks} $parts {
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_region_$region]
+  [$buffer findITerm A] connect $clock_net
+  set net [odb::dbNet_create $block clknet_region_$region]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    $sink disconnect
+    $sink connect $net
+  }
+  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  puts "region $region: [llength $sinks] ungated registers"
+}
 detailed_placement
 
 # WAY MACRO CLOCKS
 # The tree builder would give the way macros a branch of their own, which reaches them well
-# before the registers. Each macro's clock gate (or the macro itself, where it has none) is
-# taken off the net here and fed from the register tree once it is built. Left on the tree as a
-# sink, the gate clocked its macro 90 ps before the registers, and the write data missed setup
-# by 82 ps (run R11).
+# before the registers. A macro clocked straight from core_clk is taken off the net here and fed
+# from the register tree once it is built. A macro behind its own clock gate stays there, since
+# the gate is a sink of the register tree like any other. Fed from a leaf copy instead, the gate
+# clocked its macro 290 ps after the registers that take its read data (run R11).
 set way_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set iterm [[$driver getInst] findITerm CLK]
+      continue
     }
     lappend way_clocks $iterm
     $iterm disconnect
@@ -178,6 +212,28 @@ foreach iterm $way_clocks {
   insert_buffer -buffer_cell [[$nearest getMaster] getName] -net [$source getName] \
     -load_pins [list $way/[[$iterm getMTerm] getName]] -location $location \
     -buffer_name clkbuf_way_[string map {. _} $way] -net_name clknet_way_[string map {. _} $way]
+}
+
+# A macro behind its own clock gate hangs on the gate's output, an ICGx1, whose edge at the
+# macro's 25 fF clock pin reached 188 to 218 ps at SS. A clock buffer beside the pin takes the
+# load.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin [$iterm getBBox]
+  set way [string map {. _} [$inst getName]]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [[$iterm getNet] getName] \
+    -load_pins [list [$inst getName]/clk] \
+    -location [list [expr {[$pin xMin] / double($dbu)}] [expr {[$pin yMin] / double($dbu)}]] \
+    -buffer_name clkbuf_macro_$way -net_name clknet_macro_$way
+  # Repair removes a buffer that drives a single pin, so this one is held.
+  [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
 }
 detailed_placement
 

@@ -17,6 +17,7 @@ proc reroute_chains {} {
 }
 balance_clock_chains {global_route -start_incremental} reroute_chains 0
 tune_tile_arms {global_route -start_incremental} reroute_chains
+buffer_macro_clocks {global_route -start_incremental} reroute_chains
 foreach clock $clock_ports {
   report_clock_arrivals $clock $test_ports
 }

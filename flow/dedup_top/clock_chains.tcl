@@ -28,7 +28,7 @@ proc place_clock_buffer {name master_name input x y} {
 proc hold_tree {held} {
   global block
   foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_(port|trunk|tap|tile|column|chain)_} [$inst getName]]} {
+    if {[regexp {^clkbuf_(port|trunk|tap|tile|column|chain|macro)_} [$inst getName]]} {
       $inst setDoNotTouch $held
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -375,4 +375,38 @@ proc tune_tile_arms {before after} {
   }
   {*}$after
   hold_tree 1
+}
+
+# MACRO CLOCK BUFFERS
+# A record macro's clock pin (25 fF) hangs on the output of its own clock gate, an ICGx1, whose
+# edge there reached 188 to 218 ps at SS. A clock buffer beside each such pin takes the load.
+proc buffer_macro_clocks {before after} {
+  global block dbu
+  {*}$before
+  hold_tree 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set name clkbuf_macro_[string map {. _ / _} [$inst getName]]_[[$iterm getMTerm] getName]
+      set output [place_clock_buffer $name BUFx6f_ASAP7_75t_L $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      $iterm disconnect
+      $iterm connect $output
+      incr count
+    }
+  }
+  {*}$after
+  hold_tree 1
+  puts "macro clock buffers: $count"
 }

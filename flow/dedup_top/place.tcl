@@ -42,6 +42,45 @@ foreach anchor [lsort -dictionary -index 0 $anchors] {
   incr index
 }
 
+# LAUNCH REGISTERS
+# The first register of every descriptor and result hop belongs in the band right above the tile
+# that sends, so that the long wire of the hop runs between two band registers. The placer would
+# pull it toward the four receivers in the middle of the die. The sending tile is read from the
+# register's name (plan, Crossbar hop), and the registers are held on a grid over the tile's
+# crossbar pins through global placement.
+proc launch_tile {name} {
+  if {[regexp {^u_(?:lane|slice)([0-3])\.(?:desc_launch_valid|result_launch_hit)} $name -> tile]} {
+    return $tile
+  }
+  foreach {bus width} {desc_launch_fp 64 desc_launch_seq 2 result_launch_valid 4 result_launch_seq 2 result_launch_pba 48} {
+    if {[regexp [format {^%s\\?\[(\d+)\\?\]} $bus] $name -> bit]} {
+      return [expr {$bit / $width}]
+    }
+  }
+  return ""
+}
+
+set launch [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]] && [set tile [launch_tile [$inst getName]]] ne ""} {
+    dict lappend launch $tile $inst
+  }
+}
+foreach tile [lsort [dict keys $launch]] {
+  set box [[$block findInst u_tile$tile] getBBox]
+  set x0 [expr {[$box xMin] + round(11.88 * $dbu)}]
+  set y0 [expr {[$box yMax] + round(1.35 * $dbu)}]
+  set index 0
+  set named [lmap inst [dict get $launch $tile] {list [$inst getName] $inst}]
+  foreach inst [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}] {
+    $inst setLocation [expr {$x0 + round(1.08 * $dbu) * ($index % 80)}] [expr {$y0 + round(1.35 * $dbu) * ($index / 80)}]
+    $inst setPlacementStatus FIRM
+    lappend anchors [list [$inst getName] $inst]
+    incr index
+  }
+  puts "launch registers above u_tile$tile: $index"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.62
 estimate_parasitics -placement
