@@ -37,7 +37,8 @@ Lane ingest           Beat register, beat count, framing, ``in_tready`` from a f
 Fingerprint           CRC data term of each beat, then the 64-bit state fold
 Descriptor register   Fingerprint, LBA and sequence number at the north pins
 Slice arbiter         One read or write of the four way macros each cycle
-Decide stage          Hit, way and PBA from the merged bucket
+Channel compare       Tag compare of the two way macros that face one macro channel
+Decide stage          Queue override, then hit, way and PBA from the merged bucket
 Insert stages         Way choice and the update of the pending queue
 Pending queue         ``QUEUE_DEPTH`` updates not yet written to the way macros
 Insert buffer         Eight inserts from the top, with ``ins_ready``
@@ -51,8 +52,8 @@ Top
 ====================  ==============================================================
 Unit                  Function
 ====================  ==============================================================
-Probe crossbar        Slots above each slice, a round-robin arbiter and the probe register
-Result crossbar       Results back to the lane of each probe
+Probe crossbar        Launch register per lane, then slots, arbiter and probe register per slice
+Result crossbar       Launch register per slice, then a result register per lane
 Insert router         ``md_ins`` skid buffer and routing of inserts to their slice
 Reorder buffer        Four entries per lane, results back into block order
 Coalescer             One open extent per lane, records into the record queue
@@ -96,22 +97,24 @@ Edge  Place                       Registered
 1     tile i                      CRC data term of the last beat
 2     tile i                      Fingerprint (state fold)
 3     tile i, north pins          Descriptor
-4     top, above tile j and i     Slot of lane i for slice j, reorder buffer entry
-5     top, above tile j           Probe register, after arbitration
-6     tile j, way macros          Bucket read of the four ways
-7     tile j, north pins          Decision, which is the result register
-8     top, above tile i           Result crossbar register
-9     top, above tile i           Result in the reorder buffer entry
+4     top, above tile i           Descriptor launch register, reorder buffer entry
+5     top, above tile j           Slot of lane i for slice j
+6     top, above tile j           Probe register, after arbitration
+7     tile j, way macros          Bucket read of the four ways
+8     tile j, north pins          Decision, which is the result register
+9     top, above tile j           Result launch register
+10    top, above tile i           Result crossbar register
+11    top, above tile i           Result in the reorder buffer entry
 ====  ==========================  ===============================================
 
-The round trip is 9 without contention, against the limit of 11. A probe that
-waits for its slice adds one edge for every cycle of wait, at most 3.
+The round trip is 11 without contention, which is the limit, so no cycle is
+left in reserve. A probe that waits for its slice adds one edge for every cycle
+of wait, at most 3.
 
 Every tile output is driven by a flop, and every top signal between tiles
-passes exactly one top register, placed near the receiving tile. The slot
-registers above tile j receive descriptors from every tile, and the result
-registers above tile i receive results from every tile. These are the long hops
-of the crossbar (see `Crossbar hop`_).
+passes two top registers. The first, the launch register, stands in the band
+above the sending tile and the second above the receiving tile, so the long
+wire of each hop runs between two registers of the band (see `Crossbar hop`_).
 
 Fingerprint unit
 ----------------
@@ -180,6 +183,13 @@ prepares the macro enables, write enable and address for both values of
 ``probe_soon`` from its other inputs, and ``probe_soon`` only selects between
 the two sets at the macro pins.
 
+Each ``way_ram`` clocks its macro through a ``clock_gate`` enabled by the
+macro's chip enable, so a way macro sees a clock edge only when it is read or
+written. The macro's Liberty charges 1.345 pJ on every clock edge, enabled or
+not, and most cycles have no access. In a cycle without an access the read
+data keep their last value, and they are used only in the cycle after a read.
+In shift mode ``scan_en`` opens every gate.
+
 Insert spacing
 ~~~~~~~~~~~~~~
 
@@ -201,29 +211,82 @@ The insert buffer pops its head at e + 1.
 Decide stage
 ~~~~~~~~~~~~
 
-For a read latched at edge e, the match vectors are computed in the arbitration
-cycle (e-1, e). They hold one bit for each way and queue entry, set when the
-entry is valid and holds the read's bucket and that way. The entry whose valid
-bit clears at e, drained at e - 1, is left out, because the macro already holds
-its word. The vectors are registered at e.
+A read latched at edge e is decided in the cycle (e, e+1). The work is split
+by place. The way macros block M1 to M4 and M5 runs vertically, so no wire
+crosses a macro from east to west, and logic that took read data from both
+macro channels would need wires round the middle macro pair.
 
-An entry allocated at edge e is missing from these vectors. Its bucket is
-compared with the read's bucket in the same arbitration cycle, and the
-registered result adds that entry, by its way and slot, in the decide cycle.
-The merged view of a way is its matched queue entry if there is one, else the
-macro's word. The merging rule below leaves at most one queue entry for each
-bucket and way.
+Each macro channel holds one ``way_compare``. ``u_channel0`` takes the words of
+``u_way0`` and ``u_way1`` in the west channel, and ``u_channel1`` those of
+``u_way2`` and ``u_way3`` in the east channel. It compares each word's tag with
+the registered tag of the read (``read_tag``) and sends down, for each way, the
+hit (valid and tag equal), the valid bit, the PBA and the age. That is 66 wires
+a way and 132 a channel. The unit is combinational and has no input besides the
+macro read data and ``read_tag``, so the floorplan can find its cells by their
+input cone and place them in their channel.
 
-For a probe, the decide cycle compares the four merged tags with the probe's
-tag, picks the lowest matching way (more than one cannot occur under the
-insert rule) and selects its PBA. The result registers ``res_valid``,
-``res_lane``, ``res_seq``, ``res_hit`` and ``res_pba`` (0 on a miss) are the
-decision registers, at the north pins.
+The pending queue does its part in the read cycle (e-1, e), beside the queue
+below the macros, and registers it at e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - ``match_q``
+     - 4 x ``QUEUE_DEPTH``
+     - One bit for each way and entry, set when the entry is valid and holds
+       the read's bucket and that way
+   * - ``select_tag_equal_q``
+     - 4
+     - For each way, the matched entry's tag equals the read's tag
+   * - ``select_words_q``
+     - 4 x 64
+     - For each way, the matched entry's PBA and age
+   * - ``bypass_q``, ``fresh_way_q``
+     - 1, 2
+     - Stage I2 writes an entry with the read's bucket at e, and its way
+   * - ``bypass_tag_equal_q``, ``bypass_word_q``
+     - 1, 64
+     - The written entry's tag compare, PBA and age
+   * - ``fresh_q``, ``fresh_slot_q``
+     - 1, 5
+     - That write allocates an entry, and its slot
+
+The entry whose valid bit clears at e, drained at e - 1, is left out of the
+match, because the macro already holds its word. The merging rule below leaves
+at most one queue entry for each bucket and way, so the selection is the OR of
+the matched entries, and the entry that it names is the newest update of that
+way. The queue's tags are compared in the read cycle, where the read's tag
+arrives early from the probe register or the head of the insert buffer, so one
+bit a way is registered in place of 54.
+
+The selection is taken from the queue as it stands before e, so it lacks the
+write of stage I2 at e. For a merge it holds the entry's old word, and an
+allocated entry is missing from it. The bypass registers carry that write.
+
+In the decide cycle the merge below the macros takes, for each way, the first
+of these that applies:
+
+#. the bypass, if it names the way,
+#. the queue selection, if the way has one,
+#. the result of the channel compare.
+
+All selects of the merge come from registers, so only the channel results
+arrive late. The merged valid bits, tag compares and ages go to stage I1. For a
+probe, the hit is the OR of the four tag compares, the lowest matching way is
+taken (more than one cannot occur under the insert rule) and its PBA is
+selected. The result registers ``res_valid``, ``res_lane``, ``res_seq``,
+``res_hit`` and ``res_pba`` (0 on a miss) are the decision registers, at the
+north pins. Stage I1 gets ``match_q`` with the entry allocated at e added from
+``fresh_q``, ``fresh_way_q`` and ``fresh_slot_q``.
 
 This is the critical path of the tile. The macro's output arrives about
-240 ps into the cycle, and the cycle then holds only the merge with the
-registered match vectors, the four tag compares, the hit priority and the PBA
-select (see `Decide stage budget`_).
+240 ps into the cycle, and the cycle then holds the channel compare, the run
+from the channel down to the merge, the merge, the hit priority and the PBA
+select (see `Decide stage budget`_). The read data pins lie in the bottom
+36.6 um of each macro edge, so the run down is short.
 
 Insert stages and merging
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,21 +361,30 @@ Top units
 Probe crossbar
 ~~~~~~~~~~~~~~
 
-Above tile j there are four one-entry slots ``slot[j][i]``, one for each lane
-i. At edge 4 a descriptor from tile i with fingerprint bits [63:62] = j is
-written into ``slot[j][i]``. The slot is always free, because a lane sends at
-most one descriptor every 16 cycles and a slot waits at most 3 cycles. A
-round-robin arbiter for each slice loads the winner into the probe register at
-edge 5 and sends it to tile j as ``probe_valid``, ``probe_fp[61:0]``,
-``probe_lane`` and ``probe_seq``.
+Above tile i the descriptor launch register of lane i takes the tile's
+descriptor at edge 4. Above tile j there are four one-entry slots
+``slot[j][i]``, one for each lane i, and at edge 5 ``slot[j][i]`` is written
+when the launch register of lane i holds a descriptor with fingerprint bits
+[63:62] = j. The slot is always free, because a lane sends at most one
+descriptor every 16 cycles and a slot waits at most 3 cycles. A round-robin
+arbiter for each slice loads the winner into the probe register at edge 6 and
+sends it to tile j as ``probe_valid``, ``probe_fp[61:0]``, ``probe_lane`` and
+``probe_seq``.
+
+``probe_soon`` is the OR of the slice's slot valid bits, so it is 1 exactly in
+the cycle before ``probe_valid``. The slots and the probe register must
+therefore stay one edge apart, which is why the added register of the hop is
+the launch register in front of the slots.
 
 Result crossbar
 ~~~~~~~~~~~~~~~
 
-Above tile i a result register loads, at edge 8, the one result among the four
-tiles' results whose ``res_lane`` is i. At most one arrives in any cycle,
-because each slice returns one result a cycle and each lane has at most one
-probe in flight at a time.
+Above tile j the result launch register of slice j takes the tile's result at
+edge 9 and decodes ``res_lane`` into one valid bit for each lane. Above tile i
+a result register loads, at edge 10, the one result among the four launch
+registers whose valid bit for lane i is set. At most one arrives in any cycle,
+because every pair of lane and slice has the same latency and each lane has at
+most one probe in flight at a time.
 
 Insert router
 ~~~~~~~~~~~~~
@@ -334,7 +406,7 @@ Reorder buffer
 
 Each lane has a reorder buffer of four entries, indexed by the sequence number.
 An entry is allocated at edge 4 with the LBA, the fingerprint and a
-timestamp, and the result is written at edge 9. Entries retire to the
+timestamp, and the result is written at edge 11. Entries retire to the
 coalescer in sequence order. The round trip of a block is the edge of its
 result write minus the edge of its allocation, plus 4. The lane's maximum
 since reset or counter clear is kept for ``LANE_RT_MAX``.
@@ -367,8 +439,13 @@ Record queue and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane's record queue holds 64 records in two ``record_ram`` macros, one
-for each half of the record. Both macro clocks are ``core_clk``. Credit
-counters at the east end count the records waiting in each queue. They are
+for each half of the record. The read clock of each macro runs only in cycles
+with a read and its write clock only in cycles with a write, each through a
+``clock_gate``, because the macro's Liberty charges 1.345 pJ on every edge of
+each clock pin. Read data then hold between reads instead of turning unknown,
+and they are used only in the cycle after a read.
+
+Credit counters at the east end count the records waiting in each queue. They are
 raised by a registered pulse from the lane for each record written and lowered
 by each grant. The arbiter grants one lane with credit per cycle in round-robin
 order, and only while the east output buffer (four entries) has room for every
@@ -425,14 +502,11 @@ mean. The insertion delay that the SoC must balance is given in the
 integration notes.
 
 The tile budgets count from the tile's own mean arrival, which lies about
-300 ps (SS) behind its ``core_clk`` pin. At the top the tile pins are therefore
-fed by a branch of their own, a two-level tree of equal arms from the port
-buffer, and each register tree of the top is delayed behind its port buffer by
-a chain of buffers until its mean arrival at SS equals the tile pins' arrival
-plus the tile's mean arrival. The tile's mean arrival at each corner is
-written beside its timing model. The record macros' clock pins are taken off
-the tree before it is built and fed from copies of the nearest leaf buffers,
-as the way macros are inside the tile.
+300 ps (SS) behind its ``core_clk`` pin, so the top's registers must be clocked
+that much after the tile pins. The top's tree is described in `Top clock tree`_
+and its cost in `Clock insertion budget`_. Inside the tile, each way macro is
+clocked through its own clock gate, which hangs on a copy of the leaf buffer
+nearest the macro, so that the macro is clocked with the registers around it.
 
 In ``shift`` mode ``scan_clk`` runs at 100 MHz on both clock ports, with
 ``scan_en`` and ``test_mode`` at 1. Every clock gate is a ``clock_gate``
@@ -440,6 +514,59 @@ wrapper of ``ICGx1_ASAP7_75t_L`` with its test enable driven by ``scan_en``.
 Scan ports are declared in the RTL at both levels, with eight chains each. The
 top threads chain k through ``u_tile0`` to ``u_tile3`` and then through its
 own flops to ``scan_out[k]``.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's ``core_clk`` tree is built by our own script (``flow/dedup_top/clock.tcl``) and
+balanced again on the global route's wires in the route stage
+(``flow/dedup_top/balance.tcl``). Its structure follows the floorplan:
+
+* A port buffer beside the west clock port drives a trunk along the bottom of the band to the
+  point midway between the taps of the two middle tiles. From there an H-tree branches to the
+  middle of each tile pair and on to one tap per tile column. Every arm below a branch point has
+  the same length, and the buffers stand at most 40 um apart (``BUFx12f``).
+* Each tap lies in the band 2 um west of its tile's clock pin. It drives the arm down the
+  channel to the pin, the same length for every tile, and an arm to the middle of its column in
+  the band.
+* In the band each column has three delay chains of ``BUFx4``: a column chain, then one chain
+  ahead of the column's clock gates and one ahead of its ungated registers and record macro
+  clock gates. The tree builder clusters the sinks below each chain (at most 20 sinks and 30 um
+  a cluster), so no leaf spans two columns.
+* ``reg_clk`` has the same three chains beside the register block at the west end.
+* A tile arm has a chain of its own at its tap.
+
+The chains are set by measurement. The column chains and ``reg_clk``'s bring the mean arrival
+of the top's registers to the tiles' registers, which is the tile pin's arrival plus the tile's
+own mean latency from its timing views. The gate and register chains bring gated and ungated
+registers level. The tile chains bring the four tile pins level with the latest. Each chain is
+judged by the sum of its errors at SS and FF. The clock stage sets the chains on placement
+estimates. The route stage sets them again after its first global route, lengthening only, and
+reroutes only the changed nets, so that the clock keeps the routes it was balanced on. The
+tree's own buffers and nets are held (dont_touch) against repair.
+
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 5% OCV every 100 ps of clock below the common point of a path costs 5 ps on each side. The
+tile's own insertion delay (294.9 ps at SS in its R07 views) lies below every common point at
+the top, so it is paid on every crossing.
+
+======================================  ======================  ================
+Crossing                                Clock below the common   OCV cost at SS
+                                        point, each side (SS)
+======================================  ======================  ================
+Tile n and the band above it            tile arm + tile, about   about 2 x 20 ps
+                                        400 ps
+Tile i and the band above tile j        about 550 ps             about 2 x 27 ps
+``reg_clk`` and ``core_clk``            the whole of each tree,  about 2 x 40 ps
+                                        about 800 ps
+======================================  ======================  ================
+
+The tile-to-band figure is what the column chains must match, so a shorter tile tree shortens
+both sides. The descriptor and result hops across the die are the paths with the most clock
+below the common point, which is why they take two registers (`Crossbar hop`_). Paths between
+``reg_clk`` and ``core_clk`` have a full core period and stay inside the register block.
 
 Resets
 ------
@@ -512,40 +639,49 @@ R02, derived in `Derived sizes and margins`_.
 Tile A0
 ~~~~~~~
 
-The tile is 113.40 x 154.71 um, with a core of 111.24 x 152.55 um inside a
-margin of 1.08 um. The netlist fills 49.98% of the core at the start of
-placement. The width is set by the macro row. The four way macros stand in the
-northern part of the tile, below sixteen rows (4.32 um) kept for the flops of
-the north pins, as two facing pairs.
+The tile is 113.40 x 156.06 um (17,697 um2, within the 1% that the outline
+goal allows over the first outline of 17,544 um2 for the R11 revision), with a
+core of 111.24 x 153.90 um inside a margin of 1.08 um. The netlist fills 49.95%
+of the core at the start of placement. The width is set by the macro row of
+four way macros in two facing pairs.
 
 ==========  ======  ================  ===========
 Macro       x (um)  y (um)            Orientation
 ==========  ======  ================  ===========
-``u_way0``  3.24    62.64 to 146.64   MY
-``u_way1``  39.96   62.64 to 146.64   R0
-``u_way2``  56.70   62.64 to 146.64   MY
-``u_way3``  93.42   62.64 to 146.64   R0
+``u_way0``  3.24    47.52 to 131.52   MY
+``u_way1``  39.96   47.52 to 131.52   R0
+``u_way2``  56.70   47.52 to 131.52   MY
+``u_way3``  93.42   47.52 to 131.52   R0
 ==========  ======  ================  ===========
 
-Each pair faces its pins into a channel of 20 um, which holds the way compare
-and queue merge logic, and the middle two macros stand back to back. Every
-macro has a halo of 2.16 um. The decide stage and the pending queue sit just
-south of the macros, and the CRC fold fills the southern part next to the
-ingest pins.
+The row stands where B0 needs it, below B0's north edge by sixteen rows
+(4.32 um) for the flops of the north pins and the macros' halo, so both
+revisions share the macro row, the channels and the logic below them. In A0 the
+strip above the row is 22.4 um. Each pair faces its pins into a channel of
+20 um, and the middle two macros stand back to back. Every macro has a halo of
+2.16 um.
+
+Each channel holds only the way compare of its two macros. Its cells are found
+by their input cone (the macros' read data and the read tag register, nothing
+else) and fenced through global placement into the lower 40 um of the channel,
+where the read data pins are. The merge, the queue's registered selection and
+the pending queue sit just south of the macros, and the CRC fold fills the
+southern part next to the ingest pins.
 
 Tile B0
 ~~~~~~~
 
-The core loses a strip of 16.40 um at the north, which raises the starting
-utilization from 50% to 56%. The macro row moves south with the north edge.
-The tile is floorplanned again from the same netlist. Only the crossbar pins on
-the north edge may slide along it, and every other tile pin keeps its place and
-layer.
+The core loses a strip of 16.47 um at the north, which raises the starting
+utilization from 50% to 56% (`B0 strip`_). The tile is 113.40 x 139.59 um
+(15,830 um2) and is floorplanned again from the A0 scan-inserted netlist. The
+macro row and everything south of it keep their places. Only the crossbar pins
+on the north edge move with the edge, and every other tile pin keeps its place
+and layer.
 
 Top A0
 ~~~~~~
 
-The die is 498.312 x 200.340 um. The four tiles stand in a row along the south
+The die is 498.312 x 201.690 um. The four tiles stand in a row along the south
 edge at y = 4.32 um and x = 6.48, 130.464, 254.448 and 378.432 um, with
 channels of 10.584 um, within the limit of 12 um. The tile origins lie on
 multiples of 0.432 um across and 2.16 um up, where the sites, the rows and the
@@ -554,11 +690,13 @@ The channel is the widest that keeps this spacing without passing 10.8 um.
 
 Below the tiles, 3.24 um of rows, of which 2.16 um lie clear of the tiles'
 halo, hold the buffers that every top port needs, because no top port may meet
-a tile pin directly. A band of 40.23 um above the tiles, from y = 159.03 um to
+a tile pin directly. A band of 40.23 um above the tiles, from y = 160.38 um to
 the top of the core, holds over tile n the reorder buffer, coalescer and
-record macros of lane n and the slot and probe registers of slice n. The two
+record macros of lane n, the launch registers of tile n's crossbar hops (held
+over the tile's north pins through global placement) and the slot and probe
+registers of slice n. The two
 record macros of a lane face each other across a 10.8 um channel over the
-middle of its tile, at y = 168.48 to 196.48 um. The register block is at the
+middle of its tile, at y = 170.64 to 198.64 um. The register block is at the
 west end of the band and the metadata ports at the east end. The north edge
 carries no pins.
 
@@ -566,7 +704,7 @@ Top B0
 ~~~~~~
 
 The north edge moves south by the tile strip, and the band moves down with
-it. The die is then 498.312 x 183.94 um.
+it. The die is then 498.312 x 185.22 um.
 
 Pins
 ~~~~
@@ -596,18 +734,18 @@ Pins
      - Kept
    * - Top metadata ports
      - east
-     - 246 on M4 and M6 from y = 160 um
+     - 246 on M4 and M6 from y = 161.5 um
      - Kept, in the overlap of the two bands
    * - Top AXI4-Lite, clocks, resets and test
      - west
-     - 128 on M4 and M6 from y = 160 um
+     - 128 on M4 and M6 from y = 161.5 um
      - Kept, in the overlap of the two bands
 
 Scripts place every pin at a fixed offset from the south-west corner and never
 spread pins in proportion to an edge. Every pin that B0 keeps lies below B0's
 north edge in A0 already. The east and west pins of the top sit where the A0
-and B0 bands overlap, from the top of the A0 tiles at y = 159.03 um to the B0
-north edge at 183.94 um, a window of 24.91 um.
+and B0 bands overlap, from the top of the A0 tiles at y = 160.38 um to the B0
+north edge at 185.22 um, a window of 24.84 um. They start at y = 161.5 um.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -616,26 +754,186 @@ The tile routes on M1 to M5 and blocks nothing above M5. The top routes on M1
 to M7, and carries the crossbar and record buses over the tiles on M6 and M7.
 M8 and M9 are kept for power.
 
-Power
------
+Power grid
+----------
 
-In the tile, the standard cell rails are on M1 and M2, and M5 straps (0.12 um
-wide, a pair every 5.4 um) run over and between the macros, crossing the
-macros' M4 supply stripes. The M5 straps are the tile's supply pins.
+Each level carries VDD and VSS only. Their static drops add, so the limit of
+3% is shared out: 2.0% for the top and 1.0% inside each tile, which is 14 mV
+and 7 mV of the 0.7 V at which the drop is analysed. The tile's analysis is fed
+only where the top's via stacks land on its straps, and the top counts each
+tile with the power of the tile's own run. The sizes below are derived from the
+current that each part draws and are the same in A0 and B0.
 
-At the top, M1 and M2 rails and M5 straps serve the rows of the band, the
-channels and the strip below the tiles. An M8 and M9 mesh covers the whole die,
-with straps 1.6 um wide for each rail on a pitch of 21.6 um on M8 and 25 um on
-M9. The M9 straps are the top's supply pins. Stacked vias from M8 land on the
-tiles' M5 straps, 1,730 of them in run R02. The SoC feeds the top at its bump
-sites, which we model as source points on the M9 straps at a pitch of 50 um
-for each rail, staggered between the rails.
+Current
+~~~~~~~
 
-The static IR drop limit of 3% is shared between the levels, because their
-drops add. The top is allowed 2.0% and each tile 1.0%. The analysis counts
-2 mW for each 256x128 macro and 0.5 mW for each 64x64 macro at full rate. Each
-tile's own analysis is fed at its M5 straps, where the top's vias land, and
-the top counts each tile instance with the power of the tile's own run.
+The figures come from the sign-off power of runs R07 (tile) and R09 (top),
+with the way macro clock gated on access and the record macros' clocks gated on
+read and write. Each kit macro charges 1.345 pJ on every clock edge, and
+sign-off adds the stated macro power on top.
+
+========================================  ==========  ==========  ==========
+Load                                      Sign-off    Gated       Current
+========================================  ==========  ==========  ==========
+Way macro                                 4.84 mW     2.40 mW     3.43 mA
+Tile logic south of the macro row         5.00 mW     5.00 mW     7.14 mA
+Tile logic in the macro channels          1.06 mW     1.06 mW     1.51 mA
+Tile                                      25.45 mW    15.69 mW    22.4 mA
+Record macro                              6.02 mW     0.84 mW     1.20 mA
+Band column: cells and two record macros  12.8-14 mW  2.5-3.6 mW  3.5-5.1 mA
+Channels and port buffer rows             1.13 mW     1.13 mW     1.6 mA
+Top with four tiles                       156.43 mW   75.9 mW     108 mA
+========================================  ==========  ==========  ==========
+
+The current is the same on both rails. In the tile, 61% of it enters over the
+four way macros, spread evenly over their 84 um of height through the M4 bars.
+Most of the rest is the CRC fold between x = 20 and 60 um south of the macros,
+which reaches 7.7 uA/um2 in the rows next to the ingest pins. The north rows
+draw almost nothing. At the top, the 40 VDD and 36 VSS bump sites carry 2.7 and
+3.0 mA on average, and a bump over a tile about 3.2 mA.
+
+Resistance
+~~~~~~~~~~
+
+Sheet resistances are the platform's wire values at each layer's minimum width,
+and via resistances are per cut. The extraction rules give 0.338 and
+0.356 ohm/sq for M8 and M9, but sign-off reads 0.401 ohm/sq for both, so we size
+with 0.401.
+
+=====  =========  =====  =========
+Layer  ohm/sq     Via    ohm/cut
+=====  =========  =====  =========
+M1     1.268      V1-V3  17.2
+M2     0.832      V4-V5  11.8
+M3     0.654      V6-V7  8.2
+M4     0.487      V8     6.3
+M5     0.463
+M6     0.380
+M7     0.401
+M8-M9  0.401
+=====  =========  =====  =========
+
+A 0.12 um M5 strap has 3.86 ohm/um and a 1.6 um M8 or M9 strap 0.25 ohm/um. A
+stack from M8 to a tile or band strap has eight cuts on each of V5, V6 and V7,
+which is 3.5 ohm, and each crossing of M8 and M9 has 196 cuts of V8.
+
+Tile
+~~~~
+
+* M1 and M2 rails follow the rows. A pair of M5 straps, 0.12 um wide, stands
+  every 5.4 um from x = 5.0 um (VSS, VDD 0.192 um east of it), over the macros
+  and the channels alike, and crosses every M4 bar of the macros. The straps are
+  the tile's supply pins.
+* The top lands a stack on every strap every 10.8 um for each net, VSS at
+  y = 2.16 + 10.8k um and VDD at 7.56 + 10.8k um. That is 300 VSS and 280 VDD
+  landings.
+* Over a way macro three straps of each net share its 3.43 mA, 13.6 uA/um each.
+  Midway between landings 10.8 um apart they drop j r L^2 / 8 = 0.77 mV. At the
+  earlier spacing of 21.6 um the drop was 3.1 mV, and twice that with the macro
+  clocks free running. We halve the landing spacing rather than widen the
+  straps, because M5 is the only tile layer that crosses the macros.
+* Over the CRC fold a strap collects 14.6 uA/um on average, 0.82 mV between
+  landings. The worst spot is the row next to the ingest pins, 6.5 um south of
+  the first VDD landing, where about 3 mV is expected.
+* The rails run at most 2.7 um to a strap. With the straps held ideal the
+  estimate below gives 1.4 mV for VDD and 1.6 mV for VSS, so the straps and
+  rails together stay within 5 mV of the 7 mV.
+* The way macros' grid has no halo. With the halo of 2.16 um the rail along the
+  row boundary at y = 60.48 um lost its vias under the macros, and the cells of
+  that row were fed along 43 um of rail (the 1.21% of run R07).
+* Each strap pin is cut into pieces of 5.4 um, cut midway between landings. The
+  top's analysis draws a block's current at the centre of each pin shape, so a
+  whole strap took its share at its midpoint, up to 5.4 um from a landing, and
+  counted the strap's drop a second time (17 mV at the tiles' centres on this
+  grid, and the 50 to 54 mV of run R09).
+
+Top
+~~~
+
+* M9 straps, 1.6 um wide, stand every 10 um for each net, VDD at x = 5 + 10k um
+  and VSS at x = 10k um. The pitch must be 50/(2m + 1) um to put every site of
+  both staggered bump lattices on a strap of its own net. At 10 um the M9
+  layer has about the sheet resistance of the M8 layer below it, where 16.7 um
+  would give 4.2 ohm/sq. The M9 straps are the top's supply pins.
+* M8 straps, 1.6 um wide, stand every 10.8 um for each net, VSS at
+  y = 6.48 + 10.8k um and VDD 5.4 um above. The pitch is set by the tile's
+  landings.
+* The mesh then has 2.7 ohm/sq across and 2.5 ohm/sq upright. A resistor model
+  of the mesh alone, with the loads of the table, gives 2.1 mV for VDD and
+  4.6 mV for VSS. The VSS figure is worst at the east and west edges, 40 to
+  50 um beyond the outer VSS bump columns. Straps of 1.2 um would give 6.1 mV
+  and 2.0 um 3.7 mV.
+* The band keeps its M5 pairs every 5.4 um, offset to stay 2 um clear of every
+  record macro pin edge. One or two straps of each net cross a record macro.
+  With one, the strap carries 43 uA/um over the macro and drops about 2.4 mV
+  between M8 straps and up to 3.4 mV at the macro's ends. The band grid
+  therefore counts on the gated clocks, since a record macro with free-running
+  clocks draws seven times as much.
+* The rows below the tiles lie under no mesh strap. A pair of M8 straps 0.48 um
+  wide, VSS from y = 1.08 to 1.56 um and VDD from 2.56 to 3.04 um, feeds them.
+  The width gives six rows of cuts on every level of their stacks, and their
+  spacing of 1.0 um is what the deck asks of long M8 edges.
+* Neither macro grid has a halo, for the same reason as in the tile: the rail
+  along the band's bottom row boundary, y = 160.11 um, lost its vias above the
+  tiles and read 21 mV.
+
+Via stacks
+~~~~~~~~~~
+
+Read back from the grid database of run R09, each stack from M5 to M8 had an
+M6 landing 1.536 um tall under the 1.6 um M8 strap, which breaks M6.W.2
+(640 nm at most), and 21 rows of V7 cuts against 20 of V6. The outer V7 cuts
+then had no M7 beyond them in either direction, which V7.M7.EN.1 flags. Every
+stack is now held to eight rows of cuts at a pitch of 0.078 um. The M6 landing
+is 0.600 um tall, and V6 and V7 have the same rows, so the M7 of the V6 array
+encloses every V7 cut by 11 nm at both ends.
+
+We checked the new stacks with the kit's deck on the M4 to M9 shapes of the top
+grid alone, streamed from the grid database of a scratch floorplan. It finds
+only V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2, which stock blocks break too.
+The old grid gives 1,548 M6.W.2 markers in the same check, and one each of
+M8.S.6 and M8.S.8 at pdngen's repair straps below the tiles. The old grid's
+V7.M7.EN.1 markers do not show in this check, so only a DRC run on the routed
+top can show them gone. The tile grid alone, M1 to M5, is clean.
+
+A0 and B0
+~~~~~~~~~
+
+Every strap position counts from the die's south-west corner and does not
+depend on the outline, so B0 keeps the M5 straps, the M8 straps up to its north
+edge, the M9 straps and the landing points of A0. In B0 the record macros sit
+lower against the fixed M8 straps, and the end of a record macro can lie up to
+7.5 um beyond its last VDD strap, about 4.6 mV. The bump file of A0 also serves
+B0, since every bump pad of A0 lies on the B0 die.
+
+Estimates
+~~~~~~~~~
+
+We estimated the drop with analyze_power_grid on placed copies of the current
+floorplans, built with these grid scripts. Each instance draws its sign-off
+power of runs R07 and R09, scaled to the gated figures above, and sign-off's
+resistances are used. The figures are estimates: the copies are placed only,
+with no clock tree or repair, and the top sees each tile through the cut pins.
+
+=================================================  =========  =========
+Analysis                                           VDD        VSS
+=================================================  =========  =========
+Tile, straps held ideal                            0.20%      0.23%
+Tile, fed at the landings                          0.67%      0.37%
+Top, macro grids with a halo, whole tile pins      3.05%      1.15%
+Top, final grid                                    0.68%      0.76%
+Top, final grid, M8 and M9 at the rules' values    0.65%      0.72%
+=================================================  =========  =========
+
+The tile's worst point is the row next to the ingest pins and the top's worst
+the east record macro (VDD) and the east port buffers (VSS).
+
+Sign-off's ir check was also run on the routed tile of the build folder, whose
+macro row stands at y = 47.52 um and whose clocks are gated (16.5 mW), with the
+feed points of this grid. It passes at 0.63% (VDD) and 0.88% (VSS), worst at
+the clock buffer in the east channel. That layout has the way macros' grid
+without a halo but still whole strap pins. Sign-off has not judged the top's
+drop or DRC on this grid, since both need a routed top.
 
 Derived sizes and margins
 -------------------------
@@ -668,6 +966,31 @@ The locked sign-off limits plan 44,000 cells for a tile and 32,000 for the top,
 and the size check allows 1.5 times those. These are upper bounds and not the
 estimate.
 
+Cell budget
+~~~~~~~~~~~
+
+The engine's total of about 104,000 cells stands, but its split does not. The
+first plan guessed 22,000 cells a tile and 16,000 for the top. At
+``QUEUE_DEPTH`` 8 synthesis gives about 18,000 a tile and 32,000 for the top,
+because the top's counters, reorder buffers, coalescers, crossbar slots and the
+register read multiplexer came to twice the guess, and the tile's queue to less.
+The planned sizes are therefore 18,000 a tile and 32,000 for the top, counted as
+synthesis writes them, before the flow adds tie cells, port and repair buffers
+and the clock tree. Neither level is padded or cut to meet a split.
+
+==========  ========  =========================  ==========================
+Level       Plan      Synthesized, R07 and R09   Synthesized, R11
+==========  ========  =========================  ==========================
+Tile        18,000    18,100                     18,055
+Top         32,000    31,936                     33,050
+Engine      104,000   104,336                    105,270
+==========  ========  =========================  ==========================
+
+The R11 revision adds the launch registers of the crossbar hops (488 flops and
+8 clock gates) and the reset gates that keep Icarus able to reset the netlist
+(about 300 cells over both levels), 1.2% over the plan. The cells as routed are
+counted by ``make check-figures``.
+
 Tile area
 ~~~~~~~~~
 
@@ -675,30 +998,28 @@ Tile area
 Item                           Arithmetic                          um2
 =============================  ==================================  ===========
 Way macros                     4 x 16.72 x 84.0                    5,617.9
-Standard cells (18,248)        8,481.6 - 5,617.9                   2,863.7
-Instance area (run R02)                                            8,481.6
-Core area at 50%               8,481.6 / 0.50                      16,963.3
+Standard cells (R11 netlist)   8,550.6 - 5,617.9                   2,932.7
+Instance area (run R11)                                            8,550.6
+Core area at 50%               8,550.6 / 0.50                      17,101.2
 =============================  ==================================  ===========
-
-The standard cells average 0.157 um2, against the first guess of 0.14 um2.
 
 The macro row needs a halo of 2.16 um at each end, four macros of 16.72 um and
 two channels of 20 um, with the middle pair back to back, which is 111.20 um.
 Each macro is placed on the 0.054 um site grid, which makes the core
-111.24 um wide. The core height is then 16,963.3 / 111.24 = 152.49 um, rounded
-up to whole 0.27 um rows, 152.55 um (565 rows), and the utilization is 49.98%.
-The margin of 1.08 um on each side makes the tile 113.40 x 154.71 um.
-
-The macros sit as high as the sixteen rows of the north pins' flops and their
-own halo allow, on a 2.16 um grid that puts their M4 pins on tracks. They span
-y = 62.64 to 146.64 um, which leaves 59.4 um of core south of their halos for
-the fold, the decide stage and the queue.
+111.24 um wide. The core height is then 17,101.2 / 111.24 = 153.73 um, rounded
+up to whole 0.27 um rows, 153.90 um (570 rows), and the utilization is 49.95%.
+The margin of 1.08 um on each side makes the tile 113.40 x 156.06 um.
 
 B0 strip
 ~~~~~~~~
 
-At the same width, the core height that gives 56% is 8,481.6 / 0.56 / 111.24 =
-136.15 um, so the strip is 152.55 - 136.15 = 16.40 um.
+At the same width, the core height that gives 56% is 8,550.6 / 0.56 / 111.24 =
+137.26 um, rounded up to whole rows, 137.43 um, so the strip is 153.90 - 137.43 =
+16.47 um and B0 starts at 55.93%. The macros sit as high as sixteen rows of the
+north pins' flops and their own halo allow below the B0 north edge, on a 2.16 um
+grid that puts their M4 pins on tracks, which gives y = 47.52 to 131.52 um in
+both revisions and leaves 44.3 um of core south of their halos for the fold,
+the merge and the queue.
 
 Die
 ~~~
@@ -707,9 +1028,10 @@ The tile pitch is 113.40 + 10.8 = 124.2 um rounded down to a multiple of
 0.432 um, 123.984 um, which leaves channels of 10.584 um. The width is
 4 x 113.40 + 3 x 10.584 = 485.35 um for the tiles and channels, plus 5.4 um
 of core and the 1.08 um margin at each end, 498.312 um in all. The height is
-4.32 um for the margin and the port buffer rows, 154.71 um for the tiles,
+4.32 um for the margin and the port buffer rows, 156.06 um for the tiles,
 40.23 um for the band (40 um rounded up to whole rows) and the 1.08 um margin,
-200.34 um in all, and 183.94 um in B0.
+201.69 um in all (100,505 um2, within the outline goal of 100,830 um2), and
+185.22 um in B0, whose tiles are 139.59 um tall.
 
 The band must hold a 28 um record macro with its halos and the rows of crossbar
 registers above the tile pins, which sets its height of about 40 um. The top's
@@ -719,10 +1041,10 @@ about 29,700 um2 of die outside the tiles. The band is sized by the wiring of
 the crossbars, not by area.
 
 The east edge carries the 246 pins of the two metadata ports at a pitch of
-0.09 um, from y = 160 to 182.05 um, inside the window of 24.91 um. They
+0.09 um, from y = 161.5 to 183.55 um, inside the window of 24.84 um. They
 alternate between M4 and M6, which gives each layer a pin every 0.18 um,
 against track pitches of 48 and 64 nm. The west edge carries 128 pins at a
-pitch of 0.16 um, from y = 160 to 180.32 um.
+pitch of 0.16 um, from y = 161.5 to 181.82 um.
 
 Decide stage budget
 ~~~~~~~~~~~~~~~~~~~
@@ -740,11 +1062,11 @@ Left for logic, after it                        about 640
 ==============================================  ========
 
 The 10% derate applies because the macro has only a typical timing view. The
-logic in the cycle is the queue merge (a select of the registered match,
-then queue entry or macro word), a 54-bit compare, the priority of four ways
-and a 48-bit select of four, about 15 gate levels as a plan estimate. Queue compares are taken
-out of this cycle by computing them in the arbitration cycle, with a bypass
-for the entry allocated at the read edge.
+logic in the cycle is the 54-bit compare in the channel, the merge of bypass,
+queue selection and channel result under registered selects, the priority of
+four ways and a 48-bit select of four, about 15 gate levels as a plan
+estimate. The queue's compares and its selection are taken out of this cycle
+into the read cycle, with a bypass for the update written at the read edge.
 
 Metadata port budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -771,27 +1093,107 @@ clock, because the host needs 450 ps.
 Crossbar hop
 ~~~~~~~~~~~~
 
-The tile pitch is 123.984 um. A descriptor from tile 0 to the slot registers
-above tile 3, or a result back, runs 3 x 124.0 = 372 um along the row plus the
-distance from the pins into the band, about 400 um in all. The longest hops are
-those from the east end of the band, where the insert router and the record
-arbiter sit, to lane 0 and back, about 450 um. These carry no
-logic between their registers.
+The tile pitch is 123.984 um. A descriptor from tile 0 to the slots above
+tile 3, or a result back, runs 3 x 124.0 = 372 um along the band plus the
+distance from the pins into the band. With a tile flop at one end, the review
+estimated that hop at 870 to 900 ps of the 1,000 ps period at the slow corner.
+About 550 ps of clock lie below the common point on each side, which costs
+about 55 ps at 5% OCV, so the hop from one end of the die to the other does not
+close with one register.
 
-For the longest hop the review estimated 870 to 900 ps of the 1,000 ps period
-at the slow corner, including clock to output, setup, uncertainty and derate.
-That leaves 100 to 130 ps. If the first placement shows less, a second register
-is placed on that hop. On the descriptor and result hops this costs one of the
-two cycles of round trip in reserve. On the insert and record hops it adds a
-cycle of latency, and the credit count of the record arbiter must follow it.
+Every descriptor and result hop therefore has two top registers. The launch
+register stands in the band directly above the sending tile's north pins, and
+the second register (the slot or the result register) above the receiving
+tile. The long wire then runs between two registers of the band, and the tile's
+north pins only reach the band above them. We register every hop and not only
+the far ones:
+
+* One launch register per sending tile serves all four receivers, and every
+  lane has a receiver at least two tiles away, so registering only the far hops
+  would save no flop and would add a bypass multiplexer.
+* Every pair of lane and slice has the same round trip, so results for one lane
+  still arrive at most one per cycle, and ``LANE_RT_MAX`` reads 11 without
+  contention whichever slice answers.
+* The tile is placed four times from one netlist, and its north pins see the
+  same short load in every instance.
+
+This costs 67 flops a lane and 55 a slice, each group behind one clock gate,
+and the two cycles of round trip that were in reserve. The launch register of
+a result decodes ``res_lane`` beside its tile, so the result register at the
+far end takes a valid bit straight from a flop. The descriptor's slice is
+compared at the slot instead, because a decoded valid bit that drove the slot's
+clock gate directly would be named after that gate in the netlist. The
+floorplan finds the registers of each hop by these names in the synthesized
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop, stage
+     - Place
+     - Flops
+   * - Descriptor, first
+     - Band above tile i
+     - ``u_lane<i>.desc_launch_valid``, ``desc_launch_fp[64i+63:64i]``,
+       ``desc_launch_seq[2i+1:2i]``
+   * - Descriptor, second
+     - Band above tile j
+     - ``u_slice<j>.slot_valid[i]``, ``u_slice<j>.g_slot[i].*``
+   * - Result, first
+     - Band above tile j
+     - ``result_launch_valid[4j+3:4j]``, ``result_launch_seq[2j+1:2j]``,
+       ``result_launch_pba[48j+47:48j]``, ``u_slice<j>.result_launch_hit``
+   * - Result, second
+     - Band above tile i
+     - ``u_lane<i>.result_valid``, ``u_lane<i>.result_seq``,
+       ``u_lane<i>.result_hit``, ``u_lane<i>.result_pba``
+
+The insert and record paths start or end at the east end of the band, where
+the insert router, the record arbiter and the metadata ports sit. Each path
+below runs about 450 um to or from lane 0 on one wire between two registers,
+which is more than half the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From, to
+     - A further register
+   * - Insert
+     - Router output register at the east end, insert hop register above tile j
+     - Safe. At most four inserts follow the fall of ``ins_ready`` into the
+       insert buffer of eight, and one more register makes five, which fills it
+       exactly.
+   * - Insert ready
+     - ``ins_ready`` of tile j, the router's copy at the east end
+     - Needs a tile change. With a register in each direction six inserts can
+       follow the fall, so ``ins_ready`` would have to fall at six free entries
+       instead of five.
+   * - Record credit
+     - ``record_written`` above lane i, ``written_q`` at the east end
+     - Safe. A later credit only delays the grant.
+   * - Record grant
+     - Grant and read address at the east end, the record macros and their read
+       clock gates above lane i
+     - Needs a fifth entry in the east output buffer. The arbiter allows four
+       records between grant and pop, which take four cycles now, so one more
+       cycle would leave the port below one record per cycle.
+   * - Record read data
+     - Read data register above lane i, the output buffer at the east end
+     - As the grant.
+
+Apart from ``ins_ready``, these paths run between two registers of the band
+with no tile clock at either end, so we leave them with one wire until the
+placed top gives their slack. A register in the middle of the band would then
+go on the two safe paths, and on the others with the changes that they need.
 
 Tile port budgets
 -----------------
 
 The tile is signed off alone, so its ports need budgets of their own. They
-follow from the rule that every top signal between tiles passes one top
-register placed near the receiving tile. All figures are relative to the mean
-clock arrival, with a period of 1.0 ns.
+follow from the rule that every crossbar signal between tiles passes a top
+register in the band above each of the two tiles. All figures are relative to
+the mean clock arrival, with a period of 1.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -815,7 +1217,7 @@ clock arrival, with a period of 1.0 ns.
    * - ``desc_*``, ``res_*``, north
      -
      - 0.60
-     - Captured by top registers up to about 400 um away
+     - Captured by the launch registers in the band above the tile
    * - ``ins_ready``, north
      -
      - 0.60
@@ -833,10 +1235,12 @@ clock arrival, with a period of 1.0 ns.
      - 3.0
      - Shift mode only, as the top's shift budget
 
-The 0.60 ns output budget of the crossbar pins leaves the tile 400 ps, of which
-its output register and pin wire use a small part. The top is timed with the
-tile's own timing model, so the long wire is checked there with the real
-clock-to-output of the tile.
+The tile drives its crossbar outputs within 0.60 ns, of which its output
+register and pin wire use a small part. The descriptor and result pins reach
+the launch registers directly above the tile in the remaining 400 ps, while
+``ins_ready`` still runs to the east end. The top is timed with the tile's own
+timing model, so that wire is checked there with the real clock-to-output of
+the tile.
 
 Budgets
 -------
@@ -844,14 +1248,14 @@ Budgets
 ======================  ==============================================================
 Item                    Plan
 ======================  ==============================================================
-Cells                   104,000 as placed (see `Queue depth`_)
+Cells                   104,000 synthesized, 18,000 a tile and 32,000 top (see `Cell budget`_)
 Pending queue           ``QUEUE_DEPTH`` 8, within the allowed 8 to 24
 Utilization             50% in A0, 56% in B0
 Setup                   SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV, 10% on typical-only macros
 Hold                    SS and FF, 8 ps uncertainty
 Threshold voltage       SLVT at most 25% of cells, synthesis maps to LVT and RVT
 Throughput              250 blocks per 1,000 cycles, every lane at full rate
-Probe round trip        9 planned, 11 at most without contention
+Probe round trip        11 without contention, which is the limit
 Static IR drop          2.0% at the top, 1.0% in each tile
 Channels                10.584 um, 12 um at most
 ======================  ==============================================================
