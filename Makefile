@@ -8,6 +8,7 @@ all: place
 
 include flow/netlist.mk
 include flow/physical.mk
+include flow/eco.mk
 include flow/views.mk
 include scripts/pins.mk
 include model/model.mk

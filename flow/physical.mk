@@ -49,7 +49,7 @@ python3 flow/stage.py $(1)/8_final_spef.stamp \
 endef
 
 .PHONY: floorplan-tile pdn-tile place-tile abstract-tile check-floorplan-tile
-.PHONY: cts-tile route-tile eco-tile final-tile
+.PHONY: cts-tile route-tile final-tile
 .PHONY: floorplan-top pdn-top bumps-top sources-tile place-top check-floorplan-top cts-top route-top final-top
 
 # TILE
@@ -106,14 +106,10 @@ route-tile: cts-tile
 		--outputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef \
 		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/lib/route.tcl
 
-final-tile: route-tile
-	python3 flow/stage.py $(PHYSICAL_TILE)/7_route_swaps.stamp \
-		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
-			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/vt_swap.tcl \
-		--outputs $(PHYSICAL_TILE)/7_route.swaps \
-		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route_swaps.log flow/lib/vt_swap.tcl
+# The ECO stage (flow/eco.mk) repairs the routed tile on its extracted wires before fill.
+final-tile: eco-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/8_final.stamp \
-		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.swaps \
+		--inputs $(PHYSICAL_TILE)/7_eco.odb \
 			$(PHYSICAL_LIB) flow/dedup_tile/setup.tcl flow/dedup_tile/finish.tcl \
 		--outputs $(PHYSICAL_TILE)/8_final.odb $(PHYSICAL_TILE)/8_final.def \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/8_final.log flow/dedup_tile/finish.tcl
@@ -135,15 +131,6 @@ final-tile: route-tile
 		--outputs $(PHYSICAL_TILE)/reports/final/layout.png \
 		-- env IMAGE_DB=$(PHYSICAL_TILE)/8_final.odb IMAGE_PNG=$(PHYSICAL_TILE)/reports/final/layout.png $(PHYSICAL_IMAGE)
 	$(call final_timing,$(PHYSICAL_TILE),dedup_tile)
-
-# The ECO on the routed database is not yet part of the main flow: its first runs left the
-# detailed route with opens and spacing violations.
-eco-tile: route-tile
-	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco.stamp \
-		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
-			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/dedup_tile/eco.tcl \
-		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
-		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/dedup_tile/eco.tcl
 
 # TOP
 floorplan-top: scan-top $(PHYSICAL_TILE_VIEWS)

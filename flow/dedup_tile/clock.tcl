@@ -232,8 +232,13 @@ foreach inst [$block getInsts] {
     -load_pins [list [$inst getName]/clk] \
     -location [list [expr {[$pin xMin] / double($dbu)}] [expr {[$pin yMin] / double($dbu)}]] \
     -buffer_name clkbuf_macro_$way -net_name clknet_macro_$way
-  # Repair removes a buffer that drives a single pin, so this one is held.
-  [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+  # Repair removes a buffer that drives a single pin, so this one is held, and global_connect
+  # leaves a held instance alone, so its supplies are joined here.
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  $buffer setDoNotTouch 1
 }
 detailed_placement
 

@@ -1,15 +1,7 @@
 source flow/dedup_tile/setup.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 set block [ord::get_db_block]
-
-# THRESHOLD-VOLTAGE SWAPS
-# The swaps found on the extracted wires keep every pin in place, so the routing stands.
-set swaps [open $build_dir/7_route.swaps]
-foreach {name master} [read $swaps] {
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-}
-close $swaps
 
 # FILL
 # Plain fill only, since decap placed after routing can break spacing to the wires. Each gap is

@@ -1,0 +1,323 @@
+source flow/$::env(DESIGN)/setup.tcl
+source flow/lib/timing.tcl
+
+define_corners ss ff
+foreach corner {ss ff} {
+  read_corner_liberty $corner [corner_macro_libs $corner]
+}
+set report_dir $build_dir/reports/eco
+set checkpoint $build_dir/7_eco_grt.odb
+
+# Detailed routing may go on in later sessions from the checkpoint, see DETAILED ROUTE.
+set route_pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : 1}]
+if {$route_pass == 1} {
+  read_db $build_dir/7_route.odb
+  file delete -force $report_dir
+  file mkdir $report_dir
+} else {
+  read_db $checkpoint
+}
+set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# PINS OF EVERY NET
+# A net is routed again when one of its pins is new, gone or moved, or sits on a cell of another
+# layout. The threshold-voltage flavours of a cell share one layout.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} layout
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] $layout \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend places [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+proc changed_nets {before after} {
+  set names {}
+  dict for {name places} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $places} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+if {$route_pass == 1} {
+  # PARASITICS
+  # The constraints take the register nearest the mean clock arrival as the reference of every port
+  # delay, so they are read on the extracted wires, as sign-off reads them. The parasitics are then
+  # read again, because the timer mistimes a load that was set after them.
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/7_route.spef
+  }
+  read_checked_sdc $func_sdc
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/7_route.spef
+  }
+  tee -file $report_dir/slack_route.rpt report_corner_slack
+
+  # CLOCK NETWORK
+  # A new master on a register or clock gate would send its clock net back to the router, so
+  # repair may not choose any sequential cell.
+  set sequential {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isSequential]} {
+        lappend sequential [$master getName]
+      }
+    }
+  }
+  set_dont_use [get_lib_cells $sequential]
+
+  set pins_before [net_pins $block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+
+  # GLOBAL ROUTER
+  # From each start to its end, the global router records the nets that change, routes them again
+  # and drops their wires. It counts a threshold-voltage swap as a change, so the signal wires are
+  # detached during repair and given back afterwards to every net whose pins stayed.
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  set detached [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set wire [$net getWire]
+      $wire detach
+      dict set detached [$net getName] $wire
+    }
+  }
+
+  # SLEW, CAPACITANCE AND FANOUT
+  # The resizer builds its buffer trees from placement here, because the global routes that it
+  # reads back from a routed database miss pins (RSZ-0074). The test inputs are repaired with their
+  # case analysis lifted, then held at their functional value again.
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  unset_case_analysis [get_ports $test_ports]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports $test_ports]
+  global_route -end_incremental -allow_congestion
+
+  # The changed nets are then estimated from their new global routes, which follow the detours
+  # round the macros that a straight estimate misses. Every other net keeps its extracted values.
+  est::set_parasitics_src global_routing
+  foreach name [changed_nets $pins_before [net_pins $block]] {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+
+  # SETUP AND HOLD
+  # Setup is repaired by threshold-voltage swaps and sizing only. These keep every pin on its net,
+  # so the resizer goes on timing the extracted parasitics, whereas a pin swap or a new buffer on a
+  # detoured net is timed as a straight run (a trial read -112 ps where the layout missed by
+  # -692 ps). The 10 ps setup margin covers the new routes of the nets on resized cells, and the
+  # 6 ps hold margin the tile's loss in flat timing.
+  est::set_parasitics_src detailed_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence {vt_swap sizeup} -skip_pin_swap
+  repair_timing -hold -hold_margin 6
+
+  set pins_repaired [net_pins $block]
+  dict for {name wire} $detached {
+    if {[dict exists $pins_repaired $name]
+        && [dict get $pins_repaired $name] eq [dict get $pins_before $name]} {
+      $wire attach [$block findNet $name]
+    } else {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # LEGALIZATION
+  # Only new cells and cells that changed width may move.
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [[dict get $masters $name] getWidth] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal
+
+  # GUIDES
+  # Timing repair routes each net that it changes at once, on the placement of that moment. Every
+  # net without wires is connected once more inside this window, so that all of them are routed
+  # globally again together on the legal placement.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] + [llength $bterms] < 2} {
+      continue
+    }
+    set term [lindex [concat $iterms $bterms] 0]
+    $term disconnect
+    $term connect $net
+  }
+  global_route -end_incremental -allow_congestion
+
+  # Every net whose pins changed should be without wires by now. One that the router missed loses
+  # them here.
+  set touched [changed_nets $pins_before [net_pins $block]]
+  set missed 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      stage_error "repair changed the pins of clock net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr missed
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts [format "eco: %d cells added, %d nets changed, %d of them missed by the router, %d to route" \
+    [expr {[llength [$block getInsts]] - [dict size $masters]}] [llength $touched] $missed $unrouted]
+}
+
+# DETAILED ROUTE
+# The router keeps the wires in place and routes the nets that have none. Where it finds no access
+# point for a pin (DRT-1231) it stops, and where it leaves violations the route is not clean. The
+# signal nets concerned then lose their wires and are routed again, in a new session from a
+# checkpoint: after a stopped run, a second run in the same session kept all 3,854 of the stopped
+# run's violations, where a new session cleared them. Clock nets keep their wires, so a violation
+# on one fails the stage.
+proc route_failures {block messages report} {
+  set names {}
+  foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $messages] {
+    set found 0
+    foreach word [regexp -all -inline {[^\s,;:()]+} $line] {
+      set word [string trimright $word .]
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+        incr found
+      } elseif {[$block findNet $word] ne "NULL"} {
+        lappend names $word
+        incr found
+      }
+    }
+    if {!$found} {
+      stage_error "no net found in the router's message: $line"
+    }
+  }
+  if {[file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set markers [regexp -all -line {^violation type:} $text]
+    set sources [regexp -all -inline -line {^\s*srcs:.*$} $text]
+    if {[llength $sources] != $markers} {
+      stage_error "$report has $markers violations but [llength $sources] source lines"
+    }
+    foreach line $sources {
+      set nets [regexp -all -inline {net:\S+} $line]
+      if {![llength $nets]} {
+        stage_error "a violation in $report names no net: $line"
+      }
+      foreach net $nets {
+        lappend names [string range $net 4 end]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+file delete -force $report_dir/drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report_dir/drc.rpt -verbose 1} error]
+set messages [utl::teeStringEnd]
+if {!$failed && ![file exists $report_dir/drc.rpt]} {
+  stage_error "the router wrote no report $report_dir/drc.rpt"
+}
+set names [route_failures $block $messages $report_dir/drc.rpt]
+if {$failed && ![llength $names]} {
+  stage_error "detailed routing stopped: $error"
+}
+if {[llength $names]} {
+  set route_passes 3
+  puts "eco: route pass $route_pass left [llength $names] nets with violations or without pin access"
+  if {$route_pass == $route_passes} {
+    stage_error "detailed routing left violations on [llength $names] nets, see $report_dir/drc.rpt"
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      stage_error "the router names net $name, which the database does not hold"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      stage_error "detailed routing left a violation on clock net $name, see $report_dir/drc.rpt"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $checkpoint
+  set next [expr {$route_pass + 1}]
+  if {[catch {exec env ECO_ROUTE_PASS=$next openroad -threads [ord::thread_count] -exit -no_init \
+      -log $build_dir/7_eco_pass$next.log flow/lib/eco.tcl >@ stdout 2>@ stderr}]} {
+    stage_error "route pass $next failed, see $build_dir/7_eco_pass$next.log"
+  }
+  exit 0
+}
+if {![design_is_routed -verbose]} {
+  stage_error "nets are left without wires"
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this must find nothing.
+check_antennas -report_file $report_dir/antennas.rpt
+
+global_connect
+
+# The database is written before extraction, which would drop the router's patches.
+finish_stage $build_dir/7_eco.odb
+
+# TIMING ON THE EXTRACTED WIRES
+extract_routed $build_dir/7_eco.spef {ss ff}
+if {$route_pass > 1} {
+  read_checked_sdc $func_sdc
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/7_eco.spef
+  }
+}
+tee -file $report_dir/slack.rpt report_corner_slack
+foreach clock $clock_ports {
+  tee -file $report_dir/clock_arrivals.rpt -append [list report_clock_arrivals $clock $test_ports]
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes ss \
+  -fields {fanout cap slew} -digits 1 > $report_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes ff \
+  -fields {fanout cap slew} -digits 1 > $report_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
