@@ -32,9 +32,10 @@ module dedup_tb;
   localparam int QUEUE_ROUNDS = 24;         // largest QUEUE_DEPTH
   localparam int QUEUE_STEP = 29;           // prime to every QUEUE_DEPTH
   localparam int IDLE_SLACK = 24;
-  localparam int UNCONTENDED_RT = 9;
+  // The uncontended round trip is read from LANE_RT_MAX and not assumed. A
+  // probe that waits for its slice adds one cycle for each lane served first.
   localparam int RT_LIMIT = 11;
-  localparam int RT_CONTENDED = UNCONTENDED_RT + LANES - 1;
+  localparam int RT_CONTENDED_LIMIT = RT_LIMIT + LANES - 1;
   // Cycles from the ROB write of a miss to the md_rec transfer of its record
   // with an idle record path.
   localparam int RECORD_PATH_CYCLES = 9;
@@ -51,6 +52,11 @@ module dedup_tb;
   // A counter clear acts at this core edge after the edge that takes the
   // COMMAND write, and wins over an increment at that edge.
   localparam int COMMAND_LATENCY = 3;
+  // An insert read at edge e enters the pending queue at e + 2, and no insert
+  // is read at the edge before a probe read. The last insert that a probe sees
+  // is therefore the one whose queue write falls on the probe's read edge.
+  localparam int INSERT_SEEN_LAST = 1;      // T - L, idle insert path
+  localparam int INSERT_READ_SPACING = 2;   // back-to-back insert reads
   localparam int WINDOW_CYCLES = 4096;
   localparam int DEFAULT_IDLE_LIMIT = 256;
   localparam logic [31:0] ID_VALUE = 32'h0DDE_0001;
@@ -436,7 +442,7 @@ module dedup_tb;
   endfunction
 
   // Matching tag, else lowest invalid way, else largest (count - age), lowest on a tie
-  function automatic void model_insert(logic [63:0] fp, logic [47:0] pba);
+  function automatic int insert_way(logic [63:0] fp);
     int key;
     int slice;
     int way;
@@ -462,6 +468,16 @@ module dedup_tb;
         end
       end
     end
+    return way;
+  endfunction
+
+  function automatic void model_insert(logic [63:0] fp, logic [47:0] pba);
+    int key;
+    int slice;
+    int way;
+    key = key_of(fp);
+    slice = int'(fp[63:62]);
+    way = insert_way(fp);
     last_insert_evicted = table_valid[key][way] && table_tag[key][way] != fp[61:8];
     if (last_insert_evicted) begin
       model_evictions[slice]++;
@@ -588,7 +604,7 @@ module dedup_tb;
     expected_records[lane].push_back(record);
     model_records[lane]++;
     if (queue_watch[lane])
-      queue_written[lane].push_back(now + UNCONTENDED_RT + RECORD_PATH_CYCLES);
+      queue_written[lane].push_back(now + RT_LIMIT + RECORD_PATH_CYCLES);
   endfunction
 
   function automatic void close_extent(int lane);
@@ -1747,6 +1763,8 @@ module dedup_tb;
     logic [31:0] data;
     logic [1:0] resp;
     int results;
+    int fastest;
+    int slowest;
     for (int lane = 0; lane < LANES; lane++) begin
       addresses = {addresses, lane_register(lane, LANE_BLOCKS), lane_register(lane, LANE_HITS),
                    lane_register(lane, LANE_MISSES), lane_register(lane, LANE_RECORDS),
@@ -1767,13 +1785,21 @@ module dedup_tb;
         fail($sformatf("%s %s reads %0d, response %0d, expected %0d", what, names[i], data, resp, expected[i]));
     end
 
-    // LANE_RT_MAX lies between the uncontended round trip and three arbitration losses
+    // Every lane's maximum lies within three arbitration losses of the uncontended round trip
+    fastest = NEVER;
+    slowest = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       axil_read(lane_register(lane, LANE_RT_MAX), data, resp);
       results = int'(model_hits[lane] + model_misses[lane]);
-      if (resp != OKAY || (results == 0 ? data != 0 : (data < UNCONTENDED_RT || data > RT_CONTENDED)))
+      if (resp != OKAY || (results == 0 ? data != 0 : (data == 0 || data > RT_CONTENDED_LIMIT)))
         fail($sformatf("%s LANE_RT_MAX %0d reads %0d, response %0d, after %0d results", what, lane, data, resp, results));
+      if (results > 0) begin
+        fastest = int'(data) < fastest ? int'(data) : fastest;
+        slowest = int'(data) > slowest ? int'(data) : slowest;
+      end
     end
+    if (slowest > 0 && slowest - fastest > LANES - 1)
+      fail($sformatf("%s LANE_RT_MAX spans %0d to %0d cycles over the lanes", what, fastest, slowest));
   endtask
 
   task automatic finish_test();
@@ -1797,6 +1823,37 @@ module dedup_tb;
   endtask
 
   // SETUP
+  // Traffic and port settings that every test starts from
+  function automatic void default_settings();
+    for (int lane = 0; lane < LANES; lane++) begin
+      host_hold[lane] = 1'b0;
+      host_random[lane] = 1'b0;
+      capture[lane] = 1'b0;
+      queue_watch[lane] = 1'b0;
+    end
+    record_ready_percent = 100;
+    record_hold = 1'b0;
+    insert_stall_percent = 0;
+    insert_pause = 1'b0;
+    filler_remaining = 0;
+    auto_insert = 1'b0;
+    insert_percent = 90;
+    pba_gap_percent = 10;
+    duplicate_percent = 40;
+    repeat_percent = 5;
+    run_max = 8;
+    gap_percent = 0;
+    gap_max = 0;
+    bubble_percent = 0;
+    short_percent = 0;
+    long_percent = 0;
+    jump_percent = 10;
+    axi_bready_percent = 100;
+    axi_rready_percent = 100;
+    axi_bready_hold = 0;
+    axi_rready_hold = 0;
+  endfunction
+
   task automatic initialize();
     errors = 0;
     watchdog_limit = 60000;
@@ -1845,15 +1902,11 @@ module dedup_tb;
       host_busy[lane] = 1'b0;
       host_beat[lane] = 0;
       host_idle[lane] = 0;
-      host_hold[lane] = 1'b0;
-      host_random[lane] = 1'b0;
       beats_accepted[lane] = 0;
       stall_cycles[lane] = 0;
       stall_run[lane] = 0;
       stall_run_max[lane] = 0;
       last_block_edge[lane] = 0;
-      capture[lane] = 1'b0;
-      queue_watch[lane] = 1'b0;
       queue_taken[lane] = 0;
       queue_peak[lane] = LONG_AGO;
       good_parity[lane][0] = 0;
@@ -1863,30 +1916,13 @@ module dedup_tb;
     good_blocks = 0;
     records_taken = 0;
     record_waiting = 1'b0;
-    record_ready_percent = 100;
-    record_hold = 1'b0;
-    insert_stall_percent = 0;
-    insert_pause = 1'b0;
     insert_flush = 1'b0;
     offer_race_ok = 1'b0;
-    filler_remaining = 0;
     filler_fp = '0;
     filler_pba = '0;
     last_insert_edge = LONG_AGO;
     inserts_taken = 0;
     insert_ready_low_cycles = 0;
-    auto_insert = 1'b0;
-    insert_percent = 90;
-    pba_gap_percent = 10;
-    duplicate_percent = 40;
-    repeat_percent = 5;
-    run_max = 8;
-    gap_percent = 0;
-    gap_max = 0;
-    bubble_percent = 0;
-    short_percent = 0;
-    long_percent = 0;
-    jump_percent = 10;
     idle_limit = DEFAULT_IDLE_LIMIT;
     model_control = 4'd0;
     model_idle_limit = 16'(DEFAULT_IDLE_LIMIT);
@@ -1894,14 +1930,11 @@ module dedup_tb;
     axi_write_slot = -1;
     axi_read_slot = -1;
     axi_pair_write = -1;
-    axi_bready_percent = 100;
-    axi_rready_percent = 100;
-    axi_bready_hold = 0;
-    axi_rready_hold = 0;
     axi_abort = 1'b0;
     axi_late_responses = 0;
     axi_b_waiting = 1'b0;
     axi_r_waiting = 1'b0;
+    default_settings();
     model_core_reset();
     insert_flush = 1'b0;
   endtask
@@ -1941,7 +1974,7 @@ module dedup_tb;
     int start_blocks;
     int blocks;
     int figure;
-    watchdog_limit = 30000;
+    watchdog_limit = now + 30000;
     auto_insert = 1'b1;
     insert_percent = 90;
     duplicate_percent = 45;
@@ -1974,7 +2007,7 @@ module dedup_tb;
     logic [1:0] resp;
     int largest;
     int trips [LANES];
-    watchdog_limit = 10000;
+    watchdog_limit = now + 10000;
     for (int lane = 0; lane < LANES; lane++) begin
       record_latencies[lane].delete();
       for (int i = 0; i < 12; i++)
@@ -1995,9 +2028,9 @@ module dedup_tb;
 
     for (int lane = 0; lane < LANES; lane++) begin
       if (trips[lane] > RT_LIMIT)
-        fail($sformatf("lane %0d round trip of %0d cycles exceeds %0d", lane, trips[lane], RT_LIMIT));
-      if (trips[lane] != UNCONTENDED_RT)
-        fail($sformatf("lane %0d uncontended round trip reads %0d, expected %0d", lane, trips[lane], UNCONTENDED_RT));
+        fail($sformatf("lane %0d round trip of %0d cycles is above the limit of %0d", lane, trips[lane], RT_LIMIT));
+      if (trips[lane] == 0 || trips[lane] != trips[0])
+        fail($sformatf("lane %0d uncontended round trip reads %0d, lane 0 reads %0d", lane, trips[lane], trips[0]));
       if (record_latencies[lane].size() != 12)
         fail($sformatf("lane %0d gave %0d new-block records, expected 12", lane, record_latencies[lane].size()));
       foreach (record_latencies[lane][i])
@@ -2015,7 +2048,7 @@ module dedup_tb;
     int slice;
     int key;
     logic [63:0] tags [6];
-    watchdog_limit = 150000;
+    watchdog_limit = now + 150000;
     slice = below(SLICES);
 
     // Four ways, then a fifth tag
@@ -2385,7 +2418,7 @@ module dedup_tb;
         if (captured_records[lane].size() != 1 || (!hit && first != block_record(lba, fp)))
           fail($sformatf("probe_after_insert in slice %0d at offset %0d: %0d records, first %s",
                          slice, offset, captured_records[lane].size(), describe(first)));
-        else if (hit != (taken <= 0))
+        else if (hit != (taken <= INSERT_SEEN_LAST))
           fail($sformatf("probe_after_insert in slice %0d: an insert taken %0d edges after the last beat was %s",
                          slice, taken, hit ? "seen" : "missed"));
         if (hit)
@@ -2401,7 +2434,7 @@ module dedup_tb;
   // Counters against the model, reads and clears in the cycle of an increment
   task automatic test_counters();
     int parity_lanes;
-    watchdog_limit = 30000;
+    watchdog_limit = now + 30000;
     auto_insert = 1'b1;
     insert_percent = 85;
     gap_percent = 40;
@@ -2547,7 +2580,7 @@ module dedup_tb;
     int pending;
     int assert_edge;
     int previous;
-    watchdog_limit = 30000;
+    watchdog_limit = now + 30000;
     auto_insert = 1'b1;
     record_ready_percent = 60;
     insert_stall_percent = 20;
@@ -2656,7 +2689,7 @@ module dedup_tb;
     int id;
     int limit;
     int lane3_beats;
-    watchdog_limit = 20000;
+    watchdog_limit = now + 20000;
     auto_insert = 1'b1;
     gap_percent = 30;
     gap_max = 12;
@@ -2702,7 +2735,7 @@ module dedup_tb;
 
   // Both resets together and alone, from random traffic and during a command transfer
   task automatic test_reset_both();
-    watchdog_limit = 40000;
+    watchdog_limit = now + 40000;
     auto_insert = 1'b1;
     record_ready_percent = 80;
     insert_stall_percent = 10;
@@ -2777,7 +2810,7 @@ module dedup_tb;
     int key;
     logic [63:0] fills [4];
     logic [63:0] newer [2];
-    watchdog_limit = 600000;
+    watchdog_limit = now + 600000;
     slice = below(SLICES);
     filler_fp = test_fp(take_bucket(slice));
     filler_pba = random48();
@@ -2851,7 +2884,7 @@ module dedup_tb;
     logic [47:0] lba;
     logic [47:0] gap_lba;
     logic [47:0] split_lba;
-    watchdog_limit = 40000;
+    watchdog_limit = now + 40000;
     auto_insert = 1'b1;
     insert_percent = 100;
     write_idle_limit(32'd0);
@@ -3045,7 +3078,7 @@ module dedup_tb;
     logic seen_full;
     int slice;
     int limit;
-    watchdog_limit = 60000;
+    watchdog_limit = now + 60000;
     auto_insert = 1'b1;
     write_idle_limit(32'd0);
     record_ready_percent = 50;
@@ -3229,7 +3262,7 @@ module dedup_tb;
   task automatic test_framing();
     logic bubbles;
     int limit;
-    watchdog_limit = 20000;
+    watchdog_limit = now + 20000;
     auto_insert = 1'b1;
     for (int lane = 0; lane < 2; lane++) begin
       bubbles = lane == 1;
@@ -3290,7 +3323,7 @@ module dedup_tb;
     int limit;
     int first_id;
     int second_id;
-    watchdog_limit = 30000;
+    watchdog_limit = now + 30000;
     auto_insert = 1'b1;
     duplicate_percent = 0;
     repeat_percent = 0;
@@ -3452,134 +3485,624 @@ module dedup_tb;
     write_idle_limit(32'(DEFAULT_IDLE_LIMIT));
   endtask
 
+  // PROBES AGAINST QUEUED UPDATES
+  typedef struct packed {
+    int at;                    // push cycle from the start of the trial
+    int lane;
+    logic [63:0] fp;
+    logic [47:0] lba;
+  } probe_t;
+
+  typedef struct packed {
+    int at;
+    logic [63:0] fp;
+    logic [47:0] pba;
+  } timed_insert_t;
+
+  logic [63:0] filled [WAYS];   // tags of the last fill_bucket, by way
+
+  // Tags in ways 0 up, then rewrites of all but the given way, which leaves it the oldest
+  function automatic void fill_bucket(int key, int ways, int oldest);
+    for (int way = 0; way < WAYS; way++)
+      filled[way] = '0;
+    for (int way = 0; way < ways; way++) begin
+      filled[way] = test_fp(key);
+      push_insert(filled[way], random48(), 1'b0);
+    end
+    if (oldest >= 0)
+      for (int way = 0; way < ways; way++)
+        if (way != oldest)
+          push_insert(filled[way], random48(), 1'b0);
+  endfunction
+
+  // The bucket one bit away, else any empty bucket of the slice
+  function automatic int neighbour_bucket(int key, int bit_index);
+    int near;
+    near = key ^ (1 << bit_index);
+    if (bucket_count(near) == 0 && bucket_reserved[near] == 0 && bucket_quiet(near) && bucket_busy[near] == 0) begin
+      bucket_reserved[near] = WAYS;
+      return near;
+    end
+    return take_bucket(key / BUCKETS);
+  endfunction
+
+  function automatic int held_way(logic [63:0] fp);
+    int key;
+    key = key_of(fp);
+    for (int way = 0; way < WAYS; way++)
+      if (table_valid[key][way] && table_tag[key][way] == fp[61:8])
+        return way;
+    return -1;
+  endfunction
+
+  function automatic logic [47:0] held_pba(logic [63:0] fp);
+    logic [47:0] pba;
+    void'(lookup(fp, pba));
+    return pba;
+  endfunction
+
+  // 0 for a new-block record, 1 for an extent of one block with its PBA, -1 for anything else
+  function automatic int probe_outcome(int lane, logic [47:0] lba, logic [63:0] fp, output logic [47:0] pba);
+    logic [127:0] record;
+    pba = '0;
+    if (captured_records[lane].size() != 1)
+      return -1;
+    record = captured_records[lane][0];
+    pba = record[95:48];
+    if (record == block_record(lba, fp))
+      return 0;
+    if (record == extent_record(lba, pba, 1))
+      return 1;
+    return -1;
+  endfunction
+
+  function automatic string outcome_text(int lane, int outcome, logic [47:0] pba);
+    if (outcome == 0)
+      return "miss";
+    if (outcome == 1)
+      return $sformatf("hit with PBA %h", pba);
+    if (captured_records[lane].size() == 0)
+      return "no record";
+    return $sformatf("%0d records, first %s", captured_records[lane].size(), describe(captured_records[lane][0]));
+  endfunction
+
+  function automatic void count_captured();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < captured_records[lane].size(); i++) begin
+        model_records[lane]++;
+        if (captured_records[lane][i][127:126] == 2'b01)
+          model_hits[lane]++;
+        else
+          model_misses[lane]++;
+      end
+  endfunction
+
+  // Blocks and inserts pushed at their cycles from the start, and the insert
+  // stream of filler_fp over a window (none when stream_from < 0). A flush
+  // then closes the hits, and the probing lanes' records are captured.
+  task automatic timed_trial(probe_t probes [$], timed_insert_t inserts [$], int stream_from, int stream_to);
+    int expected [LANES];
+    int span;
+    int base;
+    int limit;
+    logic waiting;
+    span = stream_to;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected[lane] = 0;
+      captured_records[lane].delete();
+      captured_edges[lane].delete();
+    end
+    foreach (probes[i]) begin
+      capture[probes[i].lane] = 1'b1;
+      expected[probes[i].lane]++;
+      if (probes[i].at + 40 > span)
+        span = probes[i].at + 40;
+    end
+    insert_edges.delete();
+
+    base = now;
+    while (now < base + span) begin
+      foreach (inserts[i])
+        if (now == base + inserts[i].at)
+          push_insert(inserts[i].fp, inserts[i].pba, 1'b1);
+      foreach (probes[i])
+        if (now == base + probes[i].at)
+          push_block(probes[i].lane, probes[i].fp, probes[i].lba, 0, 1'b0);
+      if (stream_from >= 0 && now == base + stream_from)
+        filler_remaining = NEVER;
+      if (stream_from >= 0 && now == base + stream_to)
+        filler_remaining = 0;
+      @(negedge core_clk);
+    end
+
+    command(1'b1, 1'b0);
+    limit = now + 400;
+    do begin
+      waiting = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (captured_records[lane].size() < expected[lane])
+          waiting = 1'b1;
+      if (waiting)
+        step(limit, "the probe records");
+    end while (waiting);
+    wait_cycles(16);
+    count_captured();
+    for (int lane = 0; lane < LANES; lane++)
+      capture[lane] = 1'b0;
+  endtask
+
+  // Case queue_same_way. While a stream of rewrites of one tag keeps the
+  // insert buffer of a slice full, inserts are read at every second edge and
+  // no entry drains. A new tag evicts the oldest way of its bucket behind a
+  // rewrite of another way of that bucket, a rewrite of the same way in the
+  // bucket one bit away, and up to two inserts to other buckets. One probe,
+  // of the new tag or of the tag it evicts, is swept across the new tag's
+  // queue write, and three more check the other queued entries.
+  task automatic test_queue_same_way();
+    localparam int PAIRS = 7;
+    localparam int TRIALS = 2 * PAIRS;
+    logic [63:0] tags [TRIALS][WAYS];
+    logic [63:0] neighbours [TRIALS][WAYS];
+    logic [63:0] pads [TRIALS][2];
+    logic [63:0] fresh [TRIALS];
+    logic [47:0] fresh_pba [TRIALS];
+    logic [47:0] old_pba [TRIALS];
+    logic [47:0] other_pba [TRIALS];
+    logic [47:0] near_pba [TRIALS];
+    logic [63:0] stream_fp [SLICES];
+    logic [47:0] stream_pba [SLICES];
+    logic seen [TRIALS];
+    int offsets [TRIALS];
+    int victim [PAIRS];
+    int other [PAIRS];
+    int ahead [PAIRS];
+    probe_t probes [$];
+    timed_insert_t inserts [$];
+    probe_t probe;
+    timed_insert_t insert;
+    logic [63:0] checked [$];
+    logic [47:0] pba;
+    string text;
+    int pair;
+    int key;
+    int lane;
+    int slice;
+    int at;
+    int outcome;
+    logic correct;
+    watchdog_limit = now + 40000;
+
+    // Buckets, each with a chosen oldest way
+    for (slice = 0; slice < SLICES; slice++) begin
+      stream_fp[slice] = test_fp(take_bucket(slice));
+      stream_pba[slice] = random48();
+    end
+    for (pair = 0; pair < PAIRS; pair++) begin
+      victim[pair] = (3 * pair) % WAYS;
+      other[pair] = (victim[pair] + 1 + pair % 3) % WAYS;
+      ahead[pair] = 2 + pair % 3;
+    end
+    for (int t = 0; t < TRIALS; t++) begin
+      pair = t / 2;
+      key = take_bucket(pair % SLICES);
+      fill_bucket(key, WAYS, victim[pair]);
+      tags[t] = filled;
+      fill_bucket(neighbour_bucket(key, pair % 8), WAYS, -1);
+      neighbours[t] = filled;
+      for (int i = 0; i < ahead[pair] - 2; i++)
+        pads[t][i] = test_fp(take_bucket(pair % SLICES));
+      fresh[t] = test_fp(key);
+      fresh_pba[t] = random48();
+      other_pba[t] = random48();
+      near_pba[t] = random48();
+    end
+    settle();
+    for (int t = 0; t < TRIALS; t++) begin
+      pair = t / 2;
+      for (int way = 0; way < WAYS; way++)
+        if (held_way(tags[t][way]) != way || held_way(neighbours[t][way]) != way)
+          fail("bench: queue_same_way buckets not set up");
+      if (insert_way(fresh[t]) != victim[pair])
+        fail("bench: queue_same_way victim not the oldest way");
+      old_pba[t] = held_pba(tags[t][victim[pair]]);
+    end
+
+    // Trials in pairs, the new tag and then the evicted tag at one offset
+    for (int t = 0; t < TRIALS; t++) begin
+      pair = t / 2;
+      slice = pair % SLICES;
+      lane = pair % LANES;
+      filler_fp = stream_fp[slice];
+      filler_pba = stream_pba[slice];
+
+      inserts.delete();
+      insert.at = 20;
+      insert.fp = stream_fp[slice];
+      insert.pba = stream_pba[slice];
+      inserts.push_back(insert);
+      insert.fp = tags[t][other[pair]];
+      insert.pba = other_pba[t];
+      inserts.push_back(insert);
+      insert.fp = neighbours[t][victim[pair]];
+      insert.pba = near_pba[t];
+      inserts.push_back(insert);
+      for (int i = 0; i < ahead[pair] - 2; i++) begin
+        insert.fp = pads[t][i];
+        insert.pba = random48();
+        inserts.push_back(insert);
+      end
+      insert.fp = fresh[t];
+      insert.pba = fresh_pba[t];
+      inserts.push_back(insert);
+
+      // The first insert is taken at 22. The planned offset is pair - 2.
+      at = pair - 2 + 7 + INSERT_READ_SPACING * ahead[pair] - INSERT_SEEN_LAST;
+      probes.delete();
+      probe.at = at;
+      probe.lane = lane;
+      probe.fp = t % 2 == 0 ? fresh[t] : tags[t][victim[pair]];
+      probe.lba = random48();
+      probes.push_back(probe);
+      probe.at = at + 8;
+      probe.lane = (lane + 1) % LANES;
+      probe.fp = t % 2 == 0 ? tags[t][victim[pair]] : fresh[t];
+      probe.lba = random48();
+      probes.push_back(probe);
+      probe.at = at + 16;
+      probe.lane = (lane + 2) % LANES;
+      probe.fp = tags[t][other[pair]];
+      probe.lba = random48();
+      probes.push_back(probe);
+      probe.at = at + 24;
+      probe.lane = (lane + 3) % LANES;
+      probe.fp = neighbours[t][victim[pair]];
+      probe.lba = random48();
+      probes.push_back(probe);
+      timed_trial(probes, inserts, 20, at + 24 + 30);
+
+      // Offset of the probe read from the new tag's queue write
+      offsets[t] = last_block_edge[lane] + INSERT_SEEN_LAST - insert_edges[0] - INSERT_READ_SPACING * (ahead[pair] + 1);
+      if (offsets[t] != pair - 2)
+        fail($sformatf("bench: queue_same_way probe planned at offset %0d came at %0d", pair - 2, offsets[t]));
+      outcome = probe_outcome(lane, probes[0].lba, probes[0].fp, pba);
+      if (t % 2 == 0) begin
+        seen[t] = outcome == 1 && pba == fresh_pba[t];
+        if (outcome != 0 && !seen[t])
+          outcome = -1;
+      end else begin
+        seen[t] = outcome == 0;
+        if (outcome == 1 && pba != old_pba[t])
+          outcome = -1;
+      end
+      if (outcome < 0 || seen[t] != (offsets[t] >= 0))
+        fail($sformatf("queue_same_way in slice %0d way %0d at offset %0d: probe of the %s tag gave %s",
+                       slice, victim[pair], offsets[t], t % 2 == 0 ? "new" : "evicted", outcome_text(lane, outcome, pba)));
+
+      // The other entries, read out of the queue
+      for (int i = 1; i < probes.size(); i++) begin
+        outcome = probe_outcome(probes[i].lane, probes[i].lba, probes[i].fp, pba);
+        if (probes[i].fp == fresh[t])
+          correct = outcome == 1 && pba == fresh_pba[t];
+        else if (i == 1)
+          correct = outcome == 0;
+        else
+          correct = outcome == 1 && pba == (i == 2 ? other_pba[t] : near_pba[t]);
+        if (!correct)
+          fail($sformatf("queue_same_way in slice %0d way %0d: queued %s gave %s", slice, victim[pair],
+                         i == 1 ? (t % 2 == 0 ? "eviction, probe of the old tag," : "new tag")
+                                : (i == 2 ? "rewrite of another way" : "rewrite in the bucket one bit away"),
+                         outcome_text(probes[i].lane, outcome, pba)));
+      end
+      settle();
+    end
+
+    // Which offsets met which case
+    for (pair = 0; pair < PAIRS; pair++) begin
+      if (seen[2 * pair] != seen[2 * pair + 1])
+        fail($sformatf("queue_same_way at offset %0d: the new tag was %s but the evicted tag was %s", offsets[2 * pair],
+                       seen[2 * pair] ? "seen" : "not seen", seen[2 * pair + 1] ? "gone" : "still there"));
+      if (offsets[2 * pair] < 0)
+        text = "insert read after the probe";
+      else if (offsets[2 * pair] == 0)
+        text = "queue write at the read edge";
+      else
+        text = $sformatf("in the queue with %0d other entries", ahead[pair] + 1);
+      note($sformatf("queue_same_way offset %0d: new tag %s, evicted tag %s (%s)", offsets[2 * pair],
+                     seen[2 * pair] ? "hit" : "missed", seen[2 * pair + 1] ? "missed" : "hit", text));
+    end
+
+    // Every update holds once drained
+    for (int t = 0; t < TRIALS; t++)
+      checked = {checked, fresh[t], tags[t][victim[t / 2]], tags[t][other[t / 2]], neighbours[t][victim[t / 2]]};
+    foreach (checked[i])
+      push_block(i % LANES, checked[i], random48(), 0, 1'b0);
+    wait_hosts();
+  endtask
+
+  // Case update_prev_cycle. One insert, or two inserts of one tag taken two
+  // edges apart, reach an idle slice while a probe of their bucket is swept
+  // across them. The last insert that the probe sees enters the pending
+  // queue at the probe's read edge. The second insert of a pair merges into
+  // the entry of the first.
+  task automatic test_update_prev_cycle();
+    localparam int SPAN = 3;                 // single inserts, T - L from -SPAN to SPAN
+    localparam int KINDS = 4;
+    localparam int SINGLES = KINDS * (2 * SPAN + 1);
+    localparam int MERGE_SPAN = 4;
+    localparam int MERGES = 2 * (2 * MERGE_SPAN + 1);
+    logic [63:0] tags [SINGLES][WAYS];
+    logic [63:0] target [SINGLES];
+    logic [63:0] fresh [SINGLES];
+    logic [47:0] fresh_pba [SINGLES];
+    logic [47:0] target_pba [SINGLES];
+    logic [63:0] merge_tags [MERGES][WAYS];
+    logic [63:0] merge_fresh [MERGES];
+    logic [47:0] merge_pba [MERGES][2];
+    logic [47:0] merge_old_pba [MERGES];
+    int merge_way [MERGES];
+    probe_t probes [$];
+    timed_insert_t inserts [$];
+    probe_t probe;
+    timed_insert_t insert;
+    logic [63:0] checked [$];
+    logic [47:0] pba;
+    string text;
+    int kind;
+    int offset;
+    int way;
+    int key;
+    int lane;
+    int near;
+    int taken;
+    int first;
+    int outcome;
+    int expected;
+    watchdog_limit = now + 40000;
+
+    // Kind 0 probes the new tag and kind 1 the tag it evicts. Kind 2 probes
+    // the way below an invalid way that the insert takes, and kind 3 the old
+    // tag of a way whose twin in the bucket one bit away is evicted.
+    for (int t = 0; t < SINGLES; t++) begin
+      kind = t % KINDS;
+      way = kind == 2 ? 1 + (t / KINDS) % 3 : (t / KINDS + kind) % WAYS;
+      key = take_bucket(t % SLICES);
+      fill_bucket(key, kind == 2 ? way : WAYS, kind < 2 ? way : -1);
+      tags[t] = filled;
+      near = key;
+      if (kind == 3) begin
+        near = neighbour_bucket(key, t % 8);
+        fill_bucket(near, WAYS, way);
+      end
+      fresh[t] = test_fp(near);
+      fresh_pba[t] = random48();
+      target[t] = kind == 0 ? fresh[t] : tags[t][kind == 2 ? way - 1 : way];
+    end
+    for (int t = 0; t < MERGES; t++) begin
+      merge_way[t] = (t / 2) % WAYS;
+      key = take_bucket(t % SLICES);
+      fill_bucket(key, WAYS, merge_way[t]);
+      merge_tags[t] = filled;
+      merge_fresh[t] = test_fp(key);
+      merge_pba[t][0] = random48();
+      merge_pba[t][1] = random48();
+    end
+    settle();
+    for (int t = 0; t < SINGLES; t++) begin
+      kind = t % KINDS;
+      way = kind == 2 ? 1 + (t / KINDS) % 3 : (t / KINDS + kind) % WAYS;
+      if (insert_way(fresh[t]) != way || (kind != 0 && held_way(target[t]) != (kind == 2 ? way - 1 : way)))
+        fail("bench: update_prev_cycle buckets not set up");
+      target_pba[t] = held_pba(target[t]);
+    end
+    for (int t = 0; t < MERGES; t++) begin
+      if (insert_way(merge_fresh[t]) != merge_way[t])
+        fail("bench: update_prev_cycle merge buckets not set up");
+      merge_old_pba[t] = held_pba(merge_tags[t][merge_way[t]]);
+    end
+
+    // One insert, T - L swept with the last beat at 41
+    for (int t = 0; t < SINGLES; t++) begin
+      kind = t % KINDS;
+      offset = t / KINDS - SPAN;
+      lane = t % LANES;
+      inserts.delete();
+      insert.at = 39 + offset;
+      insert.fp = fresh[t];
+      insert.pba = fresh_pba[t];
+      inserts.push_back(insert);
+      probes.delete();
+      probe.at = 24;
+      probe.lane = lane;
+      probe.fp = target[t];
+      probe.lba = random48();
+      probes.push_back(probe);
+      timed_trial(probes, inserts, -1, 0);
+
+      taken = insert_edges.size() == 1 ? insert_edges[0] - last_block_edge[lane] : NEVER;
+      if (taken != offset)
+        fail($sformatf("bench: update_prev_cycle insert planned %0d edges after the last beat was taken at %0d", offset, taken));
+      outcome = probe_outcome(lane, probe.lba, probe.fp, pba);
+      if (kind == 0)
+        expected = taken <= INSERT_SEEN_LAST;
+      else
+        expected = kind == 1 ? taken > INSERT_SEEN_LAST : 1;
+      if (outcome != expected || (outcome == 1 && pba != (kind == 0 ? fresh_pba[t] : target_pba[t])))
+        fail($sformatf("update_prev_cycle %s at T - L = %0d: %s", kind == 0 ? "new tag" : kind == 1 ? "evicted tag"
+                       : kind == 2 ? "tag below an allocated way" : "tag beside an eviction one bucket away",
+                       taken, outcome_text(lane, outcome, pba)));
+      if (kind == 0) begin
+        if (INSERT_SEEN_LAST - offset < 0)
+          text = "insert read after the probe";
+        else if (INSERT_SEEN_LAST - offset == 0)
+          text = "queue write at the read edge";
+        else if (INSERT_SEEN_LAST - offset == 1)
+          text = "queue write one edge before the read";
+        else if (INSERT_SEEN_LAST - offset == 2)
+          text = "entry drained at the edge before the read";
+        else
+          text = "entry drained into the way macro";
+        note($sformatf("update_prev_cycle single insert, T - L = %0d: new tag %s (%s)", offset,
+                       outcome == 1 ? "hit" : "missed", text));
+      end
+      settle();
+    end
+
+    // Two inserts of one tag, the second taken two edges after the first
+    for (int t = 0; t < MERGES; t++) begin
+      offset = t / 2 - MERGE_SPAN;
+      lane = t % LANES;
+      inserts.delete();
+      insert.at = 37 + offset;
+      insert.fp = merge_fresh[t];
+      insert.pba = merge_pba[t][0];
+      inserts.push_back(insert);
+      insert.at = 39 + offset;
+      insert.pba = merge_pba[t][1];
+      inserts.push_back(insert);
+      probes.delete();
+      probe.at = 24;
+      probe.lane = lane;
+      probe.fp = t % 2 == 0 ? merge_fresh[t] : merge_tags[t][merge_way[t]];
+      probe.lba = random48();
+      probes.push_back(probe);
+      timed_trial(probes, inserts, -1, 0);
+
+      first = insert_edges.size() == 2 ? insert_edges[0] - last_block_edge[lane] : NEVER;
+      taken = insert_edges.size() == 2 ? insert_edges[1] - last_block_edge[lane] : NEVER;
+      if (taken != offset || first != offset - 2)
+        fail($sformatf("bench: update_prev_cycle inserts planned at %0d and %0d were taken at %0d and %0d",
+                       offset - 2, offset, first, taken));
+
+      // The second insert is read two edges after the first, as it was taken,
+      // so both follow the rule of an idle insert path.
+      outcome = probe_outcome(lane, probe.lba, probe.fp, pba);
+      if (t % 2 == 0) begin
+        if (outcome == 1 && pba == merge_pba[t][1])
+          outcome = 2;
+        else if (outcome == 1 && pba != merge_pba[t][0])
+          outcome = -1;
+        expected = taken <= INSERT_SEEN_LAST ? 2 : (first <= INSERT_SEEN_LAST ? 1 : 0);
+      end else begin
+        if (outcome == 1 && pba != merge_old_pba[t])
+          outcome = -1;
+        expected = first > INSERT_SEEN_LAST;
+      end
+      if (t % 2 == 0)
+        text = expected == 2 ? "the second PBA" : expected == 1 ? "the first PBA" : "a miss";
+      else
+        text = expected == 1 ? "a hit" : "a miss";
+      if (outcome != expected)
+        fail($sformatf("update_prev_cycle merge, second insert at T - L = %0d: %s tag gave %s, expected %s", taken,
+                       t % 2 == 0 ? "new" : "evicted", outcome_text(lane, outcome > 1 ? 1 : outcome, pba), text));
+      if (t % 2 == 0) begin
+        if (INSERT_SEEN_LAST - offset < 0)
+          text = INSERT_SEEN_LAST - offset + 2 < 0 ? "both read after the probe"
+                 : INSERT_SEEN_LAST - offset + 2 == 0 ? "first written at the read edge" : "first in the queue";
+        else if (INSERT_SEEN_LAST - offset == 0)
+          text = "merge written at the read edge";
+        else if (INSERT_SEEN_LAST - offset == 1)
+          text = "merge written one edge before the read";
+        else if (INSERT_SEEN_LAST - offset == 2)
+          text = "merged entry drained at the edge before the read";
+        else
+          text = "merged entry in the way macro";
+        note($sformatf("update_prev_cycle merge, T - L = %0d and %0d: new tag %s (%s)", first, taken,
+                       outcome == 2 ? "hit the second PBA" : outcome == 1 ? "hit the first PBA" : "missed", text));
+      end
+      settle();
+    end
+
+    // Every update holds once drained
+    for (int t = 0; t < SINGLES; t++)
+      checked = {checked, fresh[t], t % KINDS == 0 ? tags[t][(t / KINDS) % WAYS] : target[t]};
+    for (int t = 0; t < MERGES; t += 2)
+      checked = {checked, merge_fresh[t], merge_tags[t][merge_way[t]]};
+    foreach (checked[i])
+      push_block(i % LANES, checked[i], random48(), 0, 1'b0);
+    wait_hosts();
+  endtask
+
   // MAIN
-  event tests_started;
-  logic test_done;
+  string test_names [$] = '{"workload", "round_trip", "evict", "counters", "core_reset", "reg_reset", "reset_both",
+                            "age_wrap", "extent", "backpressure", "framing", "axil", "queue_same_way",
+                            "update_prev_cycle"};
 
-  initial begin
-    @(tests_started);
-    if (test_name == "workload") begin
-      test_workload();
-      test_done = 1'b1;
-    end
-  end
+  function automatic logic known_test(string name);
+    foreach (test_names[i])
+      if (test_names[i] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
-  initial begin
-    @(tests_started);
-    if (test_name == "round_trip") begin
-      test_round_trip();
-      test_done = 1'b1;
-    end
-  end
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "round_trip": test_round_trip();
+      "evict": test_evict();
+      "counters": test_counters();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reset_both": test_reset_both();
+      "age_wrap": test_age_wrap();
+      "extent": test_extent();
+      "backpressure": test_backpressure();
+      "framing": test_framing();
+      "axil": test_axil();
+      "queue_same_way": test_queue_same_way();
+      "update_prev_cycle": test_update_prev_cycle();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
-  initial begin
-    @(tests_started);
-    if (test_name == "evict") begin
-      test_evict();
-      test_done = 1'b1;
-    end
-  end
+  // Both resets at their minimum length, so that the next test starts as from power-up
+  task automatic restart();
+    watchdog_limit = now + 4000;
+    pulse_both_resets(1'b1);
+    default_settings();
+    wait_ready();
+  endtask
 
+  // One run can chain several tests, named with commas between them
   initial begin
-    @(tests_started);
-    if (test_name == "counters") begin
-      test_counters();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(tests_started);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(tests_started);
-    if (test_name == "reg_reset") begin
-      test_reg_reset();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(tests_started);
-    if (test_name == "reset_both") begin
-      test_reset_both();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(tests_started);
-    if (test_name == "age_wrap") begin
-      test_age_wrap();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(tests_started);
-    if (test_name == "extent") begin
-      test_extent();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(tests_started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(tests_started);
-    if (test_name == "framing") begin
-      test_framing();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(tests_started);
-    if (test_name == "axil") begin
-      test_axil();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
+    string list;
+    string tests [$];
     int seed;
-    test_done = 1'b0;
+    int start;
     initialize();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 * 64'(seed + 1);
-    for (int i = 0; i < test_name.len(); i++) begin
-      random_state = random_state ^ 64'(test_name[i]);
+    for (int i = 0; i < list.len(); i++) begin
+      random_state = random_state ^ 64'(list[i]);
       void'(random64());
     end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == 8'h2C) begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    test_name = list;
+    foreach (tests[i])
+      if (!known_test(tests[i])) begin
+        fail($sformatf("unknown test %s", tests[i]));
+        finish_bench();
+      end
     for (int lane = 0; lane < LANES; lane++) begin
       next_lba[lane] = random48();
       next_pba[lane] = {2'(lane), 46'(random48() >> 4)};
     end
     check_crc();
     power_up();
-    note($sformatf("test %s, seed %0d, core ready", test_name, seed));
-    if (!(test_name inside {"workload", "round_trip", "evict", "counters", "core_reset", "reg_reset", "reset_both",
-                            "age_wrap", "extent", "backpressure", "framing", "axil"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_bench();
+    foreach (tests[i]) begin
+      if (i > 0)
+        restart();
+      note($sformatf("test %s, seed %0d, core ready", tests[i], seed));
+      run_test(tests[i]);
+      finish_test();
     end
-    -> tests_started;
-    wait (test_done);
-    finish_test();
     finish_bench();
   end
 

@@ -1,0 +1,65 @@
+R11: slice decide stage split by place, tile rebuilt
+=====================================================
+
+R07's setup miss (-670.7 ps at SS) came from way read data that the placer merged in the other
+macro channel: no layer below M5 crosses a way macro east to west, so those nets ran round the
+middle macro pair. The decide stage was split by place (RTL revision after freeze, reason R07):
+
+- Each channel (``u_channel0`` for ways 0 and 1, ``u_channel1`` for ways 2 and 3, module
+  ``way_compare``) compares only its own two macro words against the registered read tag and
+  sends hit, valid, PBA and age of each way down, 132 wires a channel.
+- The queue's bucket match and newest-entry selection for each way are registered at the read
+  edge, and the update written by the insert stage at that edge is registered as a bypass.
+- The merge below the macros applies bypass, then queue selection, then channel result.
+- Way macros are clocked on access through a clock gate, and the record macros' read and write
+  clocks on reads and writes (sign-off charges the kit's macro 1.345 pJ on every clock edge).
+
+The top took its second crossbar register in the same revision (round trip 11 cycles, plan,
+Crossbar hop). Synthesis gives 18,055 cells a tile (R07 18,100) and 33,050 for the top (R09
+31,936). The bench, the Murphi slice model and a cycle-by-cycle comparison of the old and the
+new tile on random traffic (8 x 4 M cycles, no difference; one with the merge bypass removed
+differs at cycle 377) were run on the new RTL; coverage and mutants are rerun with the full
+sign-off run.
+
+Floorplan
+---------
+
+The channel cells are found by their input cone, the macros' read data and the registers that
+feed both channels (the read tag), and fenced into the lower 40 um of their channel through
+global placement (``flow/dedup_tile/channels.tcl``)::
+
+    west channel: 129 cells fenced to (22.12 47.52) (37.80 87.52), 117 shared registers
+    east channel: 127 cells fenced to (75.58 47.52) (91.26 87.52), 117 shared registers
+
+The macro row now stands where B0 needs it (y = 47.52 to 131.52 um in both revisions). The die is
+113.40 x 156.06 um (17,697 um2, within the outline goal of 17,720 um2), utilization 49.95%.
+
+First build (R11a)
+------------------
+
+=====================================  ===============  =============  =============
+Point (flow figures)                   SS setup (ps)    SS TNS (ps)    FF hold (ps)
+=====================================  ===============  =============  =============
+First global route                     -164.9           -9,617         -6.5
+Global route after two repairs         -26.1            -663           +1.9
+Detailed route, extracted              -82.4            -4,962         -8.1
+After threshold-voltage swaps          -23.0            -207           -7.9
+=====================================  ===============  =============  =============
+
+R07 stood at -675.8 ps at its first global route and -692.0 ps when routed. The read data paths
+from the macros are no longer the worst. What remained:
+
+- The way macros' write data (``u_queue.head[1]_reg`` to ``u_way0.u_ram/wd_in[47]``, -82.4 ps).
+  The macro's clock gate sat on the tree as an ordinary sink and clocked the macro at 252 ps
+  while the registers around it were at 342 to 432 ps. The gate now hangs on a copy of the
+  nearest leaf buffer, as the macros did before they had gates (``flow/dedup_tile/clock.tcl``).
+- The read tag's fanout into both channels (``read_tag[27]_reg`` to ``res_pba[10]_reg``, -78.0 ps),
+  with 86 ps of clock skew against it between two gated groups and a ``BUFx2`` driving 32.6 fF.
+- Port registers stood up to 68.4 ps from the mean arrival (bound 50 ps), at
+  ``u_fingerprint.desc_valid_q_reg``: the tree builder does not balance the gated branches
+  against each other.
+
+The final-stage timing (``reports/final/timing_*``, one mode and corner a session, R10)::
+
+    func SS setup: worst slack -23.0 ps, TNS -207.3 ps, 38 endpoints below zero
+    func FF hold: worst slack -7.9 ps, TNS -147.5 ps, 40 endpoints below zero

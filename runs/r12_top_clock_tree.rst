@@ -1,0 +1,47 @@
+R12: designed top clock tree, balanced on global-route wires
+=============================================================
+
+R09's stock tree spread ``core_clk`` over 327 ps on routed wires and put it 175 ps after
+``reg_clk``. The new tree (``flow/dedup_top/clock.tcl``, plan section Top clock tree) is an
+H-tree from the west port to one tap per tile column, with equal tile arms and, in each column,
+delay chains ahead of the clock gates and the ungated registers. The chains are set on
+placement estimates in the clock stage and again after the first global route
+(``flow/dedup_top/balance.tcl``). It was developed on R09's placed database (the netlist before
+the R11 revision) in a scratch folder, judged at global route, and then built on the R11
+netlist.
+
+Trials on the R09 netlist
+-------------------------
+
+=====  ==========================================  ===========  ============  =============  ==========
+Trial  Change                                      Spread, SS   Tile pins,    Port regs      Stopped at
+                                                   (ps)         SS (ps)       from mean
+=====  ==========================================  ===========  ============  =============  ==========
+1      first build; repair removed chain heads     296.7        449.8-486.0   12.0           repair
+2      tree held (dont_touch), chains rebalanced   160.7        546.2-555.1   24.7           EST-0104
+3      chains only lengthened on routed wires      124.4        530.4-535.9   11.3           EST-0104
+4      new nets held only after their route        160.1        557.3-579.3   22.4           EST-0104
+5      estimator restarted, tile arms fine-tuned   171.6        546.0-555.1   9.1            --
+=====  ==========================================  ===========  ============  =============  ==========
+
+Figures are at global route after balancing, before repair. For comparison, R09's stock tree
+read a spread of 309.3 ps and port registers up to 185.9 ps from the mean at the same point.
+
+- In the first trial the clock stage's setup repair took the first buffer of every column chain
+  out as redundant (``RSZ-0059 Removed 4 buffers``), which cut the chains off. The tree's own
+  buffers and nets are now held (dont_touch) and changed only by the balance steps.
+- Trials 2 to 4 stopped in the first repair after balancing::
+
+      [ERROR EST-0104] inconsistent parasitics state
+
+  It was reproduced on the tile in two minutes: any buffer made through the database between
+  ``global_route -start_incremental`` and ``-end_incremental``, followed by
+  ``estimate_parasitics -global_routing``, stops the next ``repair_design``. Running
+  ``estimate_parasitics -placement`` first lets repair go on.
+- A chain buffer moves a tile pin by about 27 ps a corner, so the four tile pins stood up to
+  22 ps apart at SS. The last buffer of each tile chain now takes the drive and threshold voltage
+  that bring its pin nearest the latest one, which left 9.1 ps.
+- ``reg_clk`` came within 1 ps of ``core_clk``'s mean at SS in trials 3 and 5.
+
+The ungated registers' spread inside a column (about 120 to 170 ps at SS) is left to hold
+repair.
