@@ -27,6 +27,17 @@ R09    Top clock tree, R07 tile views         clock tree  -59.9      -358      -
 R09    Top global route, no repair            global rt   -329.2     -167,725  -255.0  0         n/r    top die 99,832
 R09    Top detailed route and fill            routed      -333.7     -162,427  -257.8  n/r       0      top die 99,832
 R09    Top sign-off run                       sign-off    -333.7     -176,900  -257.8  n/r       0      top die 99,832
+R10    Flow against sign-off on R07           sign-off    -670.7     -32,905   -7.4    n/r       n/r    tile die 17,544
+       (one mode and corner a session)
+R11    Tile, split decide stage, global       global rt   -26.1      -663      +1.9    0         n/r    tile die 17,697
+       route after two repairs
+R11    Tile routed, after swaps (R11a/c)      routed      -23.0      -207      -7.9    n/r       0      tile die 17,697
+R11    Tile sign-off run (R11c)               sign-off    -23.0      -207      -7.9    n/r       0      tile die 17,697
+R11    Tile, region buffers and macro clock   routed      -120.6     -3,763    +0.8    n/r       0      tile die 17,697
+       buffers (R11d), before the ECO
+R12    Top clock trials on the R09 netlist    global rt   n/r        n/r       n/r     0         n/r    top die 99,832
+       (five trials, see the record)
+R12    Top clock stage, R11 netlist           clock tree  -52.5      -338      -11.8   n/r       n/r    top die 100,505
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. Sign-off TNS is the sum over the missing
@@ -36,5 +47,6 @@ with macros (tile) or with the tiles as black boxes (top).
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
 ``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
-``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``. R03's top slack leaves out paths through
+``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``, R10 in
+``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``. R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed and routed levels are in ``pictures/``.

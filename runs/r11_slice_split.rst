@@ -63,3 +63,55 @@ The final-stage timing (``reports/final/timing_*``, one mode and corner a sessio
 
     func SS setup: worst slack -23.0 ps, TNS -207.3 ps, 38 endpoints below zero
     func FF hold: worst slack -7.9 ps, TNS -147.5 ps, 40 endpoints below zero
+
+Sign-off of the first build (R11c)
+----------------------------------
+
+The tile was built a second time with the way macros' clock gates hung on leaf-buffer copies
+(R11b). At global route setup stood at -184.1 ps: the macro was now clocked 290 ps after the
+registers that take its read data (``u_way2.u_ram`` to ``res_pba[43]_reg``). That build was stopped,
+the gates went back on the tree, and the rebuild (R11c) gave R11a's figures exactly. Sign-off on
+it (``signoff run signoff/dedup_tile.toml -j 4``)::
+
+    OPEN  slack   setup/func/SS -0.023016 ns, u_queue.head[1]_reg/QN to u_way0.u_ram/wd_in[66]; 38 of 7145 endpoints miss
+                  hold/func/FF -0.007921 ns, ins_pba[13] to u_insert_fifo.entry_words[13]_reg/D; 40 endpoints miss
+    OPEN  clocks  port_skew/func/SS 0.067437 ns, u_fingerprint.desc_valid_q_reg/CLK at 0.4098, mean 0.3423
+                  slew/func/TT 67.807 ps, u_fingerprint.next_seq[1]_reg/CLK; 4 of 3280 pins over
+    OPEN  electrical  slew/func/SS: 63 pins over; worst u_way2.u_clock_gate.u_icg/GCLK 0.4316 ns
+    FAIL  ir      nothing fails under the pending row: the drop is within 1.0% with the new grid
+    FAIL  record  figures moved with the revision (round trip 11, power 16.47 mW against 25.45 mW)
+
+24 checks passed, among them equiv, rtl, gatesim, bench, coverage, mutants, routing, DRC, LVS,
+crossings, power and grid. Sign-off's setup and hold equal the final stage's own figures (R10).
+
+Three causes were fixed in the clock stage for the next build:
+
+- The ungated registers were one tree across the tile. A leaf of six north registers
+  (``u_fingerprint.desc_valid_q_reg`` and its neighbours) hung on a buffer in the east channel,
+  55 um away across the macro row. They now sit behind one buffer per region (north, south and
+  the two channels), so the tree builder clusters them region by region.
+- The way macros' gates, ICGx1 cells, drove the 25 fF macro clock pins directly (431 ps edge at
+  SS, design review S1). Each now drives a ``BUFx6f`` beside the pin, held against repair.
+- The ECO stage (``flow/lib/eco.tcl``) now runs on the routed tile before fill.
+
+Second build (R11d, R11e)
+-------------------------
+
+With the region buffers the clock stage read a spread of 51.1 ps at SS and port registers
+within 22.1 ps of the mean (R11a: 74.2 and 20.6). The route stage ended at -120.6 ps on the way
+macros' write data (``u_queue.head[2]_reg`` to ``u_way0.u_ram/wd_in[30]``): the macro is clocked at
+248.9 ps against 383.0 ps at the launching register, and an ``AND3x1`` drives 27 fF of write
+data wire with a 310 ps edge.
+
+The ECO stage then repaired the routed R11d tile on its extracted wires (70 slew buffers, 4 hold
+buffers, 262 cells resized, 181 of them threshold-voltage swaps). Its repair ended at +10.0 ps of
+setup (its margin) and +6.1 ps of hold on the parasitics it keeps. Its incremental route left one
+violation through all three passes::
+
+    violation type: Metal Spacing
+        srcs: inst:u_way1.u_ram net:net2063
+        bbox = (39.9470, 115.9020) - (39.9600, 115.9200) on Layer M2
+
+``net2063`` is write data bit 90, from a buffer in the west channel to ``wd_in[90]`` of ways 1, 2 and
+3. Rerouting that net alone gave the same pin access each time. From the second pass on, the ECO
+now also reroutes every signal net with a pin within 5 um (then 15 um) of each marker.

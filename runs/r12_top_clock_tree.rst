@@ -45,3 +45,33 @@ read a spread of 309.3 ps and port registers up to 185.9 ps from the mean at the
 
 The ungated registers' spread inside a column (about 120 to 170 ps at SS) is left to hold
 repair.
+
+Build on the R11 netlist
+------------------------
+
+The top was synthesized again from the R11 RTL (33,050 cells), its chains ordered by the new
+scan rule, and placed with the launch registers of the crossbar hops held over their sending
+tiles (122 a tile) through global placement (410 s, +3.1 ps at SS with ideal clocks). The clock
+stage on placement estimates gave::
+
+    core_clk ss: mean arrival 760.2 ps, spread 76.6 ps, 480 port registers within 8.8 ps
+    reg_clk ss: mean arrival 760.8 ps, spread 5.1 ps, 480 port registers within 1.0 ps
+    tile pins: 426.0 432.2 431.0 435.7 ps at SS
+    ss: setup worst slack -52.5, TNS -337.9; hold worst slack 8.7, TNS 0.0 (ps)
+    ff: setup worst slack 101.7, TNS 0.0; hold worst slack -11.8, TNS -817.6 (ps)
+
+The placement's wire length (HPWL) rose to 484,569 um, against
+about 443,000 um for R09, and the placer's final weighted congestion was 1.06. The route stage's
+first global route was still in its maze routing after an hour at four threads (R09's took a few
+minutes), and the stage had not finished when this pass ended, so no global-route or routed
+figure of the top on the R11 netlist exists yet. The likely cause is the band's wiring: every
+hop now runs from the tile's north pins to its launch register and on to four receivers, and
+the launch registers stand in two dense rows over each tile. That is the first thing to read in
+the next pass, from the congestion report.
+
+The first attempt on the R11 netlist was stopped in its route stage, because the mutant check's
+run without mutants failed on the record arbiter: with a variable part-select, the design as the
+check reads it kept reading the first record of lanes 1 to 3, while the synthesized netlist
+passed gate simulation. The arbiter now picks the granted pointer with constant part-selects,
+and the top was synthesized and laid out again. Its clock stage matched the one above within a
+few ps.

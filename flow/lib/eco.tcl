@@ -271,6 +271,36 @@ if {[llength $names]} {
   if {$route_pass == $route_passes} {
     stage_error "detailed routing left violations on [llength $names] nets, see $report_dir/drc.rpt"
   }
+  # A violation that survives a pass is usually a pin access that the net alone cannot change
+  # (an M2 spacing to a way macro's edge held on net2063 through three passes, run R11). From
+  # the second pass on, every signal net with a pin within a window round each marker loses its
+  # wires too, 5 um for the second pass and 15 um for the third.
+  if {[file exists $report_dir/drc.rpt]} {
+    set window [expr {round(($route_pass == 1 ? 5.0 : 15.0) * [$block getDbUnitsPerMicron])}]
+    set handle [open $report_dir/drc.rpt]
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]]
+    close $handle
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {all x0 y0 x1 y1} $boxes {
+      set box [list [expr {round($x0 * $dbu) - $window}] [expr {round($y0 * $dbu) - $window}] \
+        [expr {round($x1 * $dbu) + $window}] [expr {round($y1 * $dbu) + $window}]]
+      foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+          }
+          set pin [$iterm getBBox]
+          if {[$pin xMax] >= [lindex $box 0] && [$pin xMin] <= [lindex $box 2]
+              && [$pin yMax] >= [lindex $box 1] && [$pin yMin] <= [lindex $box 3]} {
+            lappend names [$net getName]
+          }
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    puts "eco: route pass [expr {$route_pass + 1}] reroutes [llength $names] nets round the violations"
+  }
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {

@@ -11,68 +11,64 @@ The engine is hardened in ASAP7 at 1.0 GHz as two levels: the partition `dedup_t
 fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and the top `dedup_top`
 (crossbars, reorder buffers, coalescers, record queues in eight `fakeregfile_64x64`, registers).
 
-![Placed tile, macros MY R0 MY R0 in the north, CRC fold in the south](runs/pictures/dedup_tile_place.png)
+![Routed tile of run R11: way macros MY R0 MY R0 above the CRC fold](runs/pictures/dedup_tile_final.png)
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, and are sign-off's, from the full runs of the routed
-tile (`make signoff-tile`, R07) and of the routed top (`make signoff-top`, R09).
+Figures come from the runs named in `runs/` and are sign-off's unless marked as flow figures. The
+A0 outline is being closed; B0 is scripted (`make layout-b0`, `make signoff-b0`) but not yet built.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (A0) | Run |
 |---|---|---|---|
-| Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | bench `workload` (R04, R07) |
-| Probe round trip without contention | at most 11 cycles | 9 | bench `round_trip` (R04, R07) |
-| Cells, all levels | about 104,000 | 104,336 synthesized (4 x 18,100 + 31,936); 125,264 as routed (4 x 20,661 + 42,620), 1.20 of the plan | R07, R09 |
+| Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | bench `workload` (R11) |
+| Probe round trip without contention | at most 11 cycles | 11 (two registers on every crossbar hop) | bench `round_trip` (R11) |
+| Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,270 (4 x 18,055 + 33,050) | R11 |
 | SRAMs | 24 | 24 (16 + 8) | R03 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -670.7 ps (52 endpoints); top -333.7 ps (1,763 endpoints) | R07, R09 |
-| Hold at SS and FF | >= 0 | tile +5.7 ps (SS), -7.4 ps (FF); top -238.7 ps (SS), -257.8 ps (FF) | R07, R09 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile 45.5 ps, 82.9 ps; top 136.3 ps, 471.4 ps | R07, R09 |
-| Clock insertion at SS | | tile 308.6 ps; top core_clk 900.9 ps, reg_clk 725.8 ps (flow figures) | R07, R09 |
-| Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.92% (A0); B0 not built | R07 |
+| Die area | tile 17,720 um2, top 100,830 um2 | tile 17,697 um2, top 100,505 um2 | R11, R12 |
+| Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% (A0); B0 derived at 55.93%, not built | R11 |
 | Channels between tiles | at most 12 um | 10.584 um | R02 |
-| SLVT share | at most 25% of cells | tile 4.3%, top 0.8%, engine 3.1% as routed | R07, R09 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 1.21% (VSS); top 6.04% (VDD), 8.71% (VSS) at modelled bumps | R07, R09 |
-| Power, workload | | tile 25.45 mW (19.3 mW of it the way macros' stated power); top 156.43 mW with the four tiles | R07, R09 |
-| DRC | no class beyond a stock block's | tile clean; top 404 markers at the power grid's via stacks | R07, R09 |
-| Coverage | 90% lines and branches | tile run 100% and 100%; top run 100% lines, 99.6% branches | R07, R09 |
-| Mutants | 85% of 30, 70% of 20 | tile run 100%, 95%; top run 96.7%, 100% | R07, R09 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -23.0 ps (38 endpoints, way macro write data); top last signed off in R09 (-333.7 ps) | R11, R09 |
+| Hold at SS and FF | >= 0 | tile +5.8 ps (SS), -7.9 ps (FF, 40 input paths); top R09 -257.8 ps (FF) | R11, R09 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile 67.4 ps, 67.8 ps; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off) | R11, R09, R12 |
+| Static IR drop | 1.0% tile, 2.0% top | tile passes (fed where the top's stacks land); top 0.76% estimated on a placed top, R09 8.71% with the old grid | R11, R09 |
+| Power, workload | | tile 16.47 mW (was 25.45 mW before the macro clocks were gated) | R11 |
+| Coverage | 90% lines and branches | passes on the R11 RTL | R11 |
+| Mutants | 85% of 30, 70% of 20 | passes on the R11 RTL | R11 |
+
+The tile figures are from its sign-off run on the R11c layout (commit aac5ceb and its scripts at
+that point). The top on the R11 netlist was placed and given its designed clock tree (R12), and its
+route stage had not finished when this pass ended, so the top's last sign-off figures are still
+R09's, on the old netlist and tree. CI (`make test`, clean clone) passed in 11 min 45 s.
 
 ## Status
 
-The RTL is frozen at this pass. Later changes to `rtl/` are made only to fix a listed defect.
+The RTL changed after freeze in one revision (R11, reason R07): the slice decide stage is split by
+place, every crossbar hop has two registers, the macro clocks run only on access, and the record
+arbiter and the reset gates of synthesis were changed so that every simulation of the netlists
+resets. A design review of the change is in `doc/design_review.rst`.
 
-Closed: specification, reference model and Murphi models, full RTL at `QUEUE_DEPTH` 8, testbench
-with twelve runs, constraints for `func` and `shift` at both levels, synthesis, scan insertion,
-floorplan, power grid and placement of both levels. Both levels are routed to GDS and have had a
-full sign-off run. The tile's run ends SIGNOFF OPEN: 24 checks pass (among them rtl, equiv, gatesim,
-routing, DRC and LVS, crossings, power and mutants) and four are open in `signoff/pending`. The
-top's run passes equiv, rtl, gatesim, bench, coverage, mutants, routing, LVS, power and the
-constraint checks, and six of its checks are open (R09).
+Closed in this pass: flow timing equals sign-off's on the same layout (R10); the tile's way read
+data no longer detour (setup from -670.7 to -23.0 ps at sign-off, R11); the tile's IR drop is within
+its 1.0% share with the new grid; the four-state reset check passes on the synthesized netlists;
+the top's scan chains change clock once and never cross more than one column; the top's clock
+tree is a designed H-tree balanced on global-route wires (R12 trials: tile pins within 9.1 ps,
+port registers within 9.1 ps of the mean); an ECO stage runs on the routed tile; B0 scripts,
+B0 sign-off configurations, the pin comparison and the hand-off views are written.
 
-Open:
-- Tile setup (-670.7 ps), slew (76 pins), clock slew (5 pins) and IR drop (1.21%). Way read data
-  that the placer puts in the far macro channel is routed round the middle macro pair (R07). The
-  floorplan must change, and the ECO stage (`make eco-tile`) is not yet clean enough for the main
-  flow.
-- Top clock tree. On routed wires `core_clk` spreads over 327 ps and arrives 175 ps after
-  `reg_clk`, which gives the top's setup (-333.7 ps) and hold (-257.8 ps) misses, its port skew
-  and its clock slew. The tree builder leaves the 509 ungated registers on leaves up to 200 um
-  wide. The tree must be built and balanced on global-route wires (a trial is recorded in R09),
-  and the top is routed without repair until it is.
-- Top IR drop (6.04% VDD, 8.71% VSS against 2.0%) and 404 DRC markers at the power grid's M5 to
-  M8 via stacks in the band.
-- The tile's route stage will run again under `make`, because the shared route script changed
-  after it ran. A rerun of that stage in a scratch folder gave the same slack and the same
-  parasitics (SPEF equal but for its date).
-- Cells as routed are 125,264, 1.20 of the planned 104,000. Both levels grow from synthesis
-  through scan insertion, the clock stages and repair (R09).
-- Flat timing over both levels (`make check-flat-timing`) fails: setup -670.6 ps and hold
-  -267.6 ps in func mode at SS, and every tile's input budgets are over (R09).
-- B0 outline and the A0/B0 pin comparison.
+Open (listed in `signoff/pending` where sign-off judges them):
+- Tile setup -23.0 ps and hold -7.9 ps, clock port skew 67.4 ps and clock slew 67.8 ps, and 63 slew
+  pins, each with its cause; the clock stage and the ECO stage were changed for them and the
+  rebuilt tile is recorded in R11.
+- The top on the R11 netlist: its route stage's first global route ran for over an hour on a
+  placement with a congestion of 1.06 (R12). Its IR drop, DRC at the new via stacks, clocks and
+  slack are therefore not signed off.
+- Flat timing over both levels was not run in this pass; it needs the routed top.
+- B0 is scripted but not built, so its sign-off, the pin comparison on A0 and B0 and the B0 views
+  have not run.
+- Cells synthesized are 105,270, 1.2% over the plan's 104,000, from the launch registers and the
+  reset gates (plan, Cell budget).
 - The router's reset-register mutant survives (its one-cycle effect is masked by the hop
   register's reset at every legal reset length); it stays listed.
-- Four-state simulation of the synthesized netlists fails on an X-pessimism artefact, listed in
-  `signoff/pending`.
 
 Nothing is signed off.
 
@@ -87,10 +83,12 @@ the project needs and does not contain. Only SIGNOFF PASS from `signoff` counts 
 |---|---|
 | `make test` | The CI gate: lock, design, bench, mutants and coverage; the tile through placement with its floorplan check; `signoff run --early` on both levels |
 | `make place` | Both levels through placement, with the floorplan checks |
-| `make layout` | Both levels to GDS (tile through clock tree, route and fill; top after the tile) |
-| `make views` | The tile's hand-off views: abstract LEF and one timing model a corner, with its mean clock arrival |
+| `make layout` | Both levels to GDS (tile through clock tree, route, ECO and fill; top after the tile) |
+| `make layout-b0` | The B0 revision of both levels, from the A0 scan netlists, in `build/b0` |
+| `make views` | Hand-off views of A0 and B0: GDS, netlists, the tile's LEF and Liberty for SS, TT and FF, SPEF, SDC |
+| `make check-pins` | Compares every kept pin of A0 and B0 at both levels |
 | `make bumps-top` | Writes the top's bump sites for the IR analysis (`signoff/dedup_top.power.toml`) from its power grid |
-| `make signoff` | The full sign-off run of the tile, then of the top, then the project's own checks on their results |
+| `make signoff` | Sign-off of both levels in A0 and in B0, then the project's own checks and the pin comparison |
 | `make model` | The two Murphi models and the reference model's self test |
 | `make check-scan-tile check-scan-top check-xprop check-figures` | The project's own checks |
 
