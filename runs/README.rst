@@ -38,6 +38,8 @@ R11    Tile, region buffers and macro clock   routed      -120.6     -3,763    +
 R12    Top clock trials on the R09 netlist    global rt   n/r        n/r       n/r     0         n/r    top die 99,832
        (five trials, see the record)
 R12    Top clock stage, R11 netlist           clock tree  -52.5      -338      -11.8   n/r       n/r    top die 100,505
+R12    Top first global route, R11 netlist    global rt   -1,458.4   -443,357  -515.3  n/r       n/r    top die 100,505
+       (stopped in its balance step)
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. Sign-off TNS is the sum over the missing

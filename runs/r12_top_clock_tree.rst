@@ -60,14 +60,22 @@ stage on placement estimates gave::
     ss: setup worst slack -52.5, TNS -337.9; hold worst slack 8.7, TNS 0.0 (ps)
     ff: setup worst slack 101.7, TNS 0.0; hold worst slack -11.8, TNS -817.6 (ps)
 
-The placement's wire length (HPWL) rose to 484,569 um, against
-about 443,000 um for R09, and the placer's final weighted congestion was 1.06. The route stage's
-first global route was still in its maze routing after an hour at four threads (R09's took a few
-minutes), and the stage had not finished when this pass ended, so no global-route or routed
-figure of the top on the R11 netlist exists yet. The likely cause is the band's wiring: every
-hop now runs from the tile's north pins to its launch register and on to four receivers, and
-the launch registers stand in two dense rows over each tile. That is the first thing to read in
-the next pass, from the congestion report.
+The placement's wire length (HPWL) rose to 484,569 um, against about 443,000 um for R09, and the
+placer's final weighted congestion was 1.06. The route stage's first global route took about 80
+minutes (R09's took a few), and its wires are far longer than the placement estimates::
+
+    core_clk ss: mean arrival 1201.8 ps, spread 445.1 ps, 480 port registers within 103.6 ps
+    ss: setup worst slack -1458.4, TNS -443357.4; hold worst slack -522.4, TNS -257076.7 (ps)
+    ff: setup worst slack -701.6, TNS -27837.6; hold worst slack -515.3, TNS -373930.1 (ps)
+    balance round 1: tile u_tile0 pin 171.4 ps before the latest, summed over the corners
+
+The clock arrives 440 ps later than the clock stage estimated, which is detour, not tree. The
+band is congested: every hop now runs from the tile's north pins to its launch register and on
+to four receivers, and the launch registers stand in two dense rows over each tile (picture
+``pictures/dedup_top_place.png``, 60 to 80% density along the band). The stage was stopped when
+this pass ended, in its balance step, so no routed figure of the top on the R11 netlist exists.
+The next pass starts from the congestion report of this global route: the band's height, the
+launch registers' rows and the layer adjustments.
 
 The first attempt on the R11 netlist was stopped in its route stage, because the mutant check's
 run without mutants failed on the record arbiter: with a variable part-select, the design as the
