@@ -35,6 +35,7 @@ R11    Tile routed, after swaps (R11a/c)      routed      -23.0      -207      -
 R11    Tile sign-off run (R11c)               sign-off    -23.0      -207      -7.9    n/r       0      tile die 17,697
 R11    Tile, region buffers and macro clock   routed      -120.6     -3,763    +0.8    n/r       0      tile die 17,697
        buffers (R11d), before the ECO
+R11    Tile after the ECO stage (R11f)        routed      -15.0      -33       +1.5    n/r       0      tile die 17,697
 R12    Top clock trials on the R09 netlist    global rt   n/r        n/r       n/r     0         n/r    top die 99,832
        (five trials, see the record)
 R12    Top clock stage, R11 netlist           clock tree  -52.5      -338      -11.8   n/r       n/r    top die 100,505

@@ -115,3 +115,40 @@ violation through all three passes::
 ``net2063`` is write data bit 90, from a buffer in the west channel to ``wd_in[90]`` of ways 1, 2 and
 3. Rerouting that net alone gave the same pin access each time. From the second pass on, the ECO
 now also reroutes every signal net with a pin within 5 um (then 15 um) of each marker.
+
+With that, the third pass rerouted the nets round the marker and the route came out with no
+violation. The final stage's own timing of the ECO'd tile (R11f, one mode and corner a session)::
+
+    func SS setup: worst slack -15.0 ps, TNS -33.0 ps, 4 endpoints below zero
+    func SS hold: worst slack 20.7 ps, TNS 0.0 ps, 0 endpoints below zero
+    func FF setup: worst slack 158.5 ps, TNS 0.0 ps, 0 endpoints below zero
+    func FF hold: worst slack 1.5 ps, TNS 0.0 ps, 0 endpoints below zero
+
+=======================================  ============  ============  ==========================
+Build                                     SS setup      FF hold       Clock spread at SS (CTS)
+=======================================  ============  ============  ==========================
+R07 (before the split), sign-off          -670.7        -7.4          n/r
+R11c, sign-off                            -23.0         -7.9          74.2
+R11d routed, before the ECO (flow)        -120.6        +0.8          51.1
+R11f after the ECO (flow)                 -15.0         +1.5          51.1
+=======================================  ============  ============  ==========================
+
+The four endpoints left are the way macros' write data from the queue head
+(``u_queue.head[1]_reg`` to ``u_way0.u_ram``), where the macro's gate on the tree clocks the
+macro about 130 ps before the registers that send it the data. A macro clock that early helps
+every read path, so the next step is a measured delay in front of each way gate, not a later
+clock for all of them. The tile's mean clock arrival rose from 329.5 to 363.9 ps at SS with the
+region buffers, and the top must balance to the new figure.
+
+Sign-off of the ECO'd tile (R11f, ``signoff run signoff/dedup_tile.toml -j 10 --record``)::
+
+    OPEN  slack       setup/func/SS -0.014992 ns, u_queue.head[1]_reg/QN to u_way0.u_ram/wd_in[30]; 4 of 7145 endpoints miss
+    OPEN  electrical  slew/func/SS: 3 pins over; worst _25289_/B 0.3293 ns (at most 0.32)
+    OPEN  clocks      port_skew/func/SS/core_clk: 0.080181 ns (at most 0.05), res_pba[10]_reg/CLK at 0.4576, mean 0.3774; 6 of 1747 port registers over
+    FAIL  ir          drop/VSS: 1.1977 % (at most 1), 8.38 mV at clkbuf_3_6_0_core_clk (76.194, 113.94)
+    figures: ... power_mw=16.21 ... setup_slack_ns=-0.014992 hold_slack_ns=0.001465
+
+24 checks pass (hold now among them, and clock slew). Sign-off's setup and hold equal the final
+stage's figures. The IR drop, which R11c passed at 0.88% on the same grid, now fails at the
+clock buffers that the region buffers gathered in the east channel; it is listed in
+``signoff/pending`` with that cause. The figures were recorded in ``runs/signoff.csv``.
