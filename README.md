@@ -27,18 +27,22 @@ A0 outline is being closed; B0 is scripted (`make layout-b0`, `make signoff-b0`)
 | Die area | tile 17,720 um2, top 100,830 um2 | tile 17,697 um2, top 100,505 um2 | R11, R12 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% (A0); B0 derived at 55.93%, not built | R11 |
 | Channels between tiles | at most 12 um | 10.584 um | R02 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -23.0 ps (38 endpoints, way macro write data); top last signed off in R09 (-333.7 ps) | R11, R09 |
-| Hold at SS and FF | >= 0 | tile +5.8 ps (SS), -7.9 ps (FF, 40 input paths); top R09 -257.8 ps (FF) | R11, R09 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile 67.4 ps, 67.8 ps; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off) | R11, R09, R12 |
-| Static IR drop | 1.0% tile, 2.0% top | tile passes (fed where the top's stacks land); top 0.76% estimated on a placed top, R09 8.71% with the old grid | R11, R09 |
-| Power, workload | | tile 16.47 mW (was 25.45 mW before the macro clocks were gated) | R11 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -15.0 ps (4 endpoints, way macro write data); top last signed off in R09 (-333.7 ps) | R11f, R09 |
+| Hold at SS and FF | >= 0 | tile +20.7 ps (SS), +1.5 ps (FF); top R09 -257.8 ps (FF) | R11f, R09 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile 80.2 ps (6 of 1,747 registers over), slew passes; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off) | R11f, R09, R12 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 1.20% VSS (R11c passed at 0.88% on the same grid); top 0.76% estimated on a placed top, R09 8.71% with the old grid | R11f, R11c, R09 |
+| Power, workload | | tile 16.21 mW (was 25.45 mW before the macro clocks were gated) | R11f |
 | Coverage | 90% lines and branches | passes on the R11 RTL | R11 |
 | Mutants | 85% of 30, 70% of 20 | passes on the R11 RTL | R11 |
 
-The tile figures are from its sign-off run on the R11c layout (commit aac5ceb and its scripts at
-that point). The top on the R11 netlist was placed and given its designed clock tree (R12), and its
-route stage had not finished when this pass ended, so the top's last sign-off figures are still
-R09's, on the old netlist and tree. CI (`make test`, clean clone) passed in 11 min 45 s.
+The tile figures are from its sign-off run on the R11f layout, the tile as the committed scripts
+build it, ECO stage included (`signoff run signoff/dedup_tile.toml --record`, SIGNOFF OPEN with the
+IR row added after the run, 24 checks passing). The top on the R11 netlist was placed and given its
+designed clock tree (R12), but its first global route on a congested band took 80 minutes and put
+the clock 440 ps beyond the clock stage's estimate, and the stage was stopped; the top's last
+sign-off figures are still R09's, on the old netlist and tree. Scan shift passes through all 8
+chains of both levels (tile R11c final netlist, top R12 scan netlist). CI (`make test` on a clean
+clone) passed in 11 min 45 s.
 
 ## Status
 
@@ -56,12 +60,12 @@ port registers within 9.1 ps of the mean); an ECO stage runs on the routed tile;
 B0 sign-off configurations, the pin comparison and the hand-off views are written.
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Tile setup -23.0 ps and hold -7.9 ps, clock port skew 67.4 ps and clock slew 67.8 ps, and 63 slew
-  pins, each with its cause; the clock stage and the ECO stage were changed for them and the
-  rebuilt tile is recorded in R11.
-- The top on the R11 netlist: its route stage's first global route ran for over an hour on a
-  placement with a congestion of 1.06 (R12). Its IR drop, DRC at the new via stacks, clocks and
-  slack are therefore not signed off.
+- Tile setup -15.0 ps (4 endpoints of way macro write data), 3 slew pins, port skew 80.2 ps on
+  `res_pba`, and IR 1.20% at the clock buffers in the east channel, each with its cause (R11).
+- The top on the R11 netlist: its band is congested (placement congestion 1.06, first global route
+  80 minutes, clock 440 ps late on global-route wires, R12). Its IR drop, DRC at the new via stacks,
+  clocks and slack are therefore not signed off, and its ECO (`make eco-top`) has not run.
+- The metadata port paths (md_*) on the routed top were not reported, since the top is not routed.
 - Flat timing over both levels was not run in this pass; it needs the routed top.
 - B0 is scripted but not built, so its sign-off, the pin comparison on A0 and B0 and the B0 views
   have not run.
