@@ -47,8 +47,10 @@ Fix
 - ``extract_routed`` and the new ``read_routed_spef`` (``flow/lib/timing.tcl``) read the SDC again
   after the SPEF. The cut resistances above M5 are set too, as sign-off sets them, which
   matters at the top only.
-- The swap session estimates touched nets from its global route, reads the extracted SPEF back
-  after each of two rounds and reports only those figures.
+- The swap session estimated touched nets from its global route and read the extracted SPEF back
+  after each of two rounds. It was later replaced by the ECO stage (``flow/lib/eco.tcl``, R11),
+  which keeps the extracted parasitics for every net whose pins do not move and extracts again
+  before it reports.
 - The finish stage of each level now extracts the final layout once (``flow/lib/extract.tcl``)
   and times each mode and corner in a session of its own, as sign-off does
   (``flow/lib/final_timing.tcl``, ``reports/final/timing_MODE_CORNER.rpt``). On R07 it gives::
