@@ -61,8 +61,10 @@ Notes on the views:
 * No abstract or timing model of ``dedup_top`` itself is delivered. The SoC
   places the block from its GDS and times it from its netlists, SPEF and SDC.
 
-The A0 views have been written from the R07 tile and the R09 top. B0 has not
-been built, so its views do not exist yet.
+The full A0 hand-off set was last written from the R07 tile and the R09 top.
+The R11 tile has its timing views and abstract again (``make views-tile``), but
+the top on the R11 netlist is not yet routed, so the set was not rebuilt. B0
+has not been built, so its views do not exist yet.
 
 Clocks
 ------
