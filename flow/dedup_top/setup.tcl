@@ -27,7 +27,13 @@ set macro_libs [corner_macro_libs ss]
 # The top routes over the tiles on M6 and M7, and the tiles' abstracts block M1 to M5.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustments {M2 0.25 M3 0.15 M4-M7 0.05}
+# The global router derates each layer's tracks a cell at a time and rounds down, so 5% on M6
+# took 18% of its tracks (1,654,960 to 1,350,920) and left the band's crossing wires 3,315
+# overflows after five iterations, against 911 with none held back on M4 to M7, which carry no
+# cell pins, and 761 with M2 at 20% as well (R13).
+set layer_adjustments {M2 0.20 M3 0.15 M4-M7 0.0}
+# The clock nets are routed before the signal nets (route stage).
+set clock_first 1
 set clock_ports {core_clk reg_clk}
 set test_ports {scan_en test_mode}
 

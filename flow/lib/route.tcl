@@ -19,9 +19,45 @@ foreach {layers adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE
+# A level that asks for it (clock_first) routes its clock nets before any signal net: the signal
+# nets are taken off their pins, the clock nets are routed alone, and the signal nets are then
+# routed incrementally round them. Routed together, the congestion iterations at the top detoured
+# the clock nets through the band (R12: mean arrival 1,201.8 ps against 760.2 ps at the clock
+# stage, spread 445 ps); routed first they kept the tree's figures (R13: 787.4 ps, spread 77 ps).
 file delete -force $build_dir/reports/route/congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file $build_dir/reports/route/congestion.rpt
+if {[info exists clock_first] && $clock_first} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] + [llength $bterms] < 2} {
+      continue
+    }
+    lappend taken [list $net $iterms $bterms]
+    foreach term [concat $iterms $bterms] {
+      $term disconnect
+    }
+  }
+  global_route -congestion_iterations 50 -allow_congestion
+  global_route -start_incremental
+  foreach entry $taken {
+    lassign $entry net iterms bterms
+    foreach term [concat $iterms $bterms] {
+      $term connect $net
+    }
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/reports/route/congestion.rpt
+  puts "clock nets routed first, [llength $taken] signal nets round them"
+  estimate_parasitics -placement
+} else {
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $build_dir/reports/route/congestion.rpt
+}
 estimate_parasitics -global_routing
 foreach clock $clock_ports {
   report_clock_arrivals $clock $test_ports

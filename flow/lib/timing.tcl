@@ -81,7 +81,9 @@ proc port_registers {skipped_ports} {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
-          dict set registers [$inst getName] 1
+          # The database escapes the brackets of a bus register's name, which the timer's
+          # names don't.
+          dict set registers [string map {\\ {}} [$inst getName]] 1
         } elseif {![$master isBlock]} {
           foreach other [$inst getITerms] {
             if {($direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal])
