@@ -195,9 +195,9 @@ route-top: cts-top
 		-- env DESIGN=dedup_top REPAIR_PASSES=1 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
 
 # The tiles' cells come from the tile's own GDS, and the record macros have no layout.
-final-top: route-top final-tile
+final-top: eco-top final-tile
 	python3 flow/stage.py $(PHYSICAL_TOP)/8_final.stamp \
-		--inputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_LIB) flow/dedup_top/setup.tcl flow/dedup_top/finish.tcl \
+		--inputs $(PHYSICAL_TOP)/7_eco.odb $(PHYSICAL_LIB) flow/dedup_top/setup.tcl flow/dedup_top/finish.tcl \
 		--outputs $(PHYSICAL_TOP)/8_final.odb $(PHYSICAL_TOP)/8_final.def \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/8_final.log flow/dedup_top/finish.tcl
 	python3 flow/stage.py $(PHYSICAL_TOP)/klayout.stamp \

@@ -1,6 +1,6 @@
 source flow/dedup_top/setup.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 
 # FILL
 # Plain fill only, since decap placed after routing can break spacing to the wires.
