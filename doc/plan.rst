@@ -545,6 +545,17 @@ estimates. The route stage sets them again after its first global route, lengthe
 reroutes only the changed nets, so that the clock keeps the routes it was balanced on. The
 tree's own buffers and nets are held (dont_touch) against repair.
 
+The tile's tree is built by the tree builder on regions (``flow/dedup_tile/clock.tcl``) and
+corrected on the global route's wires (``flow/dedup_tile/balance.tcl``), where the detours round
+the way macros that the tree builder's straight estimates miss become visible:
+
+* a clock gate whose port registers arrive more than 35 ps after the mean is fed from one level
+  higher in the tree, if that leaves none of them more than 40 ps before it (R11f: the west
+  result registers stood 80 ps late on routed wires against 26 ps on the estimate);
+* a way macro whose write paths miss while its read paths have slack gets buffers ahead of its
+  clock buffer, by half the difference at most, never more than 45 ps, and never so far that its
+  read paths keep less than 25 ps before repair.
+
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -753,6 +764,19 @@ Routing layers
 The tile routes on M1 to M5 and blocks nothing above M5. The top routes on M1
 to M7, and carries the crossbar and record buses over the tiles on M6 and M7.
 M8 and M9 are kept for power.
+
+Horizontal tracks are what the top runs short of. Over a tile only M6 runs east to west, and
+over a record macro (which blocks M1 to M4) only M6 again, so the band's crossing buses, the
+broadcast descriptors and results and the record words on their way to the arbiter at the east
+end, meet M6 alone over the record macros of the middle lanes. The global router derates a
+layer's tracks cell by cell and rounds down, so the stock 5% on M4 to M7 took 18% of M6's
+tracks; those layers carry no cell pins and keep all of them now, and M2 keeps 80% (run R13).
+
+Routed together with the signal nets, the clock nets were ripped up and detoured by the
+router's congestion iterations: the band's clock arrived 440 ps later than the clock stage had
+estimated (run R12). The route stage therefore routes the top's clock nets first, with every
+signal net taken off its pins, and then routes the signal nets incrementally round them
+(``clock_first`` in the top's setup, ``flow/lib/route.tcl``).
 
 Power grid
 ----------

@@ -89,6 +89,51 @@ if {$route_pass == 1} {
     dict set masters [$inst getName] [$inst getMaster]
   }
 
+  # DRIVERS OF DETOURED NETS
+  # A net that detours round the macros is longer than its placement estimate, on which repair
+  # builds, so its slew can stay over the limit (R11f: three pins at 327 to 329 ps against 320, on
+  # two buffer nets from the east channel to the west one). Here, on the extracted wires, every
+  # buffer or inverter that drives a pin within 10% of the limit is sized up, one size a round.
+  # Only cells that change width move in legalization, and their nets are routed again.
+  set buffer_sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 12 13}}
+  set_max_transition [expr {0.9 * 320}] [current_design]
+  for {set round 1} {$round <= 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]
+          || ![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size vt]} {
+        continue
+      }
+      set sizes [dict get $buffer_sizes $kind]
+      set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+      set master [[ord::get_db] findMaster ${kind}x${next}_ASAP7_75t_$vt]
+      if {$next ne "" && $master ne "NULL"} {
+        $inst swapMaster $master
+        incr resized
+      }
+    }
+    puts "eco: round $round, [dict size $drivers] drivers of pins within 10% of the slew limit, $resized sized up"
+    if {!$resized} {
+      break
+    }
+  }
+  # The constraints and parasitics are read again to drop the tightened limit.
+  read_checked_sdc $func_sdc
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/7_route.spef
+  }
+
   # GLOBAL ROUTER
   # From each start to its end, the global router records the nets that change, routes them again
   # and drops their wires. It counts a threshold-voltage swap as a change, so the signal wires are

@@ -210,6 +210,31 @@ foreach group {probe_* ins_* desc_* res_*} {
 }
 puts "crossing paths: $crossing_report"
 
+# METADATA PORT
+# The worst path from each group of metadata inputs and to each group of metadata outputs, for
+# setup and hold (second review, case 2: the outputs' budget against the clock latency at the
+# east edge). The full paths go to the crossing report.
+foreach {group ports} {
+  md_inputs {md_rec_ready md_ins_valid md_ins_fp* md_ins_pba*}
+  md_outputs {md_rec_valid md_rec_lane* md_rec_data* md_ins_ready}
+} {
+  set found [get_ports $ports]
+  if {![llength $found]} {
+    fail "no port matches $ports"
+  }
+  foreach {side word} {max setup min hold} {
+    set ends [find_timing_paths -through $found -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      fail "no timed path through $group for $word"
+    }
+    set end [lindex $ends 0]
+    puts [format "metadata %-10s %-5s slack %7.1f ps, %s to %s" $group $word [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    report_checks -through $found -path_delay $side -group_path_count 1 -fields {capacitance slew fanout} \
+      -digits 1 >> $crossing_report
+  }
+}
+
 # INPUT BUDGETS
 # A tile is signed off with its crossbar inputs arriving at most 300 ps (probe_soon 400 ps)
 # after the mean clock arrival at its own registers, and never before it. With ideal clocks that
