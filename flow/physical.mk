@@ -192,7 +192,7 @@ route-top: cts-top
 			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl flow/dedup_top/balance.tcl \
 			flow/dedup_top/clock_chains.tcl \
 		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
-		-- env DESIGN=dedup_top REPAIR_PASSES=1 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
+		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_REROUTE=full $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
 
 # The tiles' cells come from the tile's own GDS, and the record macros have no layout.
 final-top: eco-top final-tile

@@ -17,9 +17,11 @@ set skew_buffer BUFx2_ASAP7_75t_R
 set skew_limit 45e-12
 set read_margin 25e-12
 
+# Overflow is allowed here: the repair passes that follow route the tile again in full, and
+# detailed routing starts only from a route without overflow.
 proc reroute_tile {} {
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -placement
   estimate_parasitics -global_routing
 }

@@ -256,8 +256,9 @@ if {$route_pass == 1} {
 # point for a pin (DRT-1231) it stops, and where it leaves violations the route is not clean. The
 # signal nets concerned then lose their wires and are routed again, in a new session from a
 # checkpoint: after a stopped run, a second run in the same session kept all 3,854 of the stopped
-# run's violations, where a new session cleared them. Clock nets keep their wires, so a violation
-# on one fails the stage.
+# run's violations, where a new session cleared them. A clock net loses its wires only where a
+# violation names it (R13: an M2 spacing between a delay-chain net and a way macro's edge, left
+# by the route stage), and its new wires are timed on the extraction like every other net.
 proc route_failures {block messages report} {
   set names {}
   foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $messages] {
@@ -352,7 +353,7 @@ if {[llength $names]} {
       stage_error "the router names net $name, which the database does not hold"
     }
     if {[$net getSigType] eq "CLOCK"} {
-      stage_error "detailed routing left a violation on clock net $name, see $report_dir/drc.rpt"
+      puts "eco: clock net $name is routed again"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
