@@ -41,6 +41,11 @@ R12    Top clock trials on the R09 netlist    global rt   n/r        n/r       n
 R12    Top clock stage, R11 netlist           clock tree  -52.5      -338      -11.8   n/r       n/r    top die 100,505
 R12    Top first global route, R11 netlist    global rt   -1,458.4   -443,357  -515.3  n/r       n/r    top die 100,505
        (stopped in its balance step)
+R13    Top global route, clock nets first     global rt   -182.1     -65,327   -22.9   0         n/r    top die 100,505
+       (trial on R12b's clock stage)
+R13    Tile after the ECO stage               routed      -14.6      -22       +6.1    n/r       0      tile die 17,697
+R13    Tile sign-off run                      sign-off    -14.6      -22       +6.1    n/r       0      tile die 17,697
+R13    Tile B0, first build, after the ECO    routed      -70.0      -226      +6.9    n/r       0      tile die 15,830
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. Sign-off TNS is the sum over the missing
@@ -51,5 +56,5 @@ with macros (tile) or with the tiles as black boxes (top).
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
 ``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
 ``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``, R10 in
-``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``. R03's top slack leaves out paths through
+``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``). R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed and routed levels are in ``pictures/``.

@@ -1,18 +1,31 @@
 name,figure,value
 dedup_tile,bench_blocks_per_kcycle,250
 dedup_tile,bench_probe_round_trip_cycles,11
-dedup_tile,cell_area_um2,3403.07
+dedup_tile,cell_area_um2,3405.99
 dedup_tile,core_area_um2,17119.8
 dedup_tile,die_area_um2,17697.2
 dedup_tile,excepted_endpoints,0
 dedup_tile,exceptions,2
-dedup_tile,hold_slack_ns,0.001465
+dedup_tile,hold_slack_ns,0.006108
 dedup_tile,period_ns,1
-dedup_tile,power_mw,16.2097
-dedup_tile,setup_slack_ns,-0.014992
+dedup_tile,power_mw,16.2114
+dedup_tile,setup_slack_ns,-0.014574
 dedup_tile,synth_cells,18051
 dedup_tile,timed_endpoints,14656
-dedup_tile,wire_length_um,249992
+dedup_tile,wire_length_um,250080
+dedup_tile_b0,bench_blocks_per_kcycle,250
+dedup_tile_b0,bench_probe_round_trip_cycles,11
+dedup_tile_b0,cell_area_um2,3426.65
+dedup_tile_b0,core_area_um2,15287.7
+dedup_tile_b0,die_area_um2,15829.5
+dedup_tile_b0,excepted_endpoints,0
+dedup_tile_b0,exceptions,2
+dedup_tile_b0,hold_slack_ns,0.00687
+dedup_tile_b0,period_ns,1
+dedup_tile_b0,power_mw,16.4199
+dedup_tile_b0,setup_slack_ns,-0.069965
+dedup_tile_b0,timed_endpoints,14656
+dedup_tile_b0,wire_length_um,231316
 dedup_top,bench_blocks_per_kcycle,250
 dedup_top,bench_probe_round_trip_cycles,9
 dedup_top,cell_area_um2,6513.54

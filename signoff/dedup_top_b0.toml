@@ -10,7 +10,8 @@ patience = 3
 related_clocks = [["core_clk", "reg_clk"]]
 
 [files]
-synth = "build/b0/dedup_top/1_synth.v"
+# B0 keeps the A0 synthesized netlist and takes it into its own outline.
+synth = "build/dedup_top/1_synth.v"
 odb = "build/b0/dedup_top/8_final.odb"
 gds = "build/b0/dedup_top/8_final.gds"
 
