@@ -11,38 +11,39 @@ The engine is hardened in ASAP7 at 1.0 GHz as two levels: the partition `dedup_t
 fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and the top `dedup_top`
 (crossbars, reorder buffers, coalescers, record queues in eight `fakeregfile_64x64`, registers).
 
-![Routed tile of run R11: way macros MY R0 MY R0 above the CRC fold](runs/pictures/dedup_tile_final.png)
+![Routed tile of run R13: way macros MY R0 MY R0 above the CRC fold](runs/pictures/dedup_tile_final.png)
 
 ## Targets and results
 
 Figures come from the runs named in `runs/` and are sign-off's unless marked as flow figures. The
-A0 outline is being closed; B0 is scripted (`make layout-b0`, `make signoff-b0`) but not yet built.
+A0 outline is being closed; B0's tile is built (R13), its top is not yet signed off.
 
-| Target | Limit | Measured (A0) | Run |
-|---|---|---|---|
-| Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | bench `workload` (R11) |
-| Probe round trip without contention | at most 11 cycles | 11 (two registers on every crossbar hop) | bench `round_trip` (R11) |
-| Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,270 (4 x 18,055 + 33,050) | R11 |
-| SRAMs | 24 | 24 (16 + 8) | R03 |
-| Die area | tile 17,720 um2, top 100,830 um2 | tile 17,697 um2, top 100,505 um2 | R11, R12 |
-| Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% (A0); B0 derived at 55.93%, not built | R11 |
-| Channels between tiles | at most 12 um | 10.584 um | R02 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -15.0 ps (4 endpoints, way macro write data); top last signed off in R09 (-333.7 ps) | R11f, R09 |
-| Hold at SS and FF | >= 0 | tile +20.7 ps (SS), +1.5 ps (FF); top R09 -257.8 ps (FF) | R11f, R09 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile 80.2 ps (6 of 1,747 registers over), slew passes; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off) | R11f, R09, R12 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 1.20% VSS (R11c passed at 0.88% on the same grid); top 0.76% estimated on a placed top, R09 8.71% with the old grid | R11f, R11c, R09 |
-| Power, workload | | tile 16.21 mW (was 25.45 mW before the macro clocks were gated) | R11f |
-| Coverage | 90% lines and branches | passes on the R11 RTL | R11 |
-| Mutants | 85% of 30, 70% of 20 | passes on the R11 RTL | R11 |
+| Target | Limit | Measured (A0) | Measured (B0) | Run |
+|---|---|---|---|---|
+| Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | same netlist | bench `workload` (R13 tile sign-off) |
+| Probe round trip without contention | at most 11 cycles | 11 (two registers on every crossbar hop) | same netlist | bench `round_trip` (R13) |
+| Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,270 (4 x 18,055 + 33,050) | same netlist | R11 |
+| SRAMs | 24 | 24 (16 + 8) | 24 | R03 |
+| Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 (floorplan) | R13 |
+| Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
+| Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top last signed off in R09 (-333.7 ps) | tile -70.0 ps (flow's final timing, 11 endpoints) | R13, R09 |
+| Hold at SS and FF | >= 0 | tile +21.6 ps (SS), +6.1 ps (FF); top R09 -257.8 ps (FF) | tile +7.6 ps (SS), +6.9 ps (FF), flow figures | R13, R09 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off on a routed top) | tile passes | R13, R09 |
+| Slew, capacitance | kit limits | tile passes | tile: 9 scan-enable pins over 320 ps | R13 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 1.20% VSS (delay chains of the tree in the east channel); top 0.76% estimated on a placed top, R09 8.71% with the old grid | tile 1.04% VSS | R13, R09 |
+| Power, workload | | tile 16.21 mW | tile 16.42 mW | R13 |
+| Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged (`runs/pins_dedup_tile.txt`) | | R13 |
+| Coverage | 90% lines and branches | passes | passes | R13 |
+| Mutants | 85% of 30, 70% of 20 | passes | | R13 |
 
-The tile figures are from its sign-off run on the R11f layout, the tile as the committed scripts
-build it, ECO stage included (`signoff run signoff/dedup_tile.toml --record`, SIGNOFF OPEN with the
-IR row added after the run, 24 checks passing). The top on the R11 netlist was placed and given its
-designed clock tree (R12), but its first global route on a congested band took 80 minutes and put
-the clock 440 ps beyond the clock stage's estimate, and the stage was stopped; the top's last
-sign-off figures are still R09's, on the old netlist and tree. Scan shift passes through all 8
-chains of both levels (tile R11c final netlist, top R12 scan netlist). CI (`make test` on a clean
-clone) passed in 11 min 45 s.
+The tile figures are from its sign-off run on the R13 layout, the tile as the committed scripts
+build it, ECO stage included (`signoff run signoff/dedup_tile.toml --record`, SIGNOFF OPEN with 24
+checks passing). The B0 tile figures marked as flow figures come from the flow's final timing,
+since its first sign-off run stopped on its configuration. The top on the R11 netlist is being
+routed with its clock nets first (R13); its last sign-off figures are still R09's, on the old
+netlist and tree. Scan shift passes through all 8 chains of both levels (tile R11c final netlist,
+top R12 scan netlist). CI (`make test` on a clean clone) passed in 11 min 33 s (R11).
 
 ## Status
 
@@ -51,24 +52,24 @@ place, every crossbar hop has two registers, the macro clocks run only on access
 arbiter and the reset gates of synthesis were changed so that every simulation of the netlists
 resets. A design review of the change is in `doc/design_review.rst`.
 
-Closed in this pass: flow timing equals sign-off's on the same layout (R10); the tile's way read
-data no longer detour (setup from -670.7 to -23.0 ps at sign-off, R11); the tile's IR drop is within
-its 1.0% share with the new grid; the four-state reset check passes on the synthesized netlists;
-the top's scan chains change clock once and never cross more than one column; the top's clock
-tree is a designed H-tree balanced on global-route wires (R12 trials: tile pins within 9.1 ps,
-port registers within 9.1 ps of the mean); an ECO stage runs on the routed tile; B0 scripts,
-B0 sign-off configurations, the pin comparison and the hand-off views are written.
+Closed: flow timing equals sign-off's on the same layout (R10); the tile's way read data no
+longer detour (R11); the four-state reset check passes on the synthesized netlists; the top's scan
+chains change clock once and never cross more than one column; the top's clock tree is a designed
+H-tree, and its clock nets are routed before the signal nets, which keeps the tree's figures on
+the global route (R13: mean 787.4 ps, spread 77 ps, where a joint route gave 1,006 ps and 286 ps);
+the tile's port registers and slew pass (R13: route-stage clock corrections, ECO sizing on
+extracted slew); an ECO stage runs on the routed database of both levels; the tile's kept pins
+are identical in A0 and B0.
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Tile setup -15.0 ps (4 endpoints of way macro write data), 3 slew pins, port skew 80.2 ps on
-  `res_pba`, and IR 1.20% at the clock buffers in the east channel, each with its cause (R11).
-- The top on the R11 netlist: its band is congested (placement congestion 1.06, first global route
-  80 minutes, clock 440 ps late on global-route wires, R12). Its IR drop, DRC at the new via stacks,
-  clocks and slack are therefore not signed off, and its ECO (`make eco-top`) has not run.
-- The metadata port paths (md_*) on the routed top were not reported, since the top is not routed.
-- Flat timing over both levels was not run in this pass; it needs the routed top.
-- B0 is scripted but not built, so its sign-off, the pin comparison on A0 and B0 and the B0 views
-  have not run.
+- Tile A0 setup -14.6 ps on 3 endpoints into the result registers, and IR 1.20% at the tree
+  builder's delay chains in the east channel (R13).
+- Tile B0: setup -70.0 ps (probe input to a way clock gate), 9 scan-enable slew pins, IR 1.04%.
+- The top on the R11 netlist: routing (R13) in progress; its slack, clocks, IR drop and DRC at the
+  new via stacks are not signed off. The metadata port paths (md_*) and flat timing over both
+  levels need the routed top and were not run.
+- B0's top is placed and routed in this pass at the latest; its sign-off, the top's pin
+  comparison and the B0 views have not run.
 - Cells synthesized are 105,270, 1.2% over the plan's 104,000, from the launch registers and the
   reset gates (plan, Cell budget).
 - The router's reset-register mutant survives (its one-cycle effect is masked by the hop
