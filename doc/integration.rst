@@ -62,9 +62,9 @@ Notes on the views:
   places the block from its GDS and times it from its netlists, SPEF and SDC.
 
 The full A0 hand-off set was last written from the R07 tile and the R09 top.
-The R11 tile has its timing views and abstract again (``make views-tile``), but
-the top on the R11 netlist is not yet routed, so the set was not rebuilt. B0
-has not been built, so its views do not exist yet.
+The R13 tiles of both revisions have their timing views and abstracts again
+(``make views-tile``, ``make OUTLINE=B0 views-tile-b0``); the tops on the R11
+netlist were being routed in R13, so the full sets were not rebuilt.
 
 Clocks
 ------
@@ -98,15 +98,18 @@ Inside the block, each tile receives ``core_clk`` at one pin on its west edge
 arrival, which the views record for each corner. The top's tree drives each
 tile pin early by that amount, so that the tile's registers meet the top's.
 
-==========  ===================================
-Corner      Tile mean arrival from its pin (ps)
-==========  ===================================
-SS          294.9
-TT          227.5
-FF          189.8
-==========  ===================================
+==========  ============================  ============================
+Corner      A0 tile mean arrival from     B0 tile mean arrival from
+            its pin (ps)                  its pin (ps)
+==========  ============================  ============================
+SS          367.2                         355.9
+TT          280.8                         271.9
+FF          232.4                         224.9
+==========  ============================  ============================
 
-These come from the A0 views of the R07 tile. In shift mode the SoC applies
+These come from the views of the R13 tiles (``make views-tile`` and
+``make OUTLINE=B0 views-tile-b0``); the R07 tile read 294.9, 227.5 and
+189.8 ps. In shift mode the SoC applies
 the scan clock (100 MHz) at both ``core_clk`` and ``reg_clk``.
 
 Resets
