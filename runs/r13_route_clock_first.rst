@@ -138,4 +138,9 @@ Pin comparison against A0              331 kept pins identical; the 349 north pi
 =====================================  =====================================================
 
 Its first sign-off run stopped on the configuration (``files.synth`` named a B0 synthesis that
-B0 does not run); the configuration now names the A0 synthesized netlist, which B0 keeps.
+B0 does not run); the configuration now names the A0 synthesized netlist, which B0 keeps. The
+second, ``signoff run signoff/dedup_tile_b0.toml --record``, is SIGNOFF OPEN with 26 checks
+passing (frozen, equivalence, gate simulation, bench, coverage, mutants, routing, DRC, LVS and
+clocks among them) and three open: setup -70.0 ps on 10 endpoints and -9.1 ps at the output
+``res_valid``, 9 scan-enable pins over the slew limit (395.6 ps at the queue's clock gates), and
+IR drop VSS 1.04% at the east channel's clock buffers. Hold +6.9 ps, power 16.42 mW.

@@ -24,6 +24,7 @@ dedup_tile_b0,hold_slack_ns,0.00687
 dedup_tile_b0,period_ns,1
 dedup_tile_b0,power_mw,16.4199
 dedup_tile_b0,setup_slack_ns,-0.069965
+dedup_tile_b0,synth_cells,18051
 dedup_tile_b0,timed_endpoints,14656
 dedup_tile_b0,wire_length_um,231316
 dedup_top,bench_blocks_per_kcycle,250

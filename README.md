@@ -27,20 +27,20 @@ A0 outline is being closed; B0's tile is built (R13), its top is not yet signed 
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 (floorplan) | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top last signed off in R09 (-333.7 ps) | tile -70.0 ps (flow's final timing, 11 endpoints) | R13, R09 |
-| Hold at SS and FF | >= 0 | tile +21.6 ps (SS), +6.1 ps (FF); top R09 -257.8 ps (FF) | tile +7.6 ps (SS), +6.9 ps (FF), flow figures | R13, R09 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top last signed off in R09 (-333.7 ps) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid` | R13, R09 |
+| Hold at SS and FF | >= 0 | tile +21.6 ps (SS), +6.1 ps (FF); top R09 -257.8 ps (FF) | tile +6.9 ps | R13, R09 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off on a routed top) | tile passes | R13, R09 |
 | Slew, capacitance | kit limits | tile passes | tile: 9 scan-enable pins over 320 ps | R13 |
 | Static IR drop | 1.0% tile, 2.0% top | tile 1.20% VSS (delay chains of the tree in the east channel); top 0.76% estimated on a placed top, R09 8.71% with the old grid | tile 1.04% VSS | R13, R09 |
 | Power, workload | | tile 16.21 mW | tile 16.42 mW | R13 |
 | Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged (`runs/pins_dedup_tile.txt`) | | R13 |
 | Coverage | 90% lines and branches | passes | passes | R13 |
-| Mutants | 85% of 30, 70% of 20 | passes | | R13 |
+| Mutants | 85% of 30, 70% of 20 | passes | passes | R13 |
 
 The tile figures are from its sign-off run on the R13 layout, the tile as the committed scripts
 build it, ECO stage included (`signoff run signoff/dedup_tile.toml --record`, SIGNOFF OPEN with 24
-checks passing). The B0 tile figures marked as flow figures come from the flow's final timing,
-since its first sign-off run stopped on its configuration. The top on the R11 netlist is being
+checks passing); the B0 tile's are from `signoff run signoff/dedup_tile_b0.toml --record` (SIGNOFF
+OPEN with 26 checks passing, the frozen netlist and equivalence to A0's among them). The top on the R11 netlist is being
 routed with its clock nets first (R13); its last sign-off figures are still R09's, on the old
 netlist and tree. Scan shift passes through all 8 chains of both levels (tile R11c final netlist,
 top R12 scan netlist). CI (`make test` on a clean clone) passed in 11 min 33 s (R11).
