@@ -144,3 +144,31 @@ passing (frozen, equivalence, gate simulation, bench, coverage, mutants, routing
 clocks among them) and three open: setup -70.0 ps on 10 endpoints and -9.1 ps at the output
 ``res_valid``, 9 scan-enable pins over the slew limit (395.6 ps at the queue's clock gates), and
 IR drop VSS 1.04% at the east channel's clock buffers. Hold +6.9 ps, power 16.42 mW.
+
+Top A0: repair and the detours that follow it
+---------------------------------------------
+
+On R12b's clock stage (trial), the repair pass at global route read -84.7 ps, and the
+incremental route of the repaired nets then put -319.5 ps on a few of them (TNS -2,975 ps). On
+placement estimates the same database read -91.3 ps; a full route with the clock nets first gave
+-122.8 ps (TNS -5,901 ps). The top's route stage now routes in full after repair.
+
+The top's own R13 build (commit 0be9ffa, the R13 tile views) read -315.7 ps before repair and
+-278.1 ps (TNS -71,604 ps) after the repair pass and the full route, against -97.2 ps (TNS
+-3,473 ps) on placement estimates of the same database. Its worst path runs from
+``probe_fp[68]_reg`` in the band over tile 1 (207.8, 170.6 um) through two repeaters that the
+repair placed along the route's detour, in the channels between the tiles (245.1, 117.2 um and
+128.1, 58.9 um), back to the band and into tile 1: 380 ps in one 25 fF net. Trials on that
+database, global route only:
+
+================================================  ==========  ================  ===============
+Second global route after repair                  Time (s)    Setup, SS (ps)    TNS, SS (ps)
+================================================  ==========  ================  ===============
+M2 20%, as the stage runs it                      450         -280.8            -55,356
+M2 10%, M3 10%                                    342         -173.4            -47,276
+M2 20%, ``-resistance_aware``                     407         -382.7            -15,228
+================================================  ==========  ================  ===============
+
+The resistance-aware layer assignment cut the total by a factor of 3.6 but left the detoured
+net; only a repair that sees the detour (a second pass) or a placement that keeps the band's
+repeaters out of the channels removes it. Neither was run in R13.
