@@ -172,3 +172,28 @@ M2 20%, ``-resistance_aware``                     407         -382.7            
 The resistance-aware layer assignment cut the total by a factor of 3.6 but left the detoured
 net; only a repair that sees the detour (a second pass) or a placement that keeps the band's
 repeaters out of the channels removes it. Neither was run in R13.
+
+Top A0, R13 build
+-----------------
+
+``make route-top`` on the R13 tile views, one repair pass, full reroute with the clock nets
+first. Flow figures on the global route (estimates, not sign-off):
+
+=====================================  ===================  ===================  ==================
+Figure                                 Clock stage          Global route,        After repair and
+                                       (placement est.)     before repair        the full reroute
+=====================================  ===================  ===================  ==================
+core_clk mean arrival, SS              791.4 ps             819.8 ps             821.0 ps
+core_clk spread, SS                    59.7 ps              64.0 ps              66.5 ps
+Port registers from the mean, SS       15.1 ps              18.8 ps              18.8 ps
+reg_clk mean arrival, SS               810.4 ps             824.1 ps             824.1 ps
+Tile clock pins, SS                    426.0-432.3 ps       450.6-456.0 ps       450.6-456.0 ps
+Setup, SS                              -197.0 ps            -315.7 ps            -278.1 ps
+Setup TNS, SS                          -28,070 ps           -260,738 ps          -71,604 ps
+Hold, FF                               -55.3 ps             -1.7 ps              -21.2 ps
+=====================================  ===================  ===================  ==================
+
+The clock held the tree's figures through both routes. The setup loss between placement
+estimates and the global route is the band's detours described above. Detailed routing went
+from 29,651 violations after its first pass to 636 after its ninth, more slowly than R09's
+(22,480 to 1); the route stage hands what it leaves to the ECO stage.
