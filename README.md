@@ -24,7 +24,7 @@ A0 outline is being closed; B0's tile is built (R13), its top is not yet signed 
 | Probe round trip without contention | at most 11 cycles | 11 (two registers on every crossbar hop) | same netlist | bench `round_trip` (R13) |
 | Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,270 (4 x 18,055 + 33,050) | same netlist | R11 |
 | SRAMs | 24 | 24 (16 + 8) | 24 | R03 |
-| Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 (floorplan) | R13 |
+| Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
 | Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top last signed off in R09 (-333.7 ps) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid` | R13, R09 |
@@ -40,10 +40,17 @@ A0 outline is being closed; B0's tile is built (R13), its top is not yet signed 
 The tile figures are from its sign-off run on the R13 layout, the tile as the committed scripts
 build it, ECO stage included (`signoff run signoff/dedup_tile.toml --record`, SIGNOFF OPEN with 24
 checks passing); the B0 tile's are from `signoff run signoff/dedup_tile_b0.toml --record` (SIGNOFF
-OPEN with 26 checks passing, the frozen netlist and equivalence to A0's among them). The top on the R11 netlist is being
-routed with its clock nets first (R13); its last sign-off figures are still R09's, on the old
-netlist and tree. Scan shift passes through all 8 chains of both levels (tile R11c final netlist,
-top R12 scan netlist). CI (`make test` on a clean clone) passed in 11 min 33 s (R11).
+OPEN with 26 checks passing, the frozen netlist and equivalence to A0's among them).
+
+The top on the R11 netlist was placed, given its designed tree and routed globally with its
+clock nets first (R13, flow figures on the global route): `core_clk` mean 821.0 ps with a spread
+of 66.5 ps at SS, port registers within 18.8 ps of the mean, `reg_clk` 3.1 ps from it, tile pins
+within 5.4 ps; setup -278.1 ps at SS after one repair pass, where placement estimates of the
+same database read -97.2 ps, because repair's repeaters follow detours through the channels.
+Its detailed route had not finished at this record, so its last sign-off figures are still R09's,
+on the old netlist and tree. B0's top was placed and routed in the same pass, not signed off.
+Scan shift passes through all 8 chains of both levels (tile R11c final netlist, top R12 scan
+netlist). CI (`make test` on a clean clone) passed in 12 min 5 s (R13, commit 852fee1).
 
 ## Status
 
@@ -65,11 +72,12 @@ Open (listed in `signoff/pending` where sign-off judges them):
 - Tile A0 setup -14.6 ps on 3 endpoints into the result registers, and IR 1.20% at the tree
   builder's delay chains in the east channel (R13).
 - Tile B0: setup -70.0 ps (probe input to a way clock gate), 9 scan-enable slew pins, IR 1.04%.
-- The top on the R11 netlist: routing (R13) in progress; its slack, clocks, IR drop and DRC at the
-  new via stacks are not signed off. The metadata port paths (md_*) and flat timing over both
-  levels need the routed top and were not run.
-- B0's top is placed and routed in this pass at the latest; its sign-off, the top's pin
-  comparison and the B0 views have not run.
+- The top on the R11 netlist: setup -278.1 ps at SS on the global route after repair (R13), from
+  repeaters placed along detours; its slack, clocks, IR drop and DRC at the new via stacks are not
+  signed off, and its ECO stage has not run. The metadata port paths (md_*) and flat timing over
+  both levels need the routed top and were not run.
+- B0's top: floorplan 498.312 x 185.220 um (92,297 um2, goal 93,220), placed and in routing at
+  this record; its sign-off, the top's pin comparison and the B0 views have not run.
 - Cells synthesized are 105,270, 1.2% over the plan's 104,000, from the launch registers and the
   reset gates (plan, Cell budget).
 - The router's reset-register mutant survives (its one-cycle effect is masked by the hop
