@@ -197,3 +197,12 @@ The clock held the tree's figures through both routes. The setup loss between pl
 estimates and the global route is the band's detours described above. Detailed routing went
 from 29,651 violations after its first pass to 636 after its ninth, more slowly than R09's
 (22,480 to 1); the route stage hands what it leaves to the ECO stage.
+
+Top B0, first build
+-------------------
+
+``make OUTLINE=B0 route-top`` on the B0 tile's views, the same scripts: die 498.312 x 185.220 um
+(92,297 um2, goal 93,220), band 40.23 um. On the global route (flow figures): setup -298.5 ps
+before repair, -191.3 ps (TNS -20,087 ps) after the repair pass and the full reroute; hold
+-29.3 ps at FF before the ECO; ``core_clk`` mean 825.1 ps, spread 58.0 ps, port registers within
+9.4 ps, ``reg_clk`` 839.5 ps. Its detailed route had not finished at this record.

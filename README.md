@@ -27,7 +27,7 @@ A0 outline is being closed; B0's tile is built (R13), its top is not yet signed 
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top last signed off in R09 (-333.7 ps) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid` | R13, R09 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top -278.1 ps on the global route after repair (flow figure), last signed off in R09 (-333.7 ps) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid`; top -191.3 ps on the global route after repair (flow figure) | R13, R09 |
 | Hold at SS and FF | >= 0 | tile +21.6 ps (SS), +6.1 ps (FF); top R09 -257.8 ps (FF) | tile +6.9 ps | R13, R09 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off on a routed top) | tile passes | R13, R09 |
 | Slew, capacitance | kit limits | tile passes | tile: 9 scan-enable pins over 320 ps | R13 |
@@ -48,7 +48,7 @@ of 66.5 ps at SS, port registers within 18.8 ps of the mean, `reg_clk` 3.1 ps fr
 within 5.4 ps; setup -278.1 ps at SS after one repair pass, where placement estimates of the
 same database read -97.2 ps, because repair's repeaters follow detours through the channels.
 Its detailed route had not finished at this record, so its last sign-off figures are still R09's,
-on the old netlist and tree. B0's top was placed and routed in the same pass, not signed off.
+on the old netlist and tree. B0's top was placed and globally routed in the same pass, not signed off.
 Scan shift passes through all 8 chains of both levels (tile R11c final netlist, top R12 scan
 netlist). CI (`make test` on a clean clone) passed in 12 min 5 s (R13, commit 852fee1).
 
