@@ -195,8 +195,10 @@ Hold, FF                               -55.3 ps             -1.7 ps             
 
 The clock held the tree's figures through both routes. The setup loss between placement
 estimates and the global route is the band's detours described above. Detailed routing went
-from 29,651 violations after its first pass to 636 after its ninth, more slowly than R09's
-(22,480 to 1); the route stage hands what it leaves to the ECO stage.
+from 29,651 violations after its first pass to 63 after its 21st, far more slowly than R09's
+(22,480 to 1 in ten), and was still running when this record was written, so the top's ECO,
+final stage and sign-off did not run in R13. The route stage hands what the router leaves to
+the ECO stage.
 
 Top B0, first build
 -------------------
