@@ -6,6 +6,7 @@ eco-tile: route-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco.stamp \
 		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
 			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/eco.tcl \
+			flow/lib/keepout.tcl \
 		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
 		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/lib/eco.tcl
 
@@ -13,6 +14,6 @@ eco-top: route-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_eco.stamp \
 		--inputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef $(PHYSICAL_TILE)/views \
 			constraints/dedup_top.func.sdc $(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_top/setup.tcl \
-			flow/lib/eco.tcl \
+			flow/lib/eco.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl \
 		--outputs $(PHYSICAL_TOP)/7_eco.odb $(PHYSICAL_TOP)/7_eco.spef \
 		-- env DESIGN=dedup_top $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_eco.log flow/lib/eco.tcl

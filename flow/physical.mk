@@ -103,6 +103,7 @@ route-tile: cts-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_route.stamp \
 		--inputs $(PHYSICAL_TILE)/6_cts.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
 			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/route.tcl flow/dedup_tile/balance.tcl \
+			flow/lib/keepout.tcl \
 		--outputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef \
 		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/lib/route.tcl
 
@@ -190,9 +191,9 @@ route-top: cts-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_route.stamp \
 		--inputs $(PHYSICAL_TOP)/6_cts.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
 			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl flow/dedup_top/balance.tcl \
-			flow/dedup_top/clock_chains.tcl \
+			flow/dedup_top/clock_chains.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl \
 		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
-		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_REROUTE=full $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
+		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_REROUTE=full DROUTE_END_ITER=30 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
 
 # The tiles' cells come from the tile's own GDS, and the record macros have no layout.
 final-top: eco-top final-tile

@@ -84,15 +84,23 @@ if {[file exists flow/$::env(DESIGN)/balance.tcl]} {
 # route of a repair that read -91.3 ps on placement estimates), so it routes in full too, clock
 # nets first, which keeps its balanced clock routes (REPAIR_REROUTE=full on the top's route
 # stage). A level can still ask for an incremental route (repair_reroute incremental).
+#
+# Repair buffers a net along its global route. Where that route crosses a tile, the top's
+# buffers land on the tile and detailed placement put them into the nearest channel, so the full
+# route that followed ran the net down one channel and up another (R13: 380 ps in one 25 fF net).
+# The top therefore lifts them into its band and keeps new cells out of its channels
+# (flow/dedup_top/keepout.tcl, flow/lib/keepout.tcl).
+source flow/lib/keepout.tcl
+keepout_load
 proc reroute_after_repair {} {
   global build_dir repair_reroute
   file delete -force $build_dir/reports/route/congestion.rpt
   if {$repair_reroute eq "incremental"} {
     global_route -start_incremental
-    detailed_placement
+    keepout_place
     global_route -end_incremental -congestion_report_file $build_dir/reports/route/congestion.rpt
   } else {
-    detailed_placement
+    keepout_place
     route_globally
   }
   estimate_parasitics -global_routing
@@ -138,7 +146,14 @@ if {[file exists $build_dir/reports/route/congestion.rpt]} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/route/drc.rpt -verbose 1
+# A level can bound the router's iterations (DROUTE_END_ITER): the top's route went from 29,651
+# violations to 952 in its first seven iterations (80 minutes at four threads) and then took 14
+# more to reach 63 (R13); what the router leaves goes to the ECO stage's route passes.
+set end_iteration {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set end_iteration [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $build_dir/reports/route/drc.rpt -verbose 1 {*}$end_iteration
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this must find nothing.
