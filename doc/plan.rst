@@ -778,6 +778,17 @@ estimated (run R12). The route stage therefore routes the top's clock nets first
 signal net taken off its pins, and then routes the signal nets incrementally round them
 (``clock_first`` in the top's setup, ``flow/lib/route.tcl``).
 
+Where the band runs short of tracks, the global router carries band nets over a tile on M6 and
+M7. Repair then buffers such a net along its route, the buffer lands on the tile, and detailed
+placement took it to the nearest legal row: a channel (run R13, 380 ps in one 25 fF net through
+two channels) or, with the channels blocked alone, the rows below the tiles (run R14, a
+``BUFx16f`` at y = 4.1 um on a net between two band cells). The top's repair therefore keeps new
+cells out of the channels below their top 10 um and lifts every new repair buffer that stands
+between the tiles' south and north edges straight up to the band's bottom row before
+legalization (``flow/dedup_top/keepout.tcl``, ``flow/lib/keepout.tcl``), at the route stage and
+in the ECO. Hold buffers stay beside the pins they delay, and the cells that stood in the
+channels before repair (the tiles' clock arms and the drivers of their side pins) stay there.
+
 Power grid
 ----------
 

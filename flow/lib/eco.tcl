@@ -97,11 +97,7 @@ if {$route_pass == 1} {
   # builds, so its slew can stay over the limit (R11f: three pins at 327 to 329 ps against 320, on
   # two buffer nets from the east channel to the west one). Here, on the extracted wires, every
   # buffer or inverter that drives a pin within 10% of the limit is sized up, one size a round.
-  # Only cells that change width move in legalization, and their nets are routed again. The test
-  # inputs are read with their case analysis lifted, since a net held constant has no slew to
-  # report and the scan enable's buffer tree would go unseen (R13: B0's nine slew pins, 395.6 ps,
-  # were the queue's clock gates on that tree).
-  unset_case_analysis [get_ports $test_ports]
+  # Only cells that change width move in legalization, and their nets are routed again.
   set buffer_sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 12 13}}
   set_max_transition [expr {0.9 * 320}] [current_design]
   for {set round 1} {$round <= 3} {incr round} {
@@ -135,8 +131,7 @@ if {$route_pass == 1} {
       break
     }
   }
-  # The constraints and parasitics are read again to drop the tightened limit and hold the test
-  # inputs at their functional value again.
+  # The constraints and parasitics are read again to drop the tightened limit.
   read_checked_sdc $func_sdc
   foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/7_route.spef
