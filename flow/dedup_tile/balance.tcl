@@ -59,13 +59,15 @@ proc pin_arrival {inst pin corner} {
   return [dict get $arrivals core_clk $corner]
 }
 
-# PORT REGISTERS BEHIND CLOCK GATES
-set moved_gates [dict create]
-for {set round 1} {$round <= 3} {incr round} {
+# The port registers behind each clock gate: their offsets from the mean arrival at SS and their
+# names, keyed by the gate.
+proc gated_port_registers {} {
+  global test_ports
   lassign [::clock_arrival::measure core_clk] name pins means
   set mean [dict get $means ss]
   set at_ports [port_registers $test_ports]
   set offsets [dict create]
+  set cells [dict create]
   dict for {pin corners} $pins {
     set cell [get_full_name [get_cells -of_objects $pin]]
     if {![dict exists $at_ports $cell]} {
@@ -74,8 +76,16 @@ for {set round 1} {$round <= 3} {incr round} {
     set gate [clock_gate_above [[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK]]
     if {$gate ne ""} {
       dict lappend offsets $gate [expr {[dict get $corners ss] - $mean}]
+      dict lappend cells $gate $cell
     }
   }
+  return [list $offsets $cells]
+}
+
+# PORT REGISTERS BEHIND CLOCK GATES
+set moved_gates [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [gated_port_registers] offsets cells
   set moved 0
   global_route -start_incremental
   dict for {gate values} $offsets {
@@ -150,22 +160,7 @@ proc skew_buffer_ahead {iterm name} {
 
 # EARLY PORT REGISTERS BEHIND CLOCK GATES
 for {set round 1} {$round <= 2} {incr round} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set mean [dict get $means ss]
-  set at_ports [port_registers $test_ports]
-  set offsets [dict create]
-  set cells [dict create]
-  dict for {pin corners} $pins {
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $at_ports $cell]} {
-      continue
-    }
-    set gate [clock_gate_above [[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK]]
-    if {$gate ne ""} {
-      dict lappend offsets $gate [expr {[dict get $corners ss] - $mean}]
-      dict lappend cells $gate $cell
-    }
-  }
+  lassign [gated_port_registers] offsets cells
   set added 0
   dict for {gate values} $offsets {
     if {![dict exists $moved_gates [$gate getName]]} {
