@@ -6,10 +6,6 @@
 # ports, whose registers must stay within 50 ps of the mean (port budgets). Two corrections are
 # therefore made on the global route's wires, ahead of repair:
 #  - a clock gate whose port registers stand late is fed from one level higher in the tree;
-#  - a gate so fed whose port registers then stand early while paths into them miss gets a
-#    buffer ahead of it, one at a time, while its latest port register stays within 35 ps of the
-#    mean (R13: fed one level higher, the result registers stood 25 ps early at sign-off and
-#    three paths into them missed by 14.6 ps);
 #  - a way macro whose write paths miss while its read paths have slack is clocked later by
 #    buffers ahead of its clock buffer (useful skew), by about half the difference, at most
 #    45 ps, and never so far that its read paths keep less than 25 ps before repair.
@@ -19,7 +15,6 @@ set port_late_limit 35e-12
 set port_early_limit -40e-12
 set skew_buffer BUFx2_ASAP7_75t_R
 set skew_limit 45e-12
-set gate_step 35e-12
 set read_margin 25e-12
 
 # Overflow is allowed here: the repair passes that follow route the tile again in full, and
@@ -59,15 +54,12 @@ proc pin_arrival {inst pin corner} {
   return [dict get $arrivals core_clk $corner]
 }
 
-# The port registers behind each clock gate: their offsets from the mean arrival at SS and their
-# names, keyed by the gate.
-proc gated_port_registers {} {
-  global test_ports
+# PORT REGISTERS BEHIND CLOCK GATES
+for {set round 1} {$round <= 3} {incr round} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set mean [dict get $means ss]
   set at_ports [port_registers $test_ports]
   set offsets [dict create]
-  set cells [dict create]
   dict for {pin corners} $pins {
     set cell [get_full_name [get_cells -of_objects $pin]]
     if {![dict exists $at_ports $cell]} {
@@ -76,16 +68,8 @@ proc gated_port_registers {} {
     set gate [clock_gate_above [[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK]]
     if {$gate ne ""} {
       dict lappend offsets $gate [expr {[dict get $corners ss] - $mean}]
-      dict lappend cells $gate $cell
     }
   }
-  return [list $offsets $cells]
-}
-
-# PORT REGISTERS BEHIND CLOCK GATES
-set moved_gates [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-  lassign [gated_port_registers] offsets cells
   set moved 0
   global_route -start_incremental
   dict for {gate values} $offsets {
@@ -106,7 +90,6 @@ for {set round 1} {$round <= 3} {incr round} {
         [$gate getName] [expr {$early * 1e12}] [expr {$late * 1e12}]]
       continue
     }
-    dict set moved_gates [$gate getName] 1
     set old [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect [[$buffer findITerm A] getNet]
@@ -130,72 +113,6 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$moved} {
     break
   }
-}
-
-# A skew buffer ahead of a clock pin: the pin's net drives the new buffer, whose output drives
-# the pin, placed on the pin's cell.
-proc skew_buffer_ahead {iterm name} {
-  global block skew_buffer
-  set inst [$iterm getInst]
-  set input [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $skew_buffer] $name]
-  [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  set touch [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $output
-  $inst setDoNotTouch $touch
-  set box [$inst getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  foreach supply {VDD VSS} {
-    [$buffer findITerm $supply] connect [$block findNet $supply]
-  }
-  $buffer setDoNotTouch 1
-  return $buffer
-}
-
-# EARLY PORT REGISTERS BEHIND CLOCK GATES
-for {set round 1} {$round <= 2} {incr round} {
-  lassign [gated_port_registers] offsets cells
-  set added 0
-  dict for {gate values} $offsets {
-    if {![dict exists $moved_gates [$gate getName]]} {
-      continue
-    }
-    set late [tcl::mathfunc::max {*}$values]
-    set early [tcl::mathfunc::min {*}$values]
-    set data_pins {}
-    foreach cell [dict get $cells $gate] {
-      lappend data_pins {*}[get_pins -quiet $cell/D]
-    }
-    if {![llength $data_pins]} {
-      continue
-    }
-    set ends [find_timing_paths -to $data_pins -path_delay max -scene ss]
-    if {![llength $ends]} {
-      continue
-    }
-    set slack [[lindex $ends 0] slack]
-    if {$slack >= 0 || $early >= 0 || $late + $gate_step > $port_late_limit} {
-      continue
-    }
-    if {!$added} {
-      global_route -start_incremental
-    }
-    set buffer [skew_buffer_ahead [$gate findITerm CLK] \
-      clkbuf_skew_[string map {. _ \\ {} [ _ ] _} [$gate getName]]_$round]
-    puts [format "balance round %d: gate %s, port registers %.1f to %.1f ps from the mean, paths into them %.1f ps, clocked later by %s" \
-      $round [$gate getName] [expr {$early * 1e12}] [expr {$late * 1e12}] [expr {$slack * 1e12}] [$buffer getName]]
-    incr added
-  }
-  if {!$added} {
-    break
-  }
-  reroute_tile
 }
 
 # WAY MACRO CLOCKS
@@ -232,8 +149,24 @@ foreach inst [$block getInsts] {
       break
     }
     global_route -start_incremental
-    skew_buffer_ahead [$macro_buffer findITerm A] clkbuf_skew_[string map {. _} [$inst getName]]_$added
+    set input [[$macro_buffer findITerm A] getNet]
+    set name clkbuf_skew_[string map {. _} [$inst getName]]_$added
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $skew_buffer] $name]
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $macro_buffer setDoNotTouch 0
+    [$macro_buffer findITerm A] disconnect
+    [$macro_buffer findITerm A] connect $output
     $macro_buffer setDoNotTouch 1
+    set box [$macro_buffer getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    $buffer setDoNotTouch 1
     incr added
     reroute_tile
   }

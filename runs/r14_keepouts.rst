@@ -1,0 +1,103 @@
+R14: repair kept out of the top's channels
+================================================
+
+R13 left the top at -278.1 ps (TNS -71,604 ps) on the global route after its repair pass, with
+repeaters that repair had placed along detours through the channels between the tiles. This
+record gives the change that keeps repair's buffers out of the channels, the trials that led
+to it, a trial on the tile's result gate that was dropped, and the runs of this record.
+Thread counts: the top's route stages ran with 7 threads, every other stage with the flow's 4.
+
+Repair buffers in the channels
+------------------------------
+
+Where the band runs short of horizontal tracks, the global router carries band nets over a
+tile on M6 and M7. Repair buffers a net along its global route, so such a buffer lands on the
+tile, where no cell may stand, and detailed placement moved it to the nearest legal row. On
+R13's A0 route database 262 repair buffers (``wire*``) stood in the channels, against 5 at the
+clock stage; the full route that followed took each such net down one channel and up another.
+
+First try, the channels blocked alone (trial on B0's clock-stage database, 4 threads): detailed
+placement honoured the blockages but took a buffer from over a tile to the nearest free row,
+which for the lower half of a tile is the row of port buffers below the tiles. The worst path
+after repair and the full route ran through ``wire14910`` (``BUFx16f``) at (128.1, 4.1) um, on a
+net between two band cells, and read -215.8 ps (TNS -5,405 ps; R13's B0 route -191.3 ps, TNS
+-20,087 ps).
+
+The change (``flow/lib/keepout.tcl``, ``flow/dedup_top/keepout.tcl``): every new repair buffer
+(hold buffers aside) that stands between the tiles' south and north edges is lifted straight up
+to the band's bottom row before legalization, and the channels and the strips beside the outer
+tiles are blocked for new cells from the tiles' south edge to 10 um below their north edge. The
+cells that stood there before repair (the tiles' clock arms and the drivers of their side
+pins) stay. The route stage and the ECO stage both place through it.
+
+=====================================  ==========================  ==========================
+Route stage, global route, SS          A0                          B0
+=====================================  ==========================  ==========================
+Before repair                          -315.7 ps, TNS -260,792     -298.5 ps, TNS -64,150
+R13, after repair and a full route     -278.1 ps, TNS -71,604      -191.3 ps, TNS -20,087
+R14, after repair, lift, full route    -110.4 ps, TNS -33,860      -206.1 ps, TNS -5,924
+Buffers lifted out of the channels     258                         179
+Hold after repair, SS / FF             -0.8 / -19.3 ps             -20.5 / -29.8 ps
+core_clk at SS, mean and spread        822.3 ps, 63.3 ps           825.2 ps, 56.7 ps
+=====================================  ==========================  ==========================
+
+B0's worst path after the change is not a detour: ``probe_fp[60]_reg`` and the inverter that
+drives tile 0's pin ``probe_fp[60]`` stand over tile 1 at (182.3, 149.3) um, 118 um from the pin,
+since the placement of R13. The net reads 221 ps of slew on placement estimates, within the
+limit, so no repair before the route touched it, and 498 ps on the global route. 434 pins of
+B0 are over the slew or capacitance limit on the global route after the route stage.
+
+A second repair pass on B0's global route (trial, 2 threads, from the route stage's database:
+repair, lift, full route clock nets first) brought the slew and capacitance pins from 434 to
+322 but left setup at -273.6 ps (TNS -6,864 ps): each full route moves nets that the pass before
+had repaired. It is not in the flow.
+
+The tile's result gate, tried and dropped
+-----------------------------------------
+
+R13's tile missed by 14.6 ps at sign-off on three paths into ``res_pba``: the route stage had fed
+the west result gate one level higher, which brought its port registers from 75 ps late to
+within the 50 ps rule, and at sign-off they stood 25 ps before the mean. A trial rule in the
+route stage (``flow/dedup_tile/balance.tcl``, commit 5a04bca) gave a gate so moved a skew buffer
+(``BUFx2``) when its port registers stood early while paths into them missed, as long as they
+stayed within 35 ps of the mean. On the tile's clock stage the gate was moved as in R13, its
+registers then read -2.8 to -2.4 ps from the mean with paths into them at -153.8 ps before
+repair, and the new buffer took them to 31.0 ps after the mean.
+
+``make views-tile`` (route, ECO, final stage and views of the tile A0 again), then
+``signoff run signoff/dedup_tile.toml``:
+
+==================================  ====================================  =====================
+Figure                              R13 (sign-off)                        R14 trial (sign-off)
+==================================  ====================================  =====================
+Verdict                             OPEN, 24 checks pass                  FAIL, 25 checks pass
+Setup, SS                           -14.6 ps (``u_queue.match_q`` to      -38.7 ps
+                                    ``res_pba``)                          (``clear_done_reg`` to
+                                                                          ``u_way0.u_ram`` write
+                                                                          data)
+Paths into ``res_pba``, SS          -14.6 ps                              -4.5 ps (ECO stage)
+Hold, FF                            +6.1 ps                               +7.6 ps
+Slew                                passes                                4 pins over at SS,
+                                                                          worst ``place2786/A``
+                                                                          351.9 ps
+Views, mean arrival SS / TT / FF    367.2 / 280.8 / 232.4 ps              366.3 / 279.8 /
+                                                                          231.2 ps
+==================================  ====================================  =====================
+
+The paths into the result registers gained 10 ps, but the route's repair built other paths
+differently: the write path from ``clear_done_reg`` into way 0 lost 24 ps (an ``AND3x1`` driving
+12.3 fF, 174 ps), way 1, whose read paths now had 46.0 ps, took a skew buffer that left them
+6.5 ps, and four pins went over the slew limit. The rule was dropped (the tile's balance script
+is R13's again) and the R13 tile's databases and views were put back; its sign-off was run once
+more on them and its figures stand in ``runs/signoff.csv``.
+
+B0's scan-enable slew
+---------------------
+
+R13's closing note suspected that the ECO's slew sizing missed B0's nine scan-enable pins
+because case analysis holds the test inputs. Shown false on B0's ECO database: the timer reports
+the same nine pins (395.6 ps) with the test inputs held, and an ECO run with the case analysis
+lifted wrote a database identical to the one before (the stage's content hash matched). The
+pins hang on ``net6012``, driven by ``wire6013`` (``BUFx16f``) at (81.1, 18.1) um, which runs to the
+queue's west clock gates at x = 29 um, y = 97 to 110 um; the slew is the wire's, which sizing the
+driver does not change. The lift was dropped from the ECO again.
