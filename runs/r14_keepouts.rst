@@ -101,3 +101,24 @@ lifted wrote a database identical to the one before (the stage's content hash ma
 pins hang on ``net6012``, driven by ``wire6013`` (``BUFx16f``) at (81.1, 18.1) um, which runs to the
 queue's west clock gates at x = 29 um, y = 97 to 110 um; the slew is the wire's, which sizing the
 driver does not change. The lift was dropped from the ECO again.
+The top's route stage, R14
+--------------------------
+
+``make route-top`` in A0 and in B0 (``PHYSICAL_OPENROAD`` with ``-threads 7``), on R13's clock-stage
+databases and R13's tile views, with the keep-outs, one repair pass, the full route with the clock
+nets first, and detailed routing bounded at 30 iterations (``DROUTE_END_ITER``, the top's route
+stage). The global-route figures are in the table above; the clock kept its figures through the
+repair (A0: ``core_clk`` 822.3 ps, spread 63.3 ps, port registers within 19.9 ps, ``reg_clk``
+824.1 ps; B0: 825.2 ps, 56.7 ps, 9.5 ps, 839.5 ps).
+
+A0's worst paths on the global route after repair:
+
+* ``u_record_arbiter.credit[2]_reg`` to ``u_lane1.read_enable_reg``, -110.4 ps: the arbiter stands
+  at the east end of the band and lane 1 over tile 1, and the path crosses the band in one cycle
+  through three placement buffers on 24 to 41 fF nets (450 ps of the 962 ps). The plan gives the
+  crossbar hops a second register; this credit path has none. It is an RTL path, not a detour.
+* ``probe_fp[193]_reg`` to tile 3's pin ``probe_fp[7]``, -104.1 ps: an ``INVx2`` drives 19.6 fF of
+  wire to the pin in 258.6 ps; the tile's own setup time at that pin is 156.1 ps at SS.
+
+B0's worst path is ``probe_fp[60]_reg`` to tile 0, described above (-206.1 ps).
+
