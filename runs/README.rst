@@ -46,9 +46,18 @@ R13    Top global route, clock nets first     global rt   -182.1     -65,327   -
 R13    Tile after the ECO stage               routed      -14.6      -22       +6.1    n/r       0      tile die 17,697
 R13    Tile sign-off run                      sign-off    -14.6      -22       +6.1    n/r       0      tile die 17,697
 R13    Tile B0, first build, after the ECO    routed      -70.0      -226      +6.9    n/r       0      tile die 15,830
+R14    Top A0, repair kept out of the         global rt   -110.4     -33,860   -19.3   0         n/r    top die 100,505
+       channels, after repair
+R14    Top B0, the same                       global rt   -206.1     -5,924    -29.8   0         n/r    top die 92,297
+R14    Top B0, second repair pass (trial)     global rt   -273.6     -6,864    -18.9   n/r       n/r    top die 92,297
+R14    Top A0 routed, route stage             routed      -158.4     -39,341   -17.0   n/r       7      top die 100,505
+R14    Tile A0, result-gate skew buffer       sign-off    -38.7      -125      +7.6    n/r       0      tile die 17,697
+       (trial, dropped)
+R14    Tile A0 sign-off again on R13 layout   sign-off    -14.6      -22       +6.1    n/r       0      tile die 17,697
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
-n/r: not run at that stage. Hold is the worst at FF. Sign-off TNS is the sum over the missing
+n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO
+stage's figure. Sign-off TNS is the sum over the missing
 endpoints at SS (52 in R07, 1,763 in R09). DRC in the table is the router's count; R09's
 sign-off run found 404 markers of the deck in the power grid. Synthesis area is the mapped netlist's instance area
 with macros (tile) or with the tiles as black boxes (top).
@@ -56,5 +65,5 @@ with macros (tile) or with the tiles as black boxes (top).
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
 ``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
 ``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``, R10 in
-``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``). R03's top slack leaves out paths through
+``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``). R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed and routed levels are in ``pictures/``.

@@ -41,9 +41,9 @@ Hold after repair, SS / FF             -0.8 / -19.3 ps             -20.5 / -29.8
 core_clk at SS, mean and spread        822.3 ps, 63.3 ps           825.2 ps, 56.7 ps
 =====================================  ==========================  ==========================
 
-B0's worst path after the change is not a detour: ``probe_fp[60]_reg`` and the inverter that
-drives tile 0's pin ``probe_fp[60]`` stand over tile 1 at (182.3, 149.3) um, 118 um from the pin,
-since the placement of R13. The net reads 221 ps of slew on placement estimates, within the
+B0's worst path after the change is not a detour: ``probe_fp[60]_reg`` (215.2, 149.6 um) and the
+inverter that drives tile 0's pin ``probe_fp[60]`` (182.3, 149.3 um) stand over tile 1, 118 um from
+the pin at x = 63.7 um, since the placement of R13. The net reads 221 ps of slew on placement estimates, within the
 limit, so no repair before the route touched it, and 498 ps on the global route. 434 pins of
 B0 are over the slew or capacitance limit on the global route after the route stage.
 
@@ -113,12 +113,49 @@ repair (A0: ``core_clk`` 822.3 ps, spread 63.3 ps, port registers within 19.9 ps
 
 A0's worst paths on the global route after repair:
 
-* ``u_record_arbiter.credit[2]_reg`` to ``u_lane1.read_enable_reg``, -110.4 ps: the arbiter stands
-  at the east end of the band and lane 1 over tile 1, and the path crosses the band in one cycle
-  through three placement buffers on 24 to 41 fF nets (450 ps of the 962 ps). The plan gives the
-  crossbar hops a second register; this credit path has none. It is an RTL path, not a detour.
-* ``probe_fp[193]_reg`` to tile 3's pin ``probe_fp[7]``, -104.1 ps: an ``INVx2`` drives 19.6 fF of
-  wire to the pin in 258.6 ps; the tile's own setup time at that pin is 156.1 ps at SS.
+* ``u_record_arbiter.credit[2]_reg`` (464.0, 174.4 um) to ``u_lane1.read_enable_reg`` (155.5, 186.6
+  um), -110.4 ps: the path crosses 310 um of the band in one cycle through three placement
+  buffers on 24 to 41 fF nets (450 ps of the 962 ps). The plan gives the crossbar hops a second
+  register; this credit path has none. It is an RTL path, not a detour.
+* ``probe_fp[193]_reg`` to tile 3's pin ``probe_fp[7]``, -104.1 ps: the register stands over tile 2
+  (277.2, 167.9 um), and an ``INVx2`` at (333.6, 165.2 um) drives 19.6 fF of wire to the pin in
+  258.6 ps; the tile's own setup time at that pin is 156.1 ps at SS. As in B0, a probe register
+  stands over the neighbouring tile: the placement holds the launch registers of the crossbar
+  hops over their tile's pins, but not these.
 
 B0's worst path is ``probe_fp[60]_reg`` to tile 0, described above (-206.1 ps).
 
+
+Detailed routing converged slowly (R09: 22,480 to 1 violation in ten iterations). Violations
+after each iteration:
+
+==================  ====================================================================
+Iterations          A0
+==================  ====================================================================
+0 to 9              30,970  10,194  8,447  2,026  1,277  870  704  599  547  518
+10 to 19            273  260  200  102  86  81  81  117  61  45
+20 to 29            45  18  18  17  24  14  14  7  7  7
+==================  ====================================================================
+
+A0's route stage took 14,210 s (peak 11.5 GB) and left 7 violations for the ECO stage. Its own
+figures on the extracted wires (flow figures, which matched sign-off within 10 ps in R10):
+
+=====================================  ==========================================================
+Figure, A0 routed (R14, flow)          Value
+=====================================  ==========================================================
+Setup, SS                              -158.4 ps, TNS -39,341 ps
+Hold, SS / FF                          +2.9 ps / -17.0 ps (TNS -1,075 ps)
+core_clk at SS                         mean 837.8 ps, spread 75.0 ps, port registers within
+                                       24.1 ps
+reg_clk at SS                          mean 814.6 ps, spread 8.6 ps
+Slew, capacitance                      856 pins over a limit
+Router violations                      7 (to the ECO stage)
+=====================================  ==========================================================
+
+The worst setup paths: ``probe_fp[193]_reg`` to tile 3 (-158.4 ps) and ``probe_fp[2]_reg`` to tile
+0 (-132.7 ps), probe registers over the neighbouring tile; ``result_launch_valid[12]_reg`` to lane
+0's result clock gate (-138.6 ps), a result hop from tile 3's band to lane 0's; and
+``u_lane1.read_valid_reg`` to the metadata record slots' clock gates at the east end (-135.9 ps),
+another path across the band in one cycle. The worst hold paths are the metadata inputs
+(``md_ins_pba[8]`` to ``u_md_ins.g_slot[1].data_q[8]_reg``, -17.0 ps at FF), which the ECO stage's
+hold repair is for; their cause was not analysed in R14.

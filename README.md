@@ -16,7 +16,8 @@ fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and 
 ## Targets and results
 
 Figures come from the runs named in `runs/` and are sign-off's unless marked as flow figures. The
-A0 outline is being closed; B0's tile is built (R13), its top is not yet signed off.
+A0 outline is being closed; B0's tile is built and signed off OPEN (R13), its top is not yet
+signed off.
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -27,30 +28,32 @@ A0 outline is being closed; B0's tile is built (R13), its top is not yet signed 
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top -278.1 ps on the global route after repair (flow figure), last signed off in R09 (-333.7 ps) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid`; top -191.3 ps on the global route after repair (flow figure) | R13, R09 |
-| Hold at SS and FF | >= 0 | tile +21.6 ps (SS), +6.1 ps (FF); top R09 -257.8 ps (FF) | tile +6.9 ps | R13, R09 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top -158.4 ps routed, before its ECO (flow figure on extracted wires), last signed off in R09 (-333.7 ps) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid`; top -206.1 ps on the global route after repair (flow figure) | R13, R14, R09 |
+| Hold at SS and FF | >= 0 | tile +21.6 ps (SS), +6.1 ps (FF); top +2.9 ps (SS), -17.0 ps (FF) routed, before its ECO (flow figure), R09 -257.8 ps (FF) | tile +6.9 ps; top -29.8 ps (FF, global route, flow figure) | R13, R14, R09 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off on a routed top) | tile passes | R13, R09 |
 | Slew, capacitance | kit limits | tile passes | tile: 9 scan-enable pins over 320 ps | R13 |
 | Static IR drop | 1.0% tile, 2.0% top | tile 1.20% VSS (delay chains of the tree in the east channel); top 0.76% estimated on a placed top, R09 8.71% with the old grid | tile 1.04% VSS | R13, R09 |
 | Power, workload | | tile 16.21 mW | tile 16.42 mW | R13 |
-| Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged (`runs/pins_dedup_tile.txt`) | | R13 |
+| Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R13, R14 |
 | Coverage | 90% lines and branches | passes | passes | R13 |
 | Mutants | 85% of 30, 70% of 20 | passes | passes | R13 |
 
 The tile figures are from its sign-off run on the R13 layout, the tile as the committed scripts
-build it, ECO stage included (`signoff run signoff/dedup_tile.toml --record`, SIGNOFF OPEN with 24
-checks passing); the B0 tile's are from `signoff run signoff/dedup_tile_b0.toml --record` (SIGNOFF
-OPEN with 26 checks passing, the frozen netlist and equivalence to A0's among them).
+build it, ECO stage included (`signoff run signoff/dedup_tile.toml --record`, run again in R14 on
+the same layout: SIGNOFF OPEN with 26 checks passing, the same figures); the B0 tile's are from
+`signoff run signoff/dedup_tile_b0.toml --record` (R13, SIGNOFF OPEN with 26 checks passing, the
+frozen netlist and equivalence to A0's among them).
 
-The top on the R11 netlist was placed, given its designed tree and routed globally with its
-clock nets first (R13, flow figures on the global route): `core_clk` mean 821.0 ps with a spread
-of 66.5 ps at SS, port registers within 18.8 ps of the mean, `reg_clk` 3.1 ps from it, tile pins
-within 5.4 ps; setup -278.1 ps at SS after one repair pass, where placement estimates of the
-same database read -97.2 ps, because repair's repeaters follow detours through the channels.
-Its detailed route had not finished at this record, so its last sign-off figures are still R09's,
-on the old netlist and tree. B0's top was placed and globally routed in the same pass, not signed off.
-Scan shift passes through all 8 chains of both levels (tile R11c final netlist, top R12 scan
-netlist). CI (`make test` on a clean clone) passed in 12 min 5 s (R13, commit 852fee1).
+The top on the R11 netlist (R14, flow figures): repair now keeps its buffers out of the channels
+between the tiles, which took A0 from -278.1 ps (R13) to -110.4 ps at SS on the global route after
+repair (TNS -71,604 to -33,860 ps); B0 reads -206.1 ps (TNS -5,924 ps). A0's detailed route ended
+with 7 violations for the ECO stage and reads -158.4 ps at SS (TNS -39,341 ps) and -17.0 ps of hold
+at FF on its extracted wires, `core_clk` mean 837.8 ps with a spread of 75.0 ps and port registers
+within 24.1 ps, `reg_clk` 814.6 ps; 856 pins are over a slew or capacitance limit. The top's ECO,
+final stage and sign-off had not finished at this record (B0's detailed route was still running),
+so its last sign-off figures are still R09's, on the old netlist and tree. Scan shift passes through all 8 chains of
+both levels (tile R11c final netlist, top R12 scan netlist). CI (`make test` on a clean clone)
+passed in 14 min 21 s (R14, commit a78f861).
 
 ## Status
 
@@ -65,19 +68,22 @@ chains change clock once and never cross more than one column; the top's clock t
 H-tree, and its clock nets are routed before the signal nets, which keeps the tree's figures on
 the global route (R13: mean 787.4 ps, spread 77 ps, where a joint route gave 1,006 ps and 286 ps);
 the tile's port registers and slew pass (R13: route-stage clock corrections, ECO sizing on
-extracted slew); an ECO stage runs on the routed database of both levels; the tile's kept pins
-are identical in A0 and B0.
+extracted slew); an ECO stage runs on the routed database of both levels; the top's repair keeps
+its buffers out of the channels between the tiles (R14); the kept pins are identical in A0 and B0
+(tile on its final layouts, top on its clock-stage databases).
 
 Open (listed in `signoff/pending` where sign-off judges them):
 - Tile A0 setup -14.6 ps on 3 endpoints into the result registers, and IR 1.20% at the tree
-  builder's delay chains in the east channel (R13).
-- Tile B0: setup -70.0 ps (probe input to a way clock gate), 9 scan-enable slew pins, IR 1.04%.
-- The top on the R11 netlist: setup -278.1 ps at SS on the global route after repair (R13), from
-  repeaters placed along detours; its slack, clocks, IR drop and DRC at the new via stacks are not
-  signed off, and its ECO stage has not run. The metadata port paths (md_*) and flat timing over
-  both levels need the routed top and were not run.
-- B0's top: floorplan 498.312 x 185.220 um (92,297 um2, goal 93,220), placed and in routing at
-  this record; its sign-off, the top's pin comparison and the B0 views have not run.
+  builder's delay chains in the east channel (R13). A skew buffer on the result gate gained 10 ps
+  on those paths but the rebuilt tile signed off worse (-38.7 ps, 4 slew pins) and was dropped (R14).
+- Tile B0: setup -70.0 ps (probe input to a way clock gate), 9 scan-enable slew pins on one long
+  net, IR 1.04%.
+- The top on the R11 netlist: A0 routed at -158.4 ps (flow, before its ECO), B0 at -206.1 ps on
+  the global route after repair (R14). The worst paths are probe registers placed over the
+  neighbouring tile, a result hop from one end of the die to the other, and RTL paths that cross
+  the band in one cycle (the record arbiter's credit to lane 1's read enable, 310 um; lane 1's
+  read valid to the metadata record slots). Detailed routing, ECO and sign-off of both tops, the metadata port paths (md_*),
+  flat timing over both levels, the hand-off views and the release have not run on R14.
 - Cells synthesized are 105,270, 1.2% over the plan's 104,000, from the launch registers and the
   reset gates (plan, Cell budget).
 - The router's reset-register mutant survives (its one-cycle effect is masked by the hop
