@@ -159,3 +159,34 @@ The worst setup paths: ``probe_fp[193]_reg`` to tile 3 (-158.4 ps) and ``probe_f
 another path across the band in one cycle. The worst hold paths are the metadata inputs
 (``md_ins_pba[8]`` to ``u_md_ins.g_slot[1].data_q[8]_reg``, -17.0 ps at FF), which the ECO stage's
 hold repair is for; their cause was not analysed in R14.
+
+B0's detailed route reached 79 violations after 21 iterations at this record (31,526, 9,473,
+8,226, 2,122, 1,201, 938, 821, 788, 671, 573, 405, 361, 329, 244, 240, 154, 121, 136, 97, 83,
+79) and was still running.
+
+Trial: probe and insert registers held over their tile
+------------------------------------------------------
+
+The plan's tile port budgets give the tile's ``probe_*`` and ``ins_*`` inputs 0.30 ns from the
+mean clock, driven by top registers placed above the tile, but the placement script holds only
+the hops' launch registers there. A trial of the placement script found each register that
+drives a tile's north input pin (back through buffers and inverters: 178 a tile) and held it
+with the tile's launch registers on their grid above the tile through global placement. It ran
+in a scratch folder from A0's power-grid database (R13's floorplan), then through the clock stage
+and the route stage's global route (4 threads):
+
+=====================================  ======================  ==========================
+A0, SS                                 R13 placement           Registers held above
+                                                               their tile (trial)
+=====================================  ======================  ==========================
+Clock stage, before repair             -197.0 ps, TNS -28,070  -95.7 ps, TNS -6,448
+Clock stage, after repair              -57.9 ps, TNS -335      -23.2 ps, TNS -351
+core_clk spread at the clock stage     59.7 ps                 96.6 ps
+Global route, before repair            -315.7 ps, TNS          -445.4 ps, TNS -154,096
+                                       -260,792
+=====================================  ======================  ==========================
+
+The trial's repair and second global route had not finished at this record, so the change is
+not in the flow: the placement estimates gain 35 ps, but the global route before repair reads
+130 ps worse in its worst path (not yet analysed) and the tree's spread grows by 37 ps. It is the
+next step to judge on the global route after repair.
