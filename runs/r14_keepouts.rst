@@ -181,12 +181,12 @@ A0, SS                                 R13 placement           Registers held ab
 =====================================  ======================  ==========================
 Clock stage, before repair             -197.0 ps, TNS -28,070  -95.7 ps, TNS -6,448
 Clock stage, after repair              -57.9 ps, TNS -335      -23.2 ps, TNS -351
-core_clk spread at the clock stage     59.7 ps                 96.6 ps
+core_clk spread, clock stage          59.7 ps                 97.4 ps
 Global route, before repair            -315.7 ps, TNS          -445.4 ps, TNS -154,096
                                        -260,792
 =====================================  ======================  ==========================
 
 The trial's repair and second global route had not finished at this record, so the change is
 not in the flow: the placement estimates gain 35 ps, but the global route before repair reads
-130 ps worse in its worst path (not yet analysed) and the tree's spread grows by 37 ps. It is the
+130 ps worse in its worst path (not yet analysed) and the tree's spread grows by 38 ps. It is the
 next step to judge on the global route after repair.
