@@ -563,16 +563,16 @@ At 5% OCV every 100 ps of clock below the common point of a path costs 5 ps on e
 tile's own insertion delay (294.9 ps at SS in its R07 views) lies below every common point at
 the top, so it is paid on every crossing.
 
-======================================  ======================  ================
-Crossing                                Clock below the common   OCV cost at SS
+======================================  ========================  ================
+Crossing                                Clock below the common    OCV cost at SS
                                         point, each side (SS)
-======================================  ======================  ================
-Tile n and the band above it            tile arm + tile, about   about 2 x 20 ps
+======================================  ========================  ================
+Tile n and the band above it            tile arm + tile, about    about 2 x 20 ps
                                         400 ps
-Tile i and the band above tile j        about 550 ps             about 2 x 27 ps
-``reg_clk`` and ``core_clk``            the whole of each tree,  about 2 x 40 ps
+Tile i and the band above tile j        about 550 ps              about 2 x 27 ps
+``reg_clk`` and ``core_clk``            the whole of each tree,   about 2 x 40 ps
                                         about 800 ps
-======================================  ======================  ================
+======================================  ========================  ================
 
 The tile-to-band figure is what the column chains must match, so a shorter tile tree shortens
 both sides. The descriptor and result hops across the die are the paths with the most clock

@@ -160,9 +160,16 @@ another path across the band in one cycle. The worst hold paths are the metadata
 (``md_ins_pba[8]`` to ``u_md_ins.g_slot[1].data_q[8]_reg``, -17.0 ps at FF), which the ECO stage's
 hold repair is for; their cause was not analysed in R14.
 
-B0's detailed route reached 79 violations after 21 iterations at this record (31,526, 9,473,
+A0's ECO stage (``make eco-top``, 4 threads) started on that database: its sizing on extracted slew
+took 423, 194 and 157 drivers one size up in three rounds, repair added 504 cells, and 1,885 nets
+went to the router. Its first route pass stopped on a pin without an access point (``DRT-1231``,
+``u_lane2.u_reorder.entry_lba[184]_reg/SE``) and handed over to the second pass, which was still
+running when the record was closed and was stopped; the ECO's figures, the final stage and the
+sign-off run are not in R14.
+
+B0's detailed route reached 79 violations after 22 iterations at this record (31,526, 9,473,
 8,226, 2,122, 1,201, 938, 821, 788, 671, 573, 405, 361, 329, 244, 240, 154, 121, 136, 97, 83,
-79) and was still running.
+79, 79) when it was stopped at the close of the record.
 
 Trial: probe and insert registers held over their tile
 ------------------------------------------------------
@@ -181,7 +188,7 @@ A0, SS                                 R13 placement           Registers held ab
 =====================================  ======================  ==========================
 Clock stage, before repair             -197.0 ps, TNS -28,070  -95.7 ps, TNS -6,448
 Clock stage, after repair              -57.9 ps, TNS -335      -23.2 ps, TNS -351
-core_clk spread, clock stage          59.7 ps                 97.4 ps
+core_clk spread after repair           59.7 ps                 97.4 ps
 Global route, before repair            -315.7 ps, TNS          -445.4 ps, TNS -154,096
                                        -260,792
 =====================================  ======================  ==========================
