@@ -97,11 +97,10 @@ B0's scan-enable slew
 A weakness listed in R13 from reasoning alone: the ECO's slew sizing might miss B0's nine
 scan-enable pins because case analysis holds the test inputs. Shown false on B0's ECO database:
 the timer reports the same nine pins (395.6 ps) with the test inputs held, and an ECO run with
-the case analysis
-lifted wrote a database identical to the one before (the stage's content hash matched). The
-pins hang on ``net6012``, driven by ``wire6013`` (``BUFx16f``) at (81.1, 18.1) um, which runs to the
-queue's west clock gates at x = 29 um, y = 97 to 110 um; the slew is the wire's, which sizing the
-driver does not change. The lift was dropped from the ECO again.
+the case analysis lifted wrote a database identical to the one before (the stage's content hash
+matched). The pins hang on ``net6012``, driven by ``wire6013`` (``BUFx16f``) at (81.1, 18.1) um,
+which runs to the queue's west clock gates at x = 29 um, y = 97 to 110 um; the slew is the
+wire's, which sizing the driver does not change. The lift was dropped from the ECO again.
 
 The top's route stage, R14
 --------------------------
