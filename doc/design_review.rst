@@ -279,3 +279,117 @@ a time. The reorder buffer holds at most three blocks, and all launch
 registers reset with their unit at the same edge as the tiles. The record
 macros read and write on their own gated clocks, and their read data are used
 only in the cycle after a read. No fault was found in these.
+
+Review of the record path and counter read pipelining
+-----------------------------------------------------
+
+The routed top of run R14 missed setup on paths that crossed the die in one
+cycle. The change that followed registers the record grant at the arbiter and
+again beside each lane's macros, with a read pointer in each lane. It registers
+the read data and valid at the record port before the slot write, and it
+pipelines the counter read in each column. We reviewed it in the same way as
+the earlier changes. Findings T1 to T3 come from this review. All three are
+faults of the documents, and the RTL matches the latency tables of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The specification (section Record queue and arbiter) says that a
+       credit is raised two edges after the record is written. With the
+       record written into the macros at edge w, ``written_q`` is set at w,
+       the credit at w + 1, the grant at w + 2, ``read_enable_q`` at w + 3,
+       the macro read at w + 4 and ``md_rec_valid`` at w + 8. The credit comes
+       one edge after the write, although the same sentence gives the read at
+       w + 4 correctly.
+     - minor
+     - Fixed: the sentence now says one edge. The edge table below it, the
+       ``LANE_RECORDS`` row and the latencies of the interface specification
+       agree with the RTL.
+     - None yet. Seen in a directed simulation of the record loop.
+   * - T2
+     - The interface specification (section Core reset) says that the
+       counters read 0 while the core is in reset. A read now returns the
+       count as it stood three core edges before ``rvalid`` is set, so with C
+       the edge at which the reset clears the counters, a read whose
+       ``rvalid`` is set at C + 1 or C + 2 returns the count from before the
+       reset. In the counter read simulation, ``rvalid`` set at C + 2 gave 247
+       for ``LANE_RT_MAX`` of lane 3. Before the change such a read gave 0.
+     - minor
+     - Fixed: sections Counters and Core reset now say that a read gives 0
+       when its ``rvalid`` is set at C + 3 or later.
+     - None yet
+   * - T3
+     - The interface specification (section Record port) says that, with
+       ``md_rec_ready`` held high, waiting records are transferred one per
+       cycle without gaps. A record holds its place from the grant until the
+       output register takes it, so records that wait in the lane queues
+       leave at four in seven cycles. With all four queues holding records
+       and ``md_rec_ready`` raised after a long low stretch, the port
+       transfers five records back to back, then none for three cycles, then
+       four on and three off.
+     - minor
+     - The rate meets the lanes, which make at most one record in four
+       cycles. Fixed: the sentence now covers only the records held by the
+       port and gives four records in seven cycles for the rest.
+     - None yet
+   * - T4
+     - None found in the record loop. Checked: the output buffer against
+       ``reserved`` over the longer flight, ``md_rec_ready`` low for long
+       stretches with all four queues full, core resets in mid-traffic, a
+       grant in the cycle of a write, record order and ``md_rec_lane``, and
+       the reset of each new register.
+     - none
+     - None needed
+     - Randomized simulation of the four record queues, the arbiter and the
+       record port (below)
+   * - T5
+     - None found in the counter read. Checked: torn words, reads across a
+       counter clear, separate core and register resets, reads in the first
+       cycle after each, ``rvalid`` and ``rdata`` held until ``rready``,
+       back-to-back reads, and a write offered during a read.
+     - none
+     - None needed
+     - Simulation of the register block and four columns (below)
+
+The record loop simulation ran the four queues, the arbiter and the record port
+on their own. Each lane wrote numbered records while its queue had room, at
+rates up to one a cycle. ``md_rec_ready`` was random, held low for 100 to 400
+cycles at a time, or held high, and 200 core resets fell in mid-traffic. Of
+10,768 records, each lane's arrived in order with the right ``md_rec_lane``.
+None was lost or repeated, and none written before a reset came out after it.
+The output buffer never held more than four records, ``reserved`` was never
+below its count, and credits, queue counts and ``reserved`` were 0 after each
+drain. With every lane writing in every cycle, 4,000 records left in 7,000
+cycles. The simulation reported errors when the reset of ``read_valid_q`` was
+removed, and when grants were let through at five reserved.
+
+The counter read simulation ran the register block with four ``lane_counters``
+and eight slice counters under random events, checking each read against a
+record of every counter at every core edge. Of 7,104 reads at random
+addresses, each returned its word as it stood three core edges before
+``rvalid`` was set, unmapped words returned ``SLVERR``, and ``rvalid`` and
+``rdata`` held until ``rready``. About 2,000 counter clears, core resets and
+register resets, in equal shares, fell at random times, and reads were often
+offered in the first cycle after a reset. The simulation failed when the register
+of the column words in the register block was removed. The testbench's
+``framing,axil`` run covers a write offered with a read and a write offered
+while a read response waits.
+
+Synthesis of the top up to flop naming keeps four copies of ``idle_limit_q``,
+of ``flush_q`` and of the lanes' ``clear_q``, and one ``clear_q`` in each
+slice. The grant registers are named ``u_record_arbiter.g_lane[n].grant_q``,
+so the east-end placement holds them. With the changed RTL, ten of the
+testbench's twelve runs pass and the probe round trip stays at 11. The
+``counters`` and ``round_trip`` runs fail because the testbench still expects
+the old latencies. It measures 22 cycles from the last beat to the transfer of
+a record, which the interface specification now gives, and it calibrates the
+counter increments through reads, which now lag by two more core edges.
+Gate simulation and placed timing of the change have not been run. The two
+review simulations were run outside the repository and are not kept in it.

@@ -285,8 +285,11 @@ behind that register. The metadata engine may therefore assume the following:
 * ``md_rec_ready`` may change in any cycle, whether or not a record is
   offered. It must meet the input budget of the port, which is given in the
   integration notes.
-* With ``md_rec_ready`` held high, waiting records are transferred one per
-  cycle without gaps.
+* With ``md_rec_ready`` held high, the records already held in the port (its
+  output register and the four entries of its output buffer) are transferred
+  one per cycle without gaps. Records that wait in the lane queues follow at
+  four in every seven cycles, which is above the lanes' average of at most one
+  record in four cycles.
 * ``md_rec_ready`` may stay low for any time. The lanes then stop at block
   boundaries and no record is lost.
 
@@ -296,12 +299,12 @@ lanes as free.
 
 For a miss with no probe contention, no open extent on its lane, no other
 record waiting and ``md_rec_ready`` high, ``md_rec_valid`` is set at edge
-L + 19 and the record is transferred at L + 20. When the miss also closes an
+L + 21 and the record is transferred at L + 22. When the miss also closes an
 open extent, the extent reference comes first and the new-block record one
 cycle later.
 
 An extent closed by the idle limit, with the record path idle, has
-``md_rec_valid`` set at edge L + ``IDLE_LIMIT`` + 20, where L is the last beat
+``md_rec_valid`` set at edge L + ``IDLE_LIMIT`` + 22, where L is the last beat
 of its last block.
 
 Insert port
@@ -336,7 +339,12 @@ and handles one transaction at a time.
 * When a write and a read are both offered in the same cycle, the write is
   taken first and the read after it.
 * No new transaction is taken while ``bvalid`` or ``rvalid`` is high.
-* ``rdata`` and ``rresp`` are registered at the edge that sets ``rvalid``.
+* ``arready`` is high for one ``reg_clk`` cycle, from the edge at which the
+  idle slave first sees ``arvalid``, so the read address is transferred at the
+  next ``reg_clk`` edge.
+* ``rvalid`` is set at the ``reg_clk`` edge after the one that transfers the
+  read address. ``rdata`` and ``rresp`` are registered at the edge that sets
+  ``rvalid``, and ``STATUS`` is read at that edge.
 * Address bits [1:0] are ignored, so an unaligned address acts on the word
   that contains it and gets that word's response.
 * ``wstrb`` is ignored, except that a write with ``wstrb`` = 0 changes
@@ -378,14 +386,17 @@ Counters
 
 The counters are 32 bits wide and wrap. They count on ``core_clk``, so an
 event in any core cycle is counted whatever the phase of ``reg_clk``. They are
-cleared by a core reset, read 0 while the core is in reset, and are cleared
-by ``COMMAND`` bit 1 (see `Commands and control`_).
+cleared by a core reset and by ``COMMAND`` bit 1 (see `Commands and
+control`_). Because a read samples the counter three core cycles before
+``rvalid`` (below), a read reads 0 only from the third core edge after the
+edge that clears the counters.
 
-A read returns the counter as it stood one core cycle before the ``reg_clk``
-edge that sets ``rvalid``. An increment at that edge is not included, and an
-increment at the core edge before it is. The edge at which each counter
-increments is given below for use in tests that read in the cycle of an
-increment.
+A read returns the counter as it stood three core cycles before the
+``reg_clk`` edge that sets ``rvalid``. With R that edge, an increment at
+R - 3 or earlier is included, and one at R - 2, R - 1 or R is not. All 32
+bits of the value are taken at the same core edge, so a read never returns a
+mix of two counts. The edge at which each counter increments is given below
+for use in tests that read in the cycle of an increment.
 
 =================  ======================================================================================
 Counter            Increments at
@@ -393,7 +404,7 @@ Counter            Increments at
 LANE_BLOCKS        edge L + 5
 LANE_HITS          edge L + 12, no probe contention
 LANE_MISSES        edge L + 12, no probe contention
-LANE_RECORDS       5 edges before ``md_rec_valid`` is set for the record, record path idle
+LANE_RECORDS       7 edges before ``md_rec_valid`` is set for the record, record path idle
 LANE_FRAME_ERRORS  2 edges after the beat that shows the error (``tlast`` before beat 15, or beat 15 without it)
 LANE_RT_MAX        edge L + 12, no probe contention
 SLICE_INSERTS      8 edges after the insert's transfer on ``md_ins``, idle insert path and no probe at the slice
@@ -411,13 +422,13 @@ effect. Both commands take effect at edge W + 3.
   edge, and wins over an increment at the same edge.
 * A flush closes the open extents as they stand after that edge. With the
   record path idle, ``md_rec_valid`` is set for the first of its records at
-  W + 11 (see `Flush meeting an incoming hit`_).
+  W + 13 (see `Flush meeting an incoming hit`_).
 
 A new ``CONTROL.lane_stop`` applies to beat 0 of a block from edge W + 5, as
 given in `Flow control`_. A new ``IDLE_LIMIT`` is compared with the idle time
 from edge W + 3 on. An open extent whose idle time has already reached the new
 limit is closed at once, and with the record path idle ``md_rec_valid`` is set
-for its record at W + 10.
+for its record at W + 12.
 
 Resets
 ------
@@ -460,7 +471,8 @@ When ``core_rst_n`` is asserted alone:
 * Everything in flight is lost: beats of unfinished blocks, probes, results,
   open extents, records in the record queues and inserts not yet applied. A
   record on ``md_rec`` is withdrawn without a transfer.
-* The counters read 0.
+* The counters are cleared, and read 0 from the third core edge after the
+  clear (see `Counters`_).
 * ``STATUS.ready`` reads 0 and the AXI4-Lite slave keeps working.
   ``CONTROL`` and ``IDLE_LIMIT`` keep their values.
 
@@ -579,9 +591,9 @@ reduced.
 Counter read in the cycle of an increment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read returns the value before an increment at the ``reg_clk`` edge that
-sets ``rvalid``, and includes an increment at the core edge before it (see
-`Counters`_).
+The read leaves out an increment at the ``reg_clk`` edge that sets ``rvalid``
+or at either of the two core edges before it, and includes an increment at the
+third core edge before it (see `Counters`_).
 
 AXI4-Lite write and read of one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

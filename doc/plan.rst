@@ -60,7 +60,7 @@ Coalescer             One open extent per lane, records into the record queue
 Record queue          64 records per lane in two ``record_ram`` macros
 Record arbiter        Credits, round-robin grant and the east output buffer
 Record port           ``md_rec`` output register
-Counters              Event counters and round-trip maxima on ``core_clk``
+Counters              Event counters, round-trip maxima and one read word per column
 Register block        AXI4-Lite slave on ``reg_clk``, control and command pulses
 Reset pipeline        ``reset_sync`` for each reset and ``core_rst_pipe``
 ====================  ==============================================================
@@ -449,9 +449,42 @@ Credit counters at the east end count the records waiting in each queue. They ar
 raised by a registered pulse from the lane for each record written and lowered
 by each grant. The arbiter grants one lane with credit per cycle in round-robin
 order, and only while the east output buffer (four entries) has room for every
-record in flight. The grant reads the lane's queue, the read data are
-registered above the lane, and the record is captured into the output buffer
-three cycles after the grant.
+record in flight. A credit is raised one edge after the record is written, so
+the earliest read of a record comes four edges after its write.
+
+No path of the record loop crosses the band into logic or a clock gate's
+enable in one cycle. The grant is a register at the east end, one flop per lane
+(``u_record_arbiter.g_lane[n].grant_q``), and the lane registers it again beside
+its macros (``u_lane<n>.u_record_queue.read_enable_q``). The lane keeps its own
+read pointer (``head``), because the grants to one lane read its entries in
+order. The read data are registered above the lane and again at the east end
+(``u_md_rec.read_valid_q`` and ``read_data_q``, the four lanes merged by an OR),
+and the slot clock gates of the output buffer take their enables from there.
+Counted from the edge a that sets a grant:
+
+=======  ==========  ==========================================================
+Edge     Place       Step
+=======  ==========  ==========================================================
+a        east end    grant register set, ``reserved`` raised
+a + 1    above lane  ``read_enable_q`` set
+a + 2    above lane  macro read at ``head``, ``head`` advanced
+a + 3    above lane  read data register and ``read_valid`` set
+a + 4    east end    ``read_valid_q`` and ``read_data_q`` set
+a + 5    east end    output buffer slot written, its count raised
+a + 6    east end    output register loaded at the earliest, ``reserved`` lowered
+=======  ==========  ==========================================================
+
+``reserved`` counts every record from its grant until the output register
+takes it, so it is never below the number of records in the output buffer.
+Grants stop at four, and the buffer of four slots cannot overflow. A record
+holds its place for six edges at least, so with ``md_rec_ready`` high the four
+places carry four records in every seven cycles. Each lane makes at most one
+record per block of 16 cycles on average, one record in four cycles for the
+engine, so the port keeps up with the lanes with room to spare. A miss that
+closes an extent makes two records in one block, and the lane queues take up
+such pairs. With ``md_rec_ready`` low
+the loop fills the buffer and the output register, and five records wait
+beyond the queues as before.
 
 Record port
 ~~~~~~~~~~~
@@ -467,12 +500,31 @@ Counters and register block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The counters and the round-trip maxima are ``core_clk`` flops. ``reg_clk``
-rises only on every second core edge and would miss a one-cycle strobe. The
-register block reads them over the one-period path between the clocks into its
-read-data register. A ``COMMAND`` write sets a request in the ``reg_clk``
-domain for one ``reg_clk`` cycle, and the core turns its rising edge into a
-pulse of one core cycle. ``CONTROL`` and ``IDLE_LIMIT`` are ``reg_clk`` flops
-that the core reads over the same path.
+rises only on every second core edge and would miss a one-cycle strobe.
+
+A counter read is pipelined so that no path crosses the band through logic.
+The register block decodes the read address into a one-hot select of the 32
+counter words and registers it (``counter_select``) at the ``reg_clk`` edge R
+at which the idle register block first sees ``arvalid``. ``arready`` is then
+high for one ``reg_clk`` cycle, and the address is transferred at R + 2.
+Counted in core edges from R, each column of the band
+(lane n with slice n) registers its eight select bits at R + 1, picks its word
+and registers it at R + 2 (``column_words[32n+31:32n]``), and the register
+block registers the four column words at R + 3. The words are zero outside the
+selected column, so an OR picks the value for ``rdata`` at R + 4, the
+``reg_clk`` edge after the one that transfers the address, where ``rvalid`` is
+set. The select is held until the next read starts. All bits of a word are
+taken at one edge, so a read cannot tear, and it returns the counter as it
+stood after edge R + 1, three core cycles before ``rvalid`` is set.
+
+A ``COMMAND`` write sets a request in the ``reg_clk`` domain for one
+``reg_clk`` cycle, and the core turns its rising edge into a pulse of one core
+cycle. ``CONTROL`` and ``IDLE_LIMIT`` are ``reg_clk`` flops that the core reads
+over the one-period path between the clocks. Each lane registers its own copy
+of ``IDLE_LIMIT`` and of the flush and clear pulses, and each slice its own
+clear pulse. Synthesis keeps these copies apart with a keep attribute, because
+it had merged each set into one flop that drove all four columns across the
+band (run R14).
 
 Clocks
 ------
@@ -1208,19 +1260,26 @@ which is more than half the die.
      - ``record_written`` above lane i, ``written_q`` at the east end
      - Safe. A later credit only delays the grant.
    * - Record grant
-     - Grant and read address at the east end, the record macros and their read
-       clock gates above lane i
-     - Needs a fifth entry in the east output buffer. The arbiter allows four
-       records between grant and pop, which take four cycles now, so one more
-       cycle would leave the port below one record per cycle.
+     - Grant register at the east end, ``read_enable_q`` above lane i
+     - Added. The loop from grant to pop takes six edges with it and the read
+       data register below, and the four entries of the output buffer carry
+       four records in seven cycles, against one in four that the lanes make on
+       average
+       (`Record queue and arbiter`_).
    * - Record read data
-     - Read data register above lane i, the output buffer at the east end
-     - As the grant.
+     - Read data register above lane i, ``read_valid_q`` and ``read_data_q``
+       at the east end
+     - Added, in the same loop.
 
-Apart from ``ins_ready``, these paths run between two registers of the band
-with no tile clock at either end, so we leave them with one wire until the
-placed top gives their slack. A register in the middle of the band would then
-go on the two safe paths, and on the others with the changes that they need.
+On the routed top of run R14 the grant and the record read data ran into the
+read clock gates and the slot clock gates in the cycle of the long wire, and
+the counter read ran through a 768-to-32 multiplexer that spanned the die
+(`Counters and register block`_). These missed setup and now end in a register
+on the far side. Apart from ``ins_ready``, the remaining paths run between two
+registers of the band with no tile clock at either end, so we leave them with
+one wire until the placed top gives their slack. A register in the middle of
+the band would then go on the two safe paths, and on ``ins_ready`` with the
+tile change that it needs.
 
 Tile port budgets
 -----------------

@@ -112,8 +112,7 @@ wire [47:0]  route_pba;
 
 // record path
 wire [3:0]   record_written;
-wire [3:0]   read_enable;
-wire [5:0]   read_address;
+wire [3:0]   record_grant;
 wire [3:0]   read_valid;
 wire [511:0] read_data;
 wire         output_pop;
@@ -130,8 +129,9 @@ wire         flush_pulse;
 wire         clear_pulse;
 wire         status_ready;
 wire [3:0]   status_full;
-wire [767:0] lane_counts;
 wire [255:0] slice_counts;
+wire [31:0]  counter_select;
+wire [127:0] column_words;
 
 // RESETS
 reset_pipe u_reset (
@@ -450,6 +450,7 @@ always @(posedge core_clk)
 
 assign tables_clear = tables_clear_q;
 
+// Each lane unit also reads out the counters of the slice in its column.
 lane_unit u_lane0 (
     .clk               (core_clk),
     .rst_n             (core_rst_pipe_n),
@@ -473,11 +474,12 @@ lane_unit u_lane0 (
     .flush_pulse       (flush_pulse),
     .clear_pulse       (clear_pulse),
     .record_written    (record_written[0]),
-    .read_enable       (read_enable[0]),
-    .read_address      (read_address),
+    .read_grant        (record_grant[0]),
     .read_valid        (read_valid[0]),
     .read_data         (read_data[127:0]),
-    .counts            (lane_counts[191:0])
+    .slice_counts      (slice_counts[63:0]),
+    .read_select       (counter_select[7:0]),
+    .read_word         (column_words[31:0])
 );
 
 lane_unit u_lane1 (
@@ -503,11 +505,12 @@ lane_unit u_lane1 (
     .flush_pulse       (flush_pulse),
     .clear_pulse       (clear_pulse),
     .record_written    (record_written[1]),
-    .read_enable       (read_enable[1]),
-    .read_address      (read_address),
+    .read_grant        (record_grant[1]),
     .read_valid        (read_valid[1]),
     .read_data         (read_data[255:128]),
-    .counts            (lane_counts[383:192])
+    .slice_counts      (slice_counts[127:64]),
+    .read_select       (counter_select[15:8]),
+    .read_word         (column_words[63:32])
 );
 
 lane_unit u_lane2 (
@@ -533,11 +536,12 @@ lane_unit u_lane2 (
     .flush_pulse       (flush_pulse),
     .clear_pulse       (clear_pulse),
     .record_written    (record_written[2]),
-    .read_enable       (read_enable[2]),
-    .read_address      (read_address),
+    .read_grant        (record_grant[2]),
     .read_valid        (read_valid[2]),
     .read_data         (read_data[383:256]),
-    .counts            (lane_counts[575:384])
+    .slice_counts      (slice_counts[191:128]),
+    .read_select       (counter_select[23:16]),
+    .read_word         (column_words[95:64])
 );
 
 lane_unit u_lane3 (
@@ -563,11 +567,12 @@ lane_unit u_lane3 (
     .flush_pulse       (flush_pulse),
     .clear_pulse       (clear_pulse),
     .record_written    (record_written[3]),
-    .read_enable       (read_enable[3]),
-    .read_address      (read_address),
+    .read_grant        (record_grant[3]),
     .read_valid        (read_valid[3]),
     .read_data         (read_data[511:384]),
-    .counts            (lane_counts[767:576])
+    .slice_counts      (slice_counts[255:192]),
+    .read_select       (counter_select[31:24]),
+    .read_word         (column_words[127:96])
 );
 
 // INSERT PORT
@@ -606,8 +611,7 @@ record_arbiter u_record_arbiter (
     .rst_n          (core_rst_pipe_n),
     .record_written (record_written),
     .pop            (output_pop),
-    .grant          (read_enable),
-    .read_address   (read_address)
+    .grant          (record_grant)
 );
 
 md_rec_port u_md_rec (
@@ -627,6 +631,7 @@ md_rec_port u_md_rec (
 reg_block u_reg (
     .clk                (reg_clk),
     .rst_n              (reg_rst_sync_n),
+    .core_clk           (core_clk),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),
@@ -651,8 +656,8 @@ reg_block u_reg (
     .clear_request      (clear_request),
     .status_ready       (status_ready),
     .status_full        (status_full),
-    .lane_counts        (lane_counts),
-    .slice_counts       (slice_counts)
+    .counter_select     (counter_select),
+    .column_words       (column_words)
 );
 
 command_sync u_command (

@@ -32,12 +32,14 @@ module lane_unit (
 
     // record path to the east end
     output wire         record_written,
-    input  wire         read_enable,
-    input  wire [5:0]   read_address,
+    input  wire         read_grant,
     output wire         read_valid,
     output wire [127:0] read_data,
 
-    output wire [191:0] counts
+    // counter read from the west end
+    input  wire [63:0]  slice_counts,
+    input  wire [7:0]   read_select,
+    output wire [31:0]  read_word
 );
 
 reg          reset_q;
@@ -158,8 +160,7 @@ record_queue u_record_queue (
     .scan_en      (scan_en),
     .record_valid (record_written),
     .record_data  (record_data),
-    .read_enable  (read_enable),
-    .read_address (read_address),
+    .read_grant   (read_grant),
     .read_valid   (read_valid),
     .read_data    (read_data),
     .room         (room),
@@ -179,7 +180,9 @@ lane_counters u_counters (
     .frame_error_event (frame_error),
     .round_trip_valid  (round_trip_valid),
     .round_trip        (round_trip),
-    .counts            (counts)
+    .slice_counts      (slice_counts),
+    .read_select       (read_select),
+    .read_word         (read_word)
 );
 
 endmodule

@@ -21,9 +21,10 @@ reg          output_valid;
 reg  [2:0]   count;
 reg  [1:0]   write_slot;
 reg  [1:0]   read_slot;
+reg  [3:0]   read_valid_q;
+reg  [127:0] read_data_q;                // four lanes merged
 wire         capture;
 wire [1:0]   capture_lane;
-wire [127:0] capture_data;
 wire [519:0] slot_data;                  // four slots of {lane, record}
 wire         load;
 wire         output_clk;
@@ -32,9 +33,19 @@ always @(posedge clk)
     reset_q <= ~rst_n;
 
 // CAPTURE FROM LANES
-assign capture = |read_valid;
-assign capture_lane = {read_valid[3] | read_valid[2], read_valid[3] | read_valid[1]};
-assign capture_data = read_data[127:0] | read_data[255:128] | read_data[383:256] | read_data[511:384];
+// Read data come from as far as lane 0, so they are registered here before
+// they reach the slot clock gates. Idle lanes hold zero and an OR merges them.
+always @(posedge clk)
+    if (reset_q)
+        read_valid_q <= 4'd0;
+    else
+        read_valid_q <= read_valid;
+
+always @(posedge clk)
+    read_data_q <= read_data[127:0] | read_data[255:128] | read_data[383:256] | read_data[511:384];
+
+assign capture = |read_valid_q;
+assign capture_lane = {read_valid_q[3] | read_valid_q[2], read_valid_q[3] | read_valid_q[1]};
 
 genvar index;
 generate
@@ -50,7 +61,7 @@ generate
         );
 
         always @(posedge slot_clk)
-            data_q <= {capture_lane, capture_data};
+            data_q <= {capture_lane, read_data_q};
 
         assign slot_data[130 * index +: 130] = data_q;
     end

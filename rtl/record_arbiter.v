@@ -6,15 +6,12 @@ module record_arbiter (
     input  wire [3:0] record_written,        // one pulse per record, per lane
     input  wire       pop,                   // output FIFO head taken
 
-    output reg  [3:0] grant,
-    output reg  [5:0] read_address
+    output wire [3:0] grant
 );
 
 reg         reset_q;
 reg  [3:0]  written_q;
 reg  [27:0] credit;                      // 7 bits for each lane
-reg  [23:0] read_pointer;                // 6 bits for each lane
-reg  [5:0]  grant_pointer;
 reg  [2:0]  reserved;                    // output FIFO entries plus reads in flight
 wire [3:0]  eligible;
 reg  [1:0]  priority_lane;
@@ -24,7 +21,6 @@ reg         grant_found;
 wire        grant_now;
 integer     lane;
 integer     step;
-integer     slot;
 
 // Pulses from the lanes cross the die, so they are captured before any logic
 always @(posedge clk)
@@ -55,19 +51,19 @@ always @* begin
     end
 end
 
-// A grant needs room in the output FIFO for every record in flight
+// A record holds its place from the grant until the output register takes it,
+// six edges later at the earliest, so four places carry four records in seven
+// cycles, against at most one in four that the lanes make.
 assign grant_now = grant_found & ~reserved[2];
 
-// CREDITS AND POINTERS
+// CREDITS
 // Plain vectors, not arrays, so that synthesis sees the reset of each bit as a
 // reset and keeps it in front of the flop.
 always @(posedge clk)
     if (reset_q) begin
         credit <= 28'd0;
-        read_pointer <= 24'd0;
         priority_lane <= 2'd0;
         reserved <= 3'd0;
-        grant <= 4'd0;
     end else begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
             if (written_q[lane] && !(grant_now && grant_lane == lane[1:0]))
@@ -75,32 +71,32 @@ always @(posedge clk)
             else if (!written_q[lane] && grant_now && grant_lane == lane[1:0])
                 credit[7 * lane +: 7] <= credit[7 * lane +: 7] - 7'd1;
         end
-        for (lane = 0; lane < 4; lane = lane + 1) begin
-            if (grant_now && grant_lane == lane[1:0])
-                read_pointer[6 * lane +: 6] <= read_pointer[6 * lane +: 6] + 6'd1;
-        end
         if (grant_now)
             priority_lane <= grant_lane + 2'd1;
         if (grant_now && !pop)
             reserved <= reserved + 3'd1;
         else if (!grant_now && pop)
             reserved <= reserved - 3'd1;
-        grant <= {3'd0, grant_now} << grant_lane;
     end
 
-// The granted lane's pointer is picked with constant part-selects. With a
-// variable part-select, the design as Yosys reads it kept reading the first
-// record of lanes 1 to 3 (run R12).
-always @* begin
-    grant_pointer = 6'd0;
-    for (slot = 0; slot < 4; slot = slot + 1) begin
-        if (grant_lane == slot[1:0])
-            grant_pointer = read_pointer[6 * slot +: 6];
-    end
-end
+// GRANT REGISTERS
+// Each lane registers its grant again beside its macros. Synthesis names a flop
+// after a one-bit net that it drives, which would be that lane's input, so each
+// grant is a kept one-bit register here and the floorplan finds it by the
+// arbiter's name at the east end.
+genvar index;
+generate
+    for (index = 0; index < 4; index = index + 1) begin : g_lane
+        (* keep *) reg grant_q;
 
-always @(posedge clk)
-    if (grant_now)
-        read_address <= grant_pointer;
+        always @(posedge clk)
+            if (reset_q)
+                grant_q <= 1'b0;
+            else
+                grant_q <= grant_now & (grant_lane == index);
+
+        assign grant[index] = grant_q;
+    end
+endgenerate
 
 endmodule

@@ -9,8 +9,7 @@ module record_queue (
     input  wire [127:0] record_data,
 
     // read granted by the record arbiter
-    input  wire         read_enable,
-    input  wire [5:0]   read_address,
+    input  wire         read_grant,
     output reg          read_valid,
     output reg  [127:0] read_data,
 
@@ -19,11 +18,27 @@ module record_queue (
 );
 
 reg  [5:0]   tail;
+reg  [5:0]   head;
 reg  [6:0]   count;
+reg          read_enable_q;
 reg          read_pending;
 wire [6:0]   count_next;
 wire [127:0] ram_data;
 wire         read_clk;
+
+// GRANT REGISTER
+// The grant comes from the arbiter at the east end, so it is registered here
+// before it drives the read clock gates. The lane keeps its own read pointer,
+// since grants to a lane read its entries in order.
+always @(posedge clk)
+    if (reset) begin
+        read_enable_q <= 1'b0;
+        head <= 6'd0;
+    end else begin
+        read_enable_q <= read_grant;
+        if (read_enable_q)
+            head <= head + 6'd1;
+    end
 
 // MACROS
 record_ram u_record_low (
@@ -32,8 +47,8 @@ record_ram u_record_low (
     .write_enable  (record_valid),
     .write_address (tail),
     .write_data    (record_data[63:0]),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
+    .read_enable   (read_enable_q),
+    .read_address  (head),
     .read_data     (ram_data[63:0])
 );
 
@@ -43,8 +58,8 @@ record_ram u_record_high (
     .write_enable  (record_valid),
     .write_address (tail),
     .write_data    (record_data[127:64]),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
+    .read_enable   (read_enable_q),
+    .read_address  (head),
     .read_data     (ram_data[127:64])
 );
 
@@ -64,7 +79,7 @@ always @(posedge clk)
         if (record_valid)
             tail <= tail + 6'd1;
         count <= count_next;
-        read_pending <= read_enable;
+        read_pending <= read_enable_q;
         read_valid <= read_pending;
         room <= (count_next <= 7'd61);
         nearly_full <= (count_next >= 7'd53);

@@ -2,6 +2,7 @@
 module reg_block (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         core_clk,
 
     // AXI4-Lite slave
     input  wire [11:0]  s_axil_awaddr,
@@ -32,8 +33,8 @@ module reg_block (
     // status and counters on core_clk flops
     input  wire         status_ready,
     input  wire [3:0]   status_full,
-    input  wire [767:0] lane_counts,         // lane n, register k at 32 * (6 * n + k)
-    input  wire [255:0] slice_counts         // slice j, register k at 32 * (2 * j + k)
+    output reg  [31:0]  counter_select,      // column n, word k at 8 * n + k
+    input  wire [127:0] column_words         // column n at 32 * n, zero unless selected
 );
 
 localparam [1:0] OKAY = 2'b00;
@@ -43,11 +44,14 @@ localparam [31:0] ID_VALUE = 32'h0DDE0001;
 reg         write_ready;
 reg         read_ready;
 reg         write_response;
+reg         read_wait;
 reg         read_response;
 reg  [9:0]  write_word;
 reg  [15:0] write_data;
 reg         write_strobe;
 reg  [9:0]  read_word;
+reg  [31:0] read_code;
+reg  [127:0] counter_words;
 reg  [31:0] read_value;
 reg         read_ok;
 wire        idle;
@@ -58,8 +62,6 @@ wire        read_accept;
 wire        write_control;
 wire        write_idle_limit;
 wire        write_command;
-wire        lane_word;
-wire        slice_word;
 
 always @(posedge clk)
     reset_active <= ~rst_n;
@@ -73,7 +75,7 @@ assign s_axil_arready = read_ready & ~reset_active;
 assign s_axil_bvalid = write_response & ~reset_active;
 assign s_axil_rvalid = read_response & ~reset_active;
 
-assign idle = ~write_ready & ~read_ready & ~write_response & ~read_response;
+assign idle = ~write_ready & ~read_ready & ~read_wait & ~write_response & ~read_response;
 assign write_start = idle & s_axil_awvalid & s_axil_wvalid;
 assign read_start = idle & s_axil_arvalid & ~(s_axil_awvalid & s_axil_wvalid);
 assign write_accept = write_ready & s_axil_awvalid & s_axil_wvalid;
@@ -86,8 +88,10 @@ always @(posedge clk) begin
         write_data <= s_axil_wdata[15:0];
         write_strobe <= |s_axil_wstrb;
     end
-    if (read_start)
+    if (read_start) begin
         read_word <= s_axil_araddr[11:2];
+        counter_select <= read_code;
+    end
 end
 
 // WRITE DECODE
@@ -95,10 +99,23 @@ assign write_control = (write_word == 10'h001);
 assign write_idle_limit = (write_word == 10'h002);
 assign write_command = (write_word == 10'h003);
 
-// READ DECODE
-assign lane_word = (read_word[9:5] == 5'b00010) & (read_word[2:0] < 3'd6);
-assign slice_word = (read_word[9:4] == 6'b001000) & ~read_word[1];
+// COUNTER READ
+// Each column of the band registers the select and then its word, and the
+// words are registered again here, so no path crosses the band through logic.
+// The words arrive three core edges after the read starts, in time for the
+// reg_clk edge after the address is taken, which raises the response.
+always @* begin
+    read_code = 32'd0;
+    if (s_axil_araddr[11:7] == 5'b00010 && s_axil_araddr[4:2] < 3'd6)
+        read_code[{s_axil_araddr[6:5], s_axil_araddr[4:2]}] = 1'b1;
+    else if (s_axil_araddr[11:6] == 6'b001000 && !s_axil_araddr[3])
+        read_code[{s_axil_araddr[5:4], 2'b11, s_axil_araddr[2]}] = 1'b1;
+end
 
+always @(posedge core_clk)
+    counter_words <= column_words;
+
+// READ DECODE
 always @* begin
     read_ok = 1'b1;
     read_value = 32'd0;
@@ -112,10 +129,8 @@ always @* begin
         read_value = 32'd0;
     else if (read_word == 10'h004)
         read_value = {24'd0, status_full, 3'd0, status_ready};
-    else if (lane_word)
-        read_value = lane_counts[32 * (6 * read_word[4:3] + {2'd0, read_word[2:0]}) +: 32];
-    else if (slice_word)
-        read_value = slice_counts[32 * {read_word[3:2], read_word[0]} +: 32];
+    else if (counter_select != 32'd0)
+        read_value = counter_words[31:0] | counter_words[63:32] | counter_words[95:64] | counter_words[127:96];
     else
         read_ok = 1'b0;
 end
@@ -125,6 +140,7 @@ always @(posedge clk)
     if (reset_active) begin
         write_ready <= 1'b0;
         read_ready <= 1'b0;
+        read_wait <= 1'b0;
         write_response <= 1'b0;
         read_response <= 1'b0;
         control_lane_stop <= 4'd0;
@@ -155,12 +171,13 @@ always @(posedge clk)
             write_response <= 1'b0;
         end
 
-        if (read_accept) begin
+        read_wait <= read_accept;
+        if (read_accept)
             read_ready <= 1'b0;
+        if (read_wait)
             read_response <= 1'b1;
-        end else if (s_axil_rready) begin
+        else if (s_axil_rready)
             read_response <= 1'b0;
-        end
     end
 
 // RESPONSES
@@ -172,7 +189,7 @@ always @(posedge clk)
     end else begin
         if (write_accept)
             s_axil_bresp <= (write_control | write_idle_limit | write_command) ? OKAY : SLVERR;
-        if (read_accept) begin
+        if (read_wait) begin
             s_axil_rdata <= read_value;
             s_axil_rresp <= read_ok ? OKAY : SLVERR;
         end

@@ -32,22 +32,35 @@ module dedup_tb;
   localparam int QUEUE_ROUNDS = 24;         // largest QUEUE_DEPTH
   localparam int QUEUE_STEP = 29;           // prime to every QUEUE_DEPTH
   localparam int IDLE_SLACK = 24;
-  // The uncontended round trip is read from LANE_RT_MAX and not assumed. A
-  // probe that waits for its slice adds one cycle for each lane served first.
+  // A probe that waits for its slice adds one cycle for each lane served first
   localparam int RT_LIMIT = 11;
   localparam int RT_CONTENDED_LIMIT = RT_LIMIT + LANES - 1;
-  // Cycles from the ROB write of a miss to the md_rec transfer of its record
-  // with an idle record path.
-  localparam int RECORD_PATH_CYCLES = 9;
+
+  // Record path, in edges after L, uncontended miss and idle record path
+  localparam int RECORD_VALID_EDGE = 21;    // md_rec_valid set
+  localparam int RECORDS_BEFORE_VALID = 7;  // LANE_RECORDS increment
+  localparam int IDLE_CLOSE_EDGE = 22;      // plus IDLE_LIMIT, after the last block
+  localparam int FLUSH_VALID_EDGE = 13;     // after W
+  localparam int IDLE_WRITE_VALID_EDGE = 12;
   localparam int RECORD_QUEUE = 64;
   localparam int RECORD_STOP_FREE = 12;
   localparam int RECORD_OUTPUT_PLACES = 5;  // output buffer and md_rec register
-  // A lane may still start a block this many edges after its record queue
-  // fills, for the flag, the lane_stop registers and tready.
-  localparam int STOP_LAG = 4;
-  // A read response taken at core edge E shows a counter as it stood at edge
-  // E - 3 while rready is high. One more cycle is allowed for the STATUS path.
+  localparam int RECORD_LOOP = 7;           // cycles for four records from the queues
+  localparam int RECORD_LOOP_PLACES = 4;
+  // Beat 0 is held from the third edge after LANE_RECORDS counts the record
+  // that leaves fewer than 12 entries free.
+  localparam int STOP_LAG = 3;
+
+  // Counter reads
+  localparam int BLOCKS_EDGE = 5;           // LANE_BLOCKS after L
+  localparam int FRAME_ERROR_EDGE = 2;      // LANE_FRAME_ERRORS after the beat
+  // A read shows a counter as it stood this many core edges before the
+  // reg_clk edge that sets rvalid, which is one reg_clk edge after the read
+  // address transfer.
   localparam int READ_SAMPLE_LAG = 3;
+  localparam int RVALID_EDGES = 2;
+  // STATUS has no stated sample point. A read taken at edge E is held to
+  // STATUS as it stood at E - 4 at the latest.
   localparam int STATUS_SAMPLE_LAG = 4;
   // A counter clear acts at this core edge after the edge that takes the
   // COMMAND write, and wins over an increment at that edge.
@@ -510,7 +523,8 @@ module dedup_tb;
   endfunction
 
   // COUNTER MODEL
-  int count_delay;             // edges from a last beat to its LANE_BLOCKS increment
+  logic error_watch;
+  int error_edges [LANES][$];  // LANE_FRAME_ERRORS increments while error_watch is set
   int unsigned model_blocks [LANES];
   int unsigned model_hits [LANES];
   int unsigned model_misses [LANES];
@@ -545,9 +559,10 @@ module dedup_tb;
   logic capture [LANES];       // records go to captured_records unchecked
   record_t expected_records [LANES][$];
   logic [127:0] captured_records [LANES][$];
-  int captured_edges [LANES][$];
+  int captured_edges [LANES][$];  // md_rec_valid set for the record
   logic [127:0] seen_records [LANES][$];
   int seen_edges [LANES][$];
+  int seen_set_edges [LANES][$];   // md_rec_valid set for the record
   int record_latencies [LANES][$];
 
   function automatic logic [127:0] extent_record(logic [47:0] lba, logic [47:0] pba, int count);
@@ -603,8 +618,9 @@ module dedup_tb;
     record.block_edge = block_edge;
     expected_records[lane].push_back(record);
     model_records[lane]++;
+    // The second record of a block is counted one edge after the first
     if (queue_watch[lane])
-      queue_written[lane].push_back(now + RT_LIMIT + RECORD_PATH_CYCLES);
+      queue_written[lane].push_back(now + RECORD_VALID_EDGE - RECORDS_BEFORE_VALID + 1);
   endfunction
 
   function automatic void close_extent(int lane);
@@ -704,10 +720,14 @@ module dedup_tb;
         good_block(lane);
       end else begin
         model_frame_errors[lane]++;
+        if (error_watch)
+          error_edges[lane].push_back(now + FRAME_ERROR_EDGE);
         frame_discard[lane] = 1'b1;
       end
     end else if (last) begin
       model_frame_errors[lane]++;
+      if (error_watch)
+        error_edges[lane].push_back(now + FRAME_ERROR_EDGE);
       frame_count[lane] = 0;
     end else begin
       frame_count[lane]++;
@@ -779,6 +799,9 @@ module dedup_tb;
   logic [1:0] waiting_lane;
   logic [127:0] waiting_data;
   int records_taken;
+  int record_set_edge;         // edge that set md_rec_valid for the record on offer
+  logic port_log;
+  int port_edges [$];          // md_rec transfers while port_log is set
 
   function automatic logic core_blocked();
     return now >= core_block_from && now <= core_block_to;
@@ -791,7 +814,7 @@ module dedup_tb;
       queue_taken[lane]++;
     if (capture[lane]) begin
       captured_records[lane].push_back(data);
-      captured_edges[lane].push_back(now);
+      captured_edges[lane].push_back(record_set_edge);
       return;
     end
     if (expected_records[lane].size() == 0 && open_valid[lane] && idle_limit != 0 && now >= last_retire[lane] + idle_limit)
@@ -807,8 +830,9 @@ module dedup_tb;
     end
     seen_records[lane].push_back(data);
     seen_edges[lane].push_back(now);
+    seen_set_edges[lane].push_back(record_set_edge);
     if (data[127:126] == 2'b10) begin
-      record_latencies[lane].push_back(now - expected.block_edge);
+      record_latencies[lane].push_back(record_set_edge - expected.block_edge);
       metadata_new_block(lane, data[111:48]);
     end
   endfunction
@@ -816,6 +840,10 @@ module dedup_tb;
   function automatic void record_edge();
     logic fire;
     fire = md_rec_valid && md_rec_ready;
+    if (md_rec_valid && !record_waiting)
+      record_set_edge = now - 1;
+    if (fire && port_log)
+      port_edges.push_back(now);
     if (now >= core_checks_from) begin
       if (record_waiting && now > core_quiet_to) begin
         if (!md_rec_valid)
@@ -1269,6 +1297,7 @@ module dedup_tb;
   logic [31:0] axi_result [int];
   logic [1:0] axi_status [int];
   int axi_accept_edge [int];
+  int axi_valid_edge [int];        // bvalid or rvalid set
   int axi_response_edge [int];
   int axi_write_slot;
   int axi_read_slot;
@@ -1312,6 +1341,23 @@ module dedup_tb;
     axi_done[id] = 1'b1;
   endfunction
 
+  // bvalid is set at W, rvalid one reg_clk edge after the read address transfer
+  function automatic void response_timing(logic write);
+    int id;
+    int expected;
+    id = -1;
+    foreach (axi_wait_id[i])
+      if (id < 0 && axi_wait_write[i] == write)
+        id = axi_wait_id[i];
+    if (id < 0)
+      return;
+    axi_valid_edge[id] = now - 2;
+    expected = axi_accept_edge[id] + (write ? 0 : RVALID_EDGES);
+    if (now - 2 != expected)
+      fail($sformatf("%s set at %0d for a transfer at %0d, expected at %0d", write ? "bvalid" : "rvalid",
+                     now - 2, axi_accept_edge[id], expected));
+  endfunction
+
   always @(posedge reg_clk) begin
     logic aw_fire;
     logic w_fire;
@@ -1343,6 +1389,10 @@ module dedup_tb;
         fail("a write and a read accepted in one cycle");
       if ((aw_fire || ar_fire) && ((axi_bvalid && !b_fire) || (axi_rvalid && !r_fire)))
         fail("a transaction accepted while a response waits");
+      if (now > reg_quiet_to && axi_bvalid && !axi_b_waiting)
+        response_timing(1'b1);
+      if (now > reg_quiet_to && axi_rvalid && !axi_r_waiting)
+        response_timing(1'b0);
     end
     axi_b_waiting = now >= reg_checks_from && axi_bvalid && !b_fire;
     axi_r_waiting = now >= reg_checks_from && axi_rvalid && !r_fire;
@@ -1916,6 +1966,9 @@ module dedup_tb;
     good_blocks = 0;
     records_taken = 0;
     record_waiting = 1'b0;
+    record_set_edge = 0;
+    port_log = 1'b0;
+    error_watch = 1'b0;
     insert_flush = 1'b0;
     offer_race_ok = 1'b0;
     filler_fp = '0;
@@ -2007,7 +2060,7 @@ module dedup_tb;
     logic [1:0] resp;
     int largest;
     int trips [LANES];
-    watchdog_limit = now + 10000;
+    watchdog_limit = now + 16000;
     for (int lane = 0; lane < LANES; lane++) begin
       record_latencies[lane].delete();
       for (int i = 0; i < 12; i++)
@@ -2027,20 +2080,94 @@ module dedup_tb;
     $display("FIGURE probe_round_trip_cycles %0d", largest);
 
     for (int lane = 0; lane < LANES; lane++) begin
-      if (trips[lane] > RT_LIMIT)
-        fail($sformatf("lane %0d round trip of %0d cycles is above the limit of %0d", lane, trips[lane], RT_LIMIT));
-      if (trips[lane] == 0 || trips[lane] != trips[0])
-        fail($sformatf("lane %0d uncontended round trip reads %0d, lane 0 reads %0d", lane, trips[lane], trips[0]));
+      if (trips[lane] != RT_LIMIT)
+        fail($sformatf("lane %0d uncontended round trip reads %0d, expected %0d", lane, trips[lane], RT_LIMIT));
       if (record_latencies[lane].size() != 12)
         fail($sformatf("lane %0d gave %0d new-block records, expected 12", lane, record_latencies[lane].size()));
       foreach (record_latencies[lane][i])
-        if (record_latencies[lane][i] != trips[lane] + RECORD_PATH_CYCLES)
-          fail($sformatf("lane %0d miss took %0d cycles from last beat to md_rec, LANE_RT_MAX %0d + %0d",
-                         lane, record_latencies[lane][i], trips[lane], RECORD_PATH_CYCLES));
+        if (record_latencies[lane][i] != RECORD_VALID_EDGE)
+          fail($sformatf("lane %0d miss set md_rec_valid at L + %0d, expected L + %0d",
+                         lane, record_latencies[lane][i], RECORD_VALID_EDGE));
       if (record_latencies[lane].size() > 0)
-        note($sformatf("lane %0d round trip %0d, last beat to record %0d cycles", lane, trips[lane], record_latencies[lane][0]));
+        note($sformatf("lane %0d round trip %0d, md_rec_valid at L + %0d", lane, trips[lane], record_latencies[lane][0]));
     end
 
+    record_rate();
+  endtask
+
+  // Case record_rate. Four lanes in step at full rate, each alternating a hit
+  // that opens an extent and a miss that closes it, so that eight records
+  // meet at the port every 32 cycles. The lanes must never stall and every
+  // record must arrive. Then md_rec_ready is held low over a backlog, and on
+  // release the five records beyond the queues leave on consecutive edges and
+  // the queues drain at four records in seven cycles.
+  task automatic record_rate();
+    localparam int PAIRS = 16;
+    localparam int BACKLOG = 12;
+    logic [63:0] stored [LANES][$];
+    logic [63:0] all [$];
+    int start;
+    int first_records;
+    int records;
+    int span;
+    int drained;
+    int limit;
+    auto_insert = 1'b1;
+    insert_percent = 100;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stored[lane] = plan_store(PAIRS, random48(), -1, -1);
+      all = {all, stored[lane]};
+    end
+    store_all(all);
+    insert_percent = 0;
+
+    // Peak rate
+    for (int lane = 0; lane < LANES; lane++) begin
+      stall_cycles[lane] = 0;
+      for (int i = 0; i < PAIRS; i++) begin
+        push_block(lane, stored[lane][i], random48(), 0, 1'b0);
+        push_block(lane, new_block_fp(), random48(), 0, 1'b0);
+      end
+    end
+    first_records = records_taken;
+    start = now;
+    wait_hosts();
+    span = now - start;
+    wait_quiet();
+    records = records_taken - first_records;
+    if (records != 2 * LANES * PAIRS)
+      fail($sformatf("record_rate: %0d records for %0d blocks", records, 2 * LANES * PAIRS));
+    for (int lane = 0; lane < LANES; lane++)
+      if (stall_cycles[lane] != 0)
+        fail($sformatf("record_rate: lane %0d stalled %0d cycles with md_rec_ready high", lane, stall_cycles[lane]));
+    note($sformatf("record_rate: %0d records from four lanes at full rate in %0d cycles", records, span));
+
+    // Backlog
+    record_hold = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < BACKLOG; i++)
+        push_block(lane, new_block_fp(), random48(), 0, 1'b0);
+    wait_hosts();
+    wait_cycles(64);
+    port_edges.delete();
+    port_log = 1'b1;
+    record_hold = 1'b0;
+    limit = now + 400;
+    while (port_edges.size() < LANES * BACKLOG)
+      step(limit, "the record backlog");
+    port_log = 1'b0;
+    for (int i = 1; i < RECORD_OUTPUT_PLACES; i++)
+      if (port_edges[i] != port_edges[i - 1] + 1)
+        fail($sformatf("record_rate: record %0d of a backlog left %0d cycles after the one before",
+                       i, port_edges[i] - port_edges[i - 1]));
+    drained = LANES * BACKLOG - RECORD_OUTPUT_PLACES - 1;
+    span = port_edges[LANES * BACKLOG - 1] - port_edges[RECORD_OUTPUT_PLACES];
+    if (span > (drained * RECORD_LOOP + RECORD_LOOP_PLACES - 1) / RECORD_LOOP_PLACES + RECORD_LOOP)
+      fail($sformatf("record_rate: %0d records of a backlog took %0d cycles after the first %0d",
+                     drained, span, RECORD_OUTPUT_PLACES + 1));
+    note($sformatf("record_rate: backlog of %0d records, the last %0d in %0d cycles",
+                   LANES * BACKLOG, drained, span));
+    wait_quiet();
   endtask
 
   // Eviction of a valid way, inserts of one bucket back to back, a probe meeting an insert
@@ -2471,54 +2598,58 @@ module dedup_tb;
     short_percent = 0;
     long_percent = 0;
     resync_framing();
-    increment_read_sweep();
+    increment_read_sweep(1, LANE_BLOCKS, 24);
+    increment_read_sweep(3, LANE_RECORDS, 35);
     wait_quiet();
     command(1'b0, 1'b1);
     check_counters("after a clear");
     clear_sweep();
+    read_tear_stream();
   endtask
 
-  // The sweep also finds the edge of the LANE_BLOCKS increment after the last beat
-  task automatic increment_read_sweep();
+  // A miss on one lane at 24 offsets from a counter read. The read must hold
+  // the increment exactly when it falls at or before its sample point.
+  task automatic increment_read_sweep(int lane, int index, int read_at);
+    string name;
     int steps [$];
     int previous;
     int base;
     int id;
-    int bound;
-    int earliest;
-    int latest;
-    earliest = LONG_AGO;
-    latest = NEVER;
+    int limit;
+    int increment;
+    int sample;
+    name = index == LANE_BLOCKS ? "LANE_BLOCKS" : "LANE_RECORDS";
     for (int shift = 0; shift < 24; shift++) begin
       while (now % 2 != 0)
         @(negedge core_clk);
-      previous = model_blocks[1];
+      previous = index == LANE_BLOCKS ? model_blocks[lane] : model_records[lane];
+      seen_set_edges[lane].delete();
       base = now;
       id = -1;
-      while (now < base + 50) begin
+      while (now < base + read_at + 26) begin
         if (now == base + shift)
-          push_block(1, new_block_fp(), random48(), 0, 1'b0);
-        if (now == base + 24)
-          id = axi_post(1'b0, lane_register(1, LANE_BLOCKS), 32'd0, 4'd0, 1'b0, 1'b0);
+          push_block(lane, new_block_fp(), random48(), 0, 1'b0);
+        if (now == base + read_at)
+          id = axi_post(1'b0, lane_register(lane, index), 32'd0, 4'd0, 1'b0, 1'b0);
         @(negedge core_clk);
       end
       axi_wait(id);
-      if (axi_status[id] != OKAY)
-        fail("LANE_BLOCKS read response");
-      else if (axi_result[id] != previous && axi_result[id] != previous + 1)
-        fail($sformatf("LANE_BLOCKS read %0d around an increment from %0d", axi_result[id], previous));
-      steps.push_back(int'(axi_result[id]) - previous);
-      bound = axi_response_edge[id] - READ_SAMPLE_LAG - last_block_edge[1];
-      if (axi_result[id] == previous + 1)
-        latest = bound < latest ? bound : latest;
+      limit = now + 200;
+      while (seen_set_edges[lane].size() == 0)
+        step(limit, "the record of a sweep block");
+      if (index == LANE_BLOCKS)
+        increment = last_block_edge[lane] + BLOCKS_EDGE;
       else
-        earliest = bound + 1 > earliest ? bound + 1 : earliest;
+        increment = seen_set_edges[lane][0] - RECORDS_BEFORE_VALID;
+      sample = axi_valid_edge.exists(id) ? axi_valid_edge[id] - READ_SAMPLE_LAG : NEVER;
+      if (axi_status[id] != OKAY)
+        fail($sformatf("%s read response %0d", name, axi_status[id]));
+      else if (axi_result[id] != previous + 32'(increment <= sample))
+        fail($sformatf("%s reads %0d with rvalid set at %0d and an increment at %0d, expected %0d",
+                       name, axi_result[id], axi_valid_edge[id], increment, previous + 32'(increment <= sample)));
+      steps.push_back(int'(axi_result[id]) - previous);
     end
-    sweep_check(steps, 1, "a read in the cycle of an increment");
-    if (earliest != latest)
-      fail($sformatf("LANE_BLOCKS increment lies between %0d and %0d edges after the last beat", earliest, latest));
-    count_delay = latest;
-    note($sformatf("LANE_BLOCKS increments %0d edges after the last beat", count_delay));
+    sweep_check(steps, 1, $sformatf("a %s read in the cycle of an increment", name));
   endtask
 
   // A clear acts on exactly one edge, so an increment one edge after it counts
@@ -2547,7 +2678,7 @@ module dedup_tb;
       if (resp != OKAY || data > 1)
         fail($sformatf("LANE_BLOCKS reads %0d after a clear around its increment", data));
       steps.push_back(int'(data));
-      increment = last_block_edge[2] + count_delay;
+      increment = last_block_edge[2] + BLOCKS_EDGE;
       if (data != 32'(increment > axi_accept_edge[id] + COMMAND_LATENCY))
         fail($sformatf("LANE_BLOCKS reads %0d after a clear taken at %0d and an increment at %0d",
                        data, axi_accept_edge[id], increment));
@@ -2568,6 +2699,67 @@ module dedup_tb;
     if (changes != 1 || steps[0] != first)
       fail($sformatf("%s: sweep gave %p", what, steps));
   endfunction
+
+  // Case read_tear. A stream of one-beat blocks makes LANE_FRAME_ERRORS of
+  // every lane count once a cycle past 1,024. Each read must give the count at
+  // its sample point exactly, so a word taken over two edges shows, and some
+  // reads must see a carry into bit 6 or above while they are in flight.
+  task automatic read_tear_stream();
+    localparam int BEATS = 1100;
+    localparam int CARRY_BIT = 6;
+    int unsigned first [LANES];
+    int unsigned earlier;
+    int unsigned later;
+    int unsigned expected;
+    int sample;
+    int id;
+    int lane;
+    int reads;
+    int carries;
+    int limit;
+    wait_quiet();
+    for (int index = 0; index < LANES; index++) begin
+      error_edges[index].delete();
+      first[index] = model_frame_errors[index];
+      for (int i = 0; i < BEATS; i++)
+        push_bad_block(index, 1, 0, 1'b0);
+    end
+    error_watch = 1'b1;
+    reads = 0;
+    carries = 0;
+    lane = 0;
+    limit = now + BEATS + 1000;
+    while (!hosts_idle() && now < limit) begin
+      id = axi_post(1'b0, lane_register(lane, LANE_FRAME_ERRORS), 32'd0, 4'd0, 1'b0, 1'b0);
+      axi_wait(id);
+      sample = axi_valid_edge.exists(id) ? axi_valid_edge[id] - READ_SAMPLE_LAG : NEVER;
+      expected = first[lane];
+      earlier = first[lane];
+      later = first[lane];
+      foreach (error_edges[lane][i]) begin
+        if (error_edges[lane][i] <= sample)
+          expected++;
+        if (error_edges[lane][i] <= sample - 3)
+          earlier++;
+        if (error_edges[lane][i] <= sample + READ_SAMPLE_LAG)
+          later++;
+      end
+      if (axi_status[id] != OKAY || axi_result[id] != expected)
+        fail($sformatf("LANE_FRAME_ERRORS %0d reads %h, response %0d, expected %h with rvalid set at %0d",
+                       lane, axi_result[id], axi_status[id], expected, sample + READ_SAMPLE_LAG));
+      if (((earlier ^ later) >> CARRY_BIT) != 0)
+        carries++;
+      reads++;
+      lane = (lane + 1) % LANES;
+      wait_cycles(below(6));
+    end
+    error_watch = 1'b0;
+    if (carries == 0)
+      fail("bench: no counter read met a carry into bit 6");
+    note($sformatf("read_tear: %0d reads of counters stepping every cycle, %0d with a carry into bit 6 or above in flight",
+                   reads, carries));
+    wait_quiet();
+  endtask
 
   // Core reset alone in mid-traffic, at its minimum length
   task automatic test_core_reset();
@@ -2980,6 +3172,13 @@ module dedup_tb;
       axi_wait(flush_id);
       command(1'b1, 1'b0);
       wait_cycles(60);
+      best = NEVER;
+      for (int lane = 0; lane < LANES; lane++)
+        if (captured_edges[lane].size() > 0 && captured_edges[lane][0] < best)
+          best = captured_edges[lane][0];
+      if (best != axi_accept_edge[flush_id] + FLUSH_VALID_EDGE)
+        fail($sformatf("flush written at %0d set md_rec_valid for its first record at %0d, expected W + %0d",
+                       axi_accept_edge[flush_id], best, FLUSH_VALID_EDGE));
       for (int lane = 0; lane < LANES; lane++) begin
         first = captured_records[lane].size() > 0 ? captured_records[lane][0] : '0;
         if (captured_records[lane].size() == 1 && first == extent_record(lba[lane][trial], pba[lane][trial], 2)) begin
@@ -3027,7 +3226,8 @@ module dedup_tb;
       fail("flush and hit sweep did not cross over");
   endtask
 
-  // Idle close: the record delay follows IDLE_LIMIT cycle for cycle, and 0 disables it
+  // Idle close: the record delay follows IDLE_LIMIT cycle for cycle, and 0
+  // disables it until a new limit closes the extent at once
   task automatic idle_close_checks();
     logic [63:0] pairs [$];
     logic [47:0] first_pba;
@@ -3035,6 +3235,7 @@ module dedup_tb;
     int delay [2];
     int limit;
     int setting;
+    int id;
     first_pba = random48();
     pairs = plan_store(6, first_pba, -1, -1);
     store_all(pairs);
@@ -3043,6 +3244,7 @@ module dedup_tb;
       write_idle_limit(32'(setting));
       seen_records[2].delete();
       seen_edges[2].delete();
+      seen_set_edges[2].delete();
       lba = random48();
       push_block(2, pairs[2 * i], lba, 0, 1'b0);
       push_block(2, pairs[2 * i + 1], lba + 48'd1, i == 0 ? 0 : 80, 1'b0);
@@ -3054,6 +3256,9 @@ module dedup_tb;
         fail($sformatf("idle close gave %s", describe(seen_records[2][0])));
       if (delay[i] < setting)
         fail($sformatf("extent closed %0d cycles after its last block with IDLE_LIMIT %0d", delay[i], setting));
+      if (seen_set_edges[2][0] != last_block_edge[2] + setting + IDLE_CLOSE_EDGE)
+        fail($sformatf("idle close set md_rec_valid at L + %0d with IDLE_LIMIT %0d, expected L + IDLE_LIMIT + %0d",
+                       seen_set_edges[2][0] - last_block_edge[2], setting, IDLE_CLOSE_EDGE));
     end
     if (delay[1] - delay[0] != 90)
       fail($sformatf("idle close delays %0d and %0d do not differ by the IDLE_LIMIT difference of 90", delay[0], delay[1]));
@@ -3064,7 +3269,17 @@ module dedup_tb;
     push_block(2, pairs[4], lba, 0, 1'b0);
     push_block(2, pairs[5], lba + 48'd1, 0, 1'b0);
     wait_cycles(700);
-    command(1'b1, 1'b0);
+    seen_set_edges[2].delete();
+    id = axi_post(1'b1, REG_IDLE_LIMIT, 32'd300, 4'hF, 1'b0, 1'b0);
+    model_idle_limit = 16'd300;
+    idle_limit = 300;
+    axi_wait(id);
+    limit = now + 200;
+    while (seen_set_edges[2].size() == 0)
+      step(limit, "the close by a new IDLE_LIMIT");
+    if (seen_set_edges[2][0] != axi_accept_edge[id] + IDLE_WRITE_VALID_EDGE)
+      fail($sformatf("IDLE_LIMIT written at %0d below the idle time set md_rec_valid at %0d, expected W + %0d",
+                     axi_accept_edge[id], seen_set_edges[2][0], IDLE_WRITE_VALID_EDGE));
     wait_quiet();
     write_idle_limit(32'(DEFAULT_IDLE_LIMIT));
   endtask
@@ -3677,9 +3892,10 @@ module dedup_tb;
       stream_fp[slice] = test_fp(take_bucket(slice));
       stream_pba[slice] = random48();
     end
+    // Every way is rewritten ahead of an eviction, each time in another slice
     for (pair = 0; pair < PAIRS; pair++) begin
-      victim[pair] = (3 * pair) % WAYS;
-      other[pair] = (victim[pair] + 1 + pair % 3) % WAYS;
+      other[pair] = (pair + 2 * (pair / SLICES) + 2) % WAYS;
+      victim[pair] = (other[pair] + 1 + pair % 3) % WAYS;
       ahead[pair] = 2 + pair % 3;
     end
     for (int t = 0; t < TRIALS; t++) begin
@@ -3823,7 +4039,8 @@ module dedup_tb;
   // edges apart, reach an idle slice while a probe of their bucket is swept
   // across them. The last insert that the probe sees enters the pending
   // queue at the probe's read edge. The second insert of a pair merges into
-  // the entry of the first.
+  // the entry of the first. A last sweep puts that read edge in every way of
+  // every slice.
   task automatic test_update_prev_cycle();
     localparam int SPAN = 3;                 // single inserts, T - L from -SPAN to SPAN
     localparam int KINDS = 4;
@@ -3840,6 +4057,8 @@ module dedup_tb;
     logic [47:0] merge_pba [MERGES][2];
     logic [47:0] merge_old_pba [MERGES];
     int merge_way [MERGES];
+    logic [63:0] edge_fresh [SLICES * WAYS];
+    logic [47:0] edge_pba [SLICES * WAYS];
     probe_t probes [$];
     timed_insert_t inserts [$];
     probe_t probe;
@@ -3861,11 +4080,12 @@ module dedup_tb;
 
     // Kind 0 probes the new tag and kind 1 the tag it evicts. Kind 2 probes
     // the way below an invalid way that the insert takes, and kind 3 the old
-    // tag of a way whose twin in the bucket one bit away is evicted.
+    // tag of a way whose twin in the bucket one bit away is evicted. Each
+    // kind moves to the next slice at every offset.
     for (int t = 0; t < SINGLES; t++) begin
       kind = t % KINDS;
       way = kind == 2 ? 1 + (t / KINDS) % 3 : (t / KINDS + kind) % WAYS;
-      key = take_bucket(t % SLICES);
+      key = take_bucket((t + t / KINDS) % SLICES);
       fill_bucket(key, kind == 2 ? way : WAYS, kind < 2 ? way : -1);
       tags[t] = filled;
       near = key;
@@ -3879,12 +4099,17 @@ module dedup_tb;
     end
     for (int t = 0; t < MERGES; t++) begin
       merge_way[t] = (t / 2) % WAYS;
-      key = take_bucket(t % SLICES);
+      key = take_bucket((t / 2) % SLICES);
       fill_bucket(key, WAYS, merge_way[t]);
       merge_tags[t] = filled;
       merge_fresh[t] = test_fp(key);
       merge_pba[t][0] = random48();
       merge_pba[t][1] = random48();
+    end
+    for (int t = 0; t < SLICES * WAYS; t++) begin
+      fill_bucket(take_bucket(t / WAYS), WAYS, t % WAYS);
+      edge_fresh[t] = test_fp(key_of(filled[0]));
+      edge_pba[t] = random48();
     end
     settle();
     for (int t = 0; t < SINGLES; t++) begin
@@ -3899,6 +4124,9 @@ module dedup_tb;
         fail("bench: update_prev_cycle merge buckets not set up");
       merge_old_pba[t] = held_pba(merge_tags[t][merge_way[t]]);
     end
+    for (int t = 0; t < SLICES * WAYS; t++)
+      if (insert_way(edge_fresh[t]) != t % WAYS)
+        fail("bench: update_prev_cycle read edge buckets not set up");
 
     // One insert, T - L swept with the last beat at 41
     for (int t = 0; t < SINGLES; t++) begin
@@ -4012,7 +4240,35 @@ module dedup_tb;
       settle();
     end
 
+    // Queue write at the read edge into every way of every slice
+    for (int t = 0; t < SLICES * WAYS; t++) begin
+      lane = t % LANES;
+      inserts.delete();
+      insert.at = 39 + INSERT_SEEN_LAST;
+      insert.fp = edge_fresh[t];
+      insert.pba = edge_pba[t];
+      inserts.push_back(insert);
+      probes.delete();
+      probe.at = 24;
+      probe.lane = lane;
+      probe.fp = edge_fresh[t];
+      probe.lba = random48();
+      probes.push_back(probe);
+      timed_trial(probes, inserts, -1, 0);
+
+      taken = insert_edges.size() == 1 ? insert_edges[0] - last_block_edge[lane] : NEVER;
+      if (taken != INSERT_SEEN_LAST)
+        fail($sformatf("bench: update_prev_cycle insert planned at the read edge was taken at T - L = %0d", taken));
+      outcome = probe_outcome(lane, probe.lba, probe.fp, pba);
+      if (outcome != 1 || pba != edge_pba[t])
+        fail($sformatf("update_prev_cycle read edge in slice %0d way %0d: new tag gave %s", t / WAYS, t % WAYS,
+                       outcome_text(lane, outcome, pba)));
+      settle();
+    end
+
     // Every update holds once drained
+    for (int t = 0; t < SLICES * WAYS; t++)
+      checked.push_back(edge_fresh[t]);
     for (int t = 0; t < SINGLES; t++)
       checked = {checked, fresh[t], t % KINDS == 0 ? tags[t][(t / KINDS) % WAYS] : target[t]};
     for (int t = 0; t < MERGES; t += 2)

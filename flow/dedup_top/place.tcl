@@ -47,12 +47,13 @@ foreach anchor [lsort -dictionary -index 0 $anchors] {
 # that sends, so that the long wire of the hop runs between two band registers. The placer would
 # pull it toward the four receivers in the middle of the die. The sending tile is read from the
 # register's name (plan, Crossbar hop), and the registers are held on a grid over the tile's
-# crossbar pins through global placement.
+# crossbar pins through global placement. The word registers of the counter read are held the
+# same way above their own column, so that only a wire between two registers crosses the band.
 proc launch_tile {name} {
   if {[regexp {^u_(?:lane|slice)([0-3])\.(?:desc_launch_valid|result_launch_hit)} $name -> tile]} {
     return $tile
   }
-  foreach {bus width} {desc_launch_fp 64 desc_launch_seq 2 result_launch_valid 4 result_launch_seq 2 result_launch_pba 48} {
+  foreach {bus width} {desc_launch_fp 64 desc_launch_seq 2 result_launch_valid 4 result_launch_seq 2 result_launch_pba 48 column_words 32} {
     if {[regexp [format {^%s\\?\[(\d+)\\?\]} $bus] $name -> bit]} {
       return [expr {$bit / $width}]
     }

@@ -34,6 +34,11 @@ hierarchy -check -top $top
 # Synthesis would merge them into one flop far from the east-edge ports.
 setattr -set keep 1 c:*reset_q
 
+# Each lane keeps its own copy of the idle limit and the command pulses, and
+# each slice its own counter clear. Merged, one flop would drive all four columns
+# of the band, into the idle compare and the counters' clock gates.
+setattr -set keep 1 c:*.idle_limit_q c:*.flush_q c:*.clear_q
+
 # A hardened block is instantiated as a plain cell, since the netlist readers
 # downstream take no parameters and the block is built with its defaults.
 foreach block $hardened_blocks {
