@@ -567,6 +567,27 @@ Scan ports are declared in the RTL at both levels, with eight chains each. The
 top threads chain k through ``u_tile0`` to ``u_tile3`` and then through its
 own flops to ``scan_out[k]``.
 
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's registers are grouped by the part of the tile that holds them (west channel, east
+channel, the rows above the macros and the logic below them), and every clock gate is copied
+once for each part that holds its registers, at the centre of those registers. The tree builder
+then balances the gated branches against the free ones with chains of its root buffer
+(BUFx12f), 50 of them in A0 and 68 in B0, and stacks each chain in one column beside its branch
+point. In run R13, 22 of them stood within 7 um at the west edge of the east channel, where the
+tile's worst drop was read (VSS 1.20%). The clock stage now moves each delay buffer, chain by
+chain from its first buffer, to the nearest free spot clear of the macros where no other delay
+buffer stands within one strap pitch (5.4 um) across the straps or 2.7 um along them. The chain
+wires stay short, and the tree's spread at the clock stage grows from 49.6 to about 57 ps.
+
+On the global route's wires the route stage makes two corrections before repair. A clock gate
+whose port registers stand more than 35 ps late is fed one level higher in the tree, and a way
+macro whose write paths or clock-gate enable miss while its read paths have slack is clocked
+later together with its gate, by buffers ahead of the gate, at most 45 ps and never so far that
+its read paths keep less than 25 ps. The gate's enable comes from ``probe_soon``, and the gate
+is clocked early because its macro needs its clock before the registers do.
+
 Top clock tree
 ~~~~~~~~~~~~~~
 
@@ -1351,6 +1372,8 @@ Threshold voltage       SLVT at most 25% of cells, synthesis maps to LVT and RVT
 Throughput              250 blocks per 1,000 cycles, every lane at full rate
 Probe round trip        11 without contention, which is the limit
 Static IR drop          2.0% at the top, 1.0% in each tile
+Repair margins          at global route in the tile A0: setup 30 ps, slew 20%; hold 10 ps in
+                        the tile and 6 ps at the top; B0 and the top keep no setup or slew margin
 Channels                10.584 um, 12 um at most
 ======================  ==============================================================
 

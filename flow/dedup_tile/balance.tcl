@@ -6,9 +6,10 @@
 # ports, whose registers must stay within 50 ps of the mean (port budgets). Two corrections are
 # therefore made on the global route's wires, ahead of repair:
 #  - a clock gate whose port registers stand late is fed from one level higher in the tree;
-#  - a way macro whose write paths miss while its read paths have slack is clocked later by
-#    buffers ahead of its clock buffer (useful skew), by about half the difference, at most
-#    45 ps, and never so far that its read paths keep less than 25 ps before repair.
+#  - a way macro whose write paths or clock-gate enable miss while its read paths have slack is
+#    clocked later, with its gate, by buffers ahead of the gate (useful skew), by about half the
+#    difference, at most 45 ps, and never so far that its read paths keep less than 25 ps before
+#    repair.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_late_limit 35e-12
@@ -129,6 +130,18 @@ proc macro_slack {inst side} {
   return [[lindex $ends 0] slack]
 }
 
+# A way macro behind its own clock gate is moved later together with the gate, whose enable from
+# probe_soon misses too when the gate is clocked early (R15: -12.7 ps at SS at
+# u_way0.u_clock_gate.u_icg/ENA, the tile's last failing endpoint). The buffers then go ahead of
+# the gate's clock pin, and the gate's enable counts with the write paths.
+proc gate_slack {gate} {
+  set ends [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max -scene ss]
+  if {![llength $ends]} {
+    return 1.0
+  }
+  return [[lindex $ends 0] slack]
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -139,17 +152,26 @@ foreach inst [$block getInsts] {
     continue
   }
   set macro_buffer [$driver getInst]
+  set gate_driver [[[$macro_buffer findITerm A] getNet] getFirstOutput]
+  set gate ""
+  if {$gate_driver ne "NULL" && [string match ICG* [[[$gate_driver getInst] getMaster] getName]]} {
+    set gate [$gate_driver getInst]
+  }
   set added 0
   for {set round 1} {$round <= 3} {incr round} {
     set write [macro_slack $inst write]
     set read [macro_slack $inst read]
-    set shift [expr {min(($read - $write) / 2, $read - $read_margin, $skew_limit)}]
-    puts [format "balance: %s write %.1f ps, read %.1f ps" [$inst getName] [expr {$write * 1e12}] [expr {$read * 1e12}]]
-    if {$write >= 0 || $shift < 10e-12} {
+    set enable [expr {$gate eq "" ? 1.0 : [gate_slack $gate]}]
+    set late [expr {min($write, $enable)}]
+    set shift [expr {min(($read - $late) / 2, $read - $read_margin, $skew_limit)}]
+    puts [format "balance: %s write %.1f ps, gate enable %.1f ps, read %.1f ps" [$inst getName] \
+      [expr {$write * 1e12}] [expr {$enable * 1e12}] [expr {$read * 1e12}]]
+    if {$late >= 0 || $shift < 10e-12} {
       break
     }
     global_route -start_incremental
-    set input [[$macro_buffer findITerm A] getNet]
+    set sink [expr {$gate eq "" ? [$macro_buffer findITerm A] : [$gate findITerm CLK]}]
+    set input [$sink getNet]
     set name clkbuf_skew_[string map {. _} [$inst getName]]_$added
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $skew_buffer] $name]
     [$buffer findITerm A] connect $input
@@ -157,10 +179,10 @@ foreach inst [$block getInsts] {
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $macro_buffer setDoNotTouch 0
-    [$macro_buffer findITerm A] disconnect
-    [$macro_buffer findITerm A] connect $output
+    $sink disconnect
+    $sink connect $output
     $macro_buffer setDoNotTouch 1
-    set box [$macro_buffer getBBox]
+    set box [[$sink getInst] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     foreach supply {VDD VSS} {

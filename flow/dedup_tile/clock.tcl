@@ -162,6 +162,81 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# DELAY BUFFERS
+# The tree builder balances the gated branches with chains of its root buffer (BUFx12f) and
+# stacks each chain in one column beside its branch point. In R13, 22 of them within 7 um of the
+# east channel drew the tile's worst IR drop (VSS 1.20% at delaybuf_14_core_clk), where the
+# layout without those chains read 0.88%. Each delay buffer is therefore moved to the nearest
+# spot clear of the macros where no other delay buffer stands within one M5 strap pitch across
+# and 2.7 um (ten rows) along the straps, before legalization.
+set strap_pitch [expr {round(5.4 * $dbu)}]
+set macro_halo [expr {round(1.0 * $dbu)}]
+set die [$block getDieArea]
+set offsets {}
+set row_spacing [expr {round(2.7 * $dbu)}]
+foreach dx {0 1 -1 2 -2 3 -3} {
+  foreach dy {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    lappend offsets [list [expr {abs($dx) + abs($dy)}] [expr {$dx * $strap_pitch}] [expr {$dy * $row_spacing}]]
+  }
+}
+set offsets [lsort -integer -index 0 $offsets]
+proc free_spot {inst x0 y0} {
+  global offsets spread macro_boxes macro_halo die strap_pitch row_spacing
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach offset $offsets {
+    lassign $offset cost dx dy
+    set x [expr {$x0 + $dx}]
+    set y [expr {$y0 + $dy}]
+    set clear [expr {$x >= [$die xMin] && $y >= [$die yMin]
+      && $x + $width <= [$die xMax] && $y + $height <= [$die yMax]}]
+    foreach box $macro_boxes {
+      if {$x + $width > [$box xMin] - $macro_halo && $x < [$box xMax] + $macro_halo
+          && $y + $height > [$box yMin] - $macro_halo && $y < [$box yMax] + $macro_halo} {
+        set clear 0
+      }
+    }
+    foreach other $spread {
+      lassign $other ox oy
+      if {abs($x - $ox) < $strap_pitch && abs($y - $oy) < $row_spacing} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return [list $x $y]
+    }
+  }
+  puts "delay buffer [$inst getName] found no free spot and stays"
+  return [list $x0 $y0]
+}
+
+# Each chain is walked from its first buffer, and every buffer goes to the free spot nearest the
+# one before it, so that the chain's wires stay short.
+set spread {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  while {$inst ne ""} {
+    lassign [free_spot $inst $x $y] x y
+    $inst setLocation $x $y
+    lappend spread [list $x $y]
+    set next ""
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [string match delaybuf_* [[$load getInst] getName]]} {
+        set next [$load getInst]
+      }
+    }
+    set inst $next
+  }
+}
+puts "delay buffers: [llength $spread] spread"
+
 # A strong buffer beside the clock pin takes the wire to the root off the port's own driver.
 set port [[$block findBTerm core_clk] getBBox]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net core_clk \

@@ -40,6 +40,8 @@ set test_ports {scan_en test_mode}
 # MARGINS
 # Hold is repaired to 6 ps at the top, the step from global route to extracted wires.
 set hold_margin 6
+set setup_margin 0
+set slew_margin 0
 # Repair at global route is followed by a full route, clock nets first, as in the tile: an
 # incremental route of the repaired nets detoured them through the band (R13, route stage).
 set repair_reroute full

@@ -119,9 +119,9 @@ if {!$from_global} {
   set tns_percent [expr {[info exists ::env(REPAIR_TNS)] ? $::env(REPAIR_TNS) : 100}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     unset_case_analysis [get_ports $test_ports]
-    repair_design
+    repair_design -slew_margin $slew_margin
     read_checked_sdc $func_sdc
-    repair_timing -setup -repair_tns $tns_percent
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_percent
     repair_timing -hold -hold_margin $hold_margin
     reroute_after_repair
     foreach clock $clock_ports {
