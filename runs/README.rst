@@ -54,6 +54,17 @@ R14    Top A0 routed, route stage             routed      -158.4     -39,341   -
 R14    Tile A0, result-gate skew buffer       sign-off    -38.7      -125      +7.6    n/r       0      tile die 17,697
        (trial, dropped)
 R14    Tile A0 sign-off again on R13 layout   sign-off    -14.6      -22       +6.1    n/r       0      tile die 17,697
+R15    Tile A0, delay buffers spread and      sign-off    -12.7      -13       +6.4    0         0      tile die 17,697
+       repair margins (run 1)
+R15    Tile A0, way gate clocked with its     sign-off    +8.5       0         +6.4    0         0      tile die 17,697
+       macro (run 2, adopted)
+R15    Tile A0, branch buffers moved (run 3)  routed      -27.1      -373      -5.4    0         1      tile die 17,697
+       ECO route failed
+R15    Tile B0, the same scripts              global rt   -56.6      -256      +4.3    1         n/r    tile die 15,830
+R16    Top A0 sign-off, route-stage database  sign-off    -158.4     -39,450   -16.9   n/r       7      top die 100,505
+       without the ECO (stopped)
+R17    Top RTL, registers at both ends of     synthesis   n/r        n/r       n/r     n/r       n/r    top 32,814 cells
+       the band
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO
@@ -65,5 +76,5 @@ with macros (tile) or with the tiles as black boxes (top).
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
 ``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
 ``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``, R10 in
-``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``). R03's top slack leaves out paths through
+``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``), R15 in ``r15_tile_delay_buffers.rst``, R16 in ``r16_top_signoff_route.rst``, R17 in ``r17_band_registers.rst``. R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed and routed levels are in ``pictures/``.

@@ -11,56 +11,62 @@ The engine is hardened in ASAP7 at 1.0 GHz as two levels: the partition `dedup_t
 fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and the top `dedup_top`
 (crossbars, reorder buffers, coalescers, record queues in eight `fakeregfile_64x64`, registers).
 
-![Routed tile of run R13: way macros MY R0 MY R0 above the CRC fold](runs/pictures/dedup_tile_final.png)
+![Routed A0 top of run R14, signed off in R16: four tiles along the south edge, the band above them](runs/pictures/dedup_top_r14_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in `runs/` and are sign-off's unless marked as flow figures. The
-A0 outline is being closed; B0's tile is built and signed off OPEN (R13), its top is not yet
-signed off.
+A0 outline is being closed: the tile passes every check but its VSS drop, 0.04 mV over the limit
+(R15), and the routed top was signed off without its ECO stage (R16). B0's tile is built and
+signed off OPEN (R13), its top is not yet signed off. The top's RTL gained registers at both ends
+of the band (R17) that have not been laid out yet, so the top's layout figures are on the R11
+netlist.
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
 | Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | same netlist | bench `workload` (R13 tile sign-off) |
 | Probe round trip without contention | at most 11 cycles | 11 (two registers on every crossbar hop) | same netlist | bench `round_trip` (R13) |
-| Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,270 (4 x 18,055 + 33,050) | same netlist | R11 |
+| Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,018 (4 x 18,051 + 32,814) | same netlist | R17 |
 | SRAMs | 24 | 24 (16 + 8) | 24 | R03 |
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile -14.6 ps (3 endpoints into the result registers); top -158.4 ps routed, before its ECO (flow figure on extracted wires), last signed off in R09 (-333.7 ps) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid`; top -206.1 ps on the global route after repair (flow figure) | R13, R14, R09 |
-| Hold at SS and FF | >= 0 | tile +21.6 ps (SS), +6.1 ps (FF); top +2.9 ps (SS), -17.0 ps (FF) routed, before its ECO (flow figure), R09 -257.8 ps (FF) | tile +6.9 ps; top -29.8 ps (FF, global route, flow figure) | R13, R14, R09 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes; top R09 136.3 ps, 471.4 ps (designed tree not yet signed off on a routed top) | tile passes | R13, R09 |
-| Slew, capacitance | kit limits | tile passes | tile: 9 scan-enable pins over 320 ps | R13 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 1.20% VSS (delay chains of the tree in the east channel); top 0.76% estimated on a placed top, R09 8.71% with the old grid | tile 1.04% VSS | R13, R09 |
-| Power, workload | | tile 16.21 mW | tile 16.42 mW | R13 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +8.5 ps (R15); top -158.4 ps on 814 endpoints, routed without its ECO (R16) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid`; top -206.1 ps on the global route after repair (flow figure) | R15, R16, R13, R14 |
+| Hold at SS and FF | >= 0 | tile +24.1 ps (SS), +6.4 ps (FF) (R15); top +1.6 ps (SS), -16.9 ps (FF, 182 `md_ins` inputs) (R16) | tile +6.9 ps; top -29.8 ps (FF, global route, flow figure) | R15, R16, R13, R14 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (30.2 ps, 51.7 ps); top passes (33.4 ps, 33.2 ps) | tile passes | R15, R16, R13 |
+| Slew, capacitance | kit limits | tile passes; top 855 slew pins and 1 capacitance pin, left for its ECO | tile: 9 scan-enable pins over 320 ps | R15, R16, R13 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 1.0056% VSS (a branch buffer of the tree at the start of a channel row); top 0.756% | tile 1.04% VSS | R15, R16, R13 |
+| Power, workload | | tile 16.23 mW | tile 16.42 mW | R15, R13 |
 | Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R13, R14 |
-| Coverage | 90% lines and branches | passes | passes | R13 |
-| Mutants | 85% of 30, 70% of 20 | passes | passes | R13 |
+| Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R17, R13 |
+| Mutants | 85% of 30, 70% of 20 | passes (29 of 30, 20 of 20) | passes | R17, R13 |
 
-The tile figures are from its sign-off run on the R13 layout, the tile as the committed scripts
-build it, ECO stage included (`signoff run signoff/dedup_tile.toml --record`, run again in R14 on
-the same layout: SIGNOFF OPEN with 26 checks passing, the same figures); the B0 tile's are from
-`signoff run signoff/dedup_tile_b0.toml --record` (R13, SIGNOFF OPEN with 26 checks passing, the
-frozen netlist and equivalence to A0's among them).
+The A0 tile figures are from its sign-off run on the layout of R15's run 2, built by the committed
+scripts in a scratch folder (`signoff run signoff/dedup_tile.toml`): SIGNOFF FAIL with 26 checks
+passing, failing only the VSS drop (7.04 mV against 7.0 mV) and the record check, whose recorded
+figures were R13's and are now updated. The B0 tile's are from `signoff run
+signoff/dedup_tile_b0.toml --record` (R13, SIGNOFF OPEN with 26 checks passing, the frozen netlist
+and equivalence to A0's among them); the R15 scripts do not route B0 yet (one global-route edge
+over by one track).
 
-The top on the R11 netlist (R14, flow figures): repair now keeps its buffers out of the channels
-between the tiles, which took A0 from -278.1 ps (R13) to -110.4 ps at SS on the global route after
-repair (TNS -71,604 to -33,860 ps); B0 reads -206.1 ps (TNS -5,924 ps). A0's detailed route ended
-with 7 violations for the ECO stage and reads -158.4 ps at SS (TNS -39,341 ps) and -17.0 ps of hold
-at FF on its extracted wires, `core_clk` mean 837.8 ps with a spread of 75.0 ps and port registers
-within 24.1 ps, `reg_clk` 814.6 ps; 856 pins are over a slew or capacitance limit. The top's ECO,
-final stage and sign-off had not finished at this record (B0's detailed route was still running),
-so its last sign-off figures are still R09's, on the old netlist and tree. Scan shift passes through all 8 chains of
-both levels (tile R11c final netlist, top R12 scan netlist). CI (`make test` on a clean clone)
-passed in 14 min 21 s (R14, commit a78f861).
+The A0 top (R16): its ECO stage restarted its detailed route from 30,739 violations, as many as a
+full route, and was stopped after 14 iterations, so the route stage's database of R14 was
+finished and signed off in a scratch folder. SIGNOFF FAIL: IR (0.756%), the clock checks and
+the grid's via stacks now pass on a routed top; setup -158.4 ps, hold -16.9 ps at FF, 855 slew
+pins and 7 router violations (one M2 short, which LVS reports) remain. Flat timing over this top
+and the R13 tile fails in every mode and corner (func SS -246.2 ps). The metadata outputs meet
+their budget (+102.1 ps setup, +40.6 ps hold); the inputs miss (-70.6 ps into a slot clock gate,
+-15.5 ps hold). CI (`make test` on a clean clone) passed in 12 min 51 s on the R17 RTL (commit
+3d02375).
 
 ## Status
 
 The RTL changed after freeze in one revision (R11, reason R07): the slice decide stage is split by
 place, every crossbar hop has two registers, the macro clocks run only on access, and the record
 arbiter and the reset gates of synthesis were changed so that every simulation of the netlists
-resets. A design review of the change is in `doc/design_review.rst`.
+resets. A second revision (R17, reason R14) registers the record grant, the record read data and
+the counter read at both ends of the band and keeps each lane's copies of its control registers
+apart in synthesis. Design reviews of both changes are in `doc/design_review.rst`.
 
 Closed: flow timing equals sign-off's on the same layout (R10); the tile's way read data no
 longer detour (R11); the four-state reset check passes on the synthesized netlists; the top's scan
@@ -73,21 +79,24 @@ its buffers out of the channels between the tiles (R14); the kept pins are ident
 (tile on its final layouts, top on its clock-stage databases).
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Tile A0 setup -14.6 ps on 3 endpoints into the result registers, and IR 1.20% at the tree
-  builder's delay chains in the east channel (R13). A skew buffer on the result gate gained 10 ps
-  on those paths but the rebuilt tile signed off worse (-38.7 ps, 4 slew pins) and was dropped (R14).
+- Tile A0: VSS drop 1.0056% at a branch buffer of the tree 0.5 um from the start of an
+  east-channel row, which its first strap pair does not reach (R15). Moving the branch buffers
+  into the channel cleared the estimate but its ECO route failed; a strap pair inside each
+  channel's first rows is the planned fix.
 - Tile B0: setup -70.0 ps (probe input to a way clock gate), 9 scan-enable slew pins on one long
-  net, IR 1.04%.
-- The top on the R11 netlist: A0 routed at -158.4 ps (flow, before its ECO), B0 at -206.1 ps on
-  the global route after repair (R14). The worst paths are probe registers placed over the
-  neighbouring tile, a result hop from one end of the die to the other, and RTL paths that cross
-  the band in one cycle (the record arbiter's credit to lane 1's read enable, 310 um; lane 1's
-  read valid to the metadata record slots). Detailed routing, ECO and sign-off of both tops, the metadata port paths (md_*),
-  flat timing over both levels, the hand-off views and the release have not run on R14.
-- Cells synthesized are 105,270, 1.2% over the plan's 104,000, from the launch registers and the
-  reset gates (plan, Cell budget).
-- The router's reset-register mutant survives (its one-cycle effect is masked by the hop
-  register's reset at every legal reset length); it stays listed.
+  net, IR 1.04% (R13 layout). The R15 scripts stop at its global route (one edge over by one
+  track). The top delivers `probe_soon` 118 ps inside its 400 ps budget (R16), so that budget is
+  to be derived again.
+- Top A0 (R16, R11 netlist): setup -158.4 ps, hold -16.9 ps, 855 slew pins, 7 router violations.
+  The worst paths are probe registers placed over the neighbouring tile, a result hop into a
+  clock gate clocked 186 ps early, and the RTL paths that R17 now registers (not yet laid out).
+  The top's ECO stage costs as much as its detailed route (about three hours at 7 threads); it
+  should run threshold-voltage swaps first, which need no routing.
+- Top B0: detailed route not finished (stopped twice); not signed off.
+- Views of both revisions, the pin comparison on final layouts and release 1.0 have not run.
+- Cells synthesized are 105,018 (4 x 18,051 + 32,814, R17), 1.0% over the plan's 104,000.
+- The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
+  register at every legal reset length, without a proof); it stays listed.
 
 Nothing is signed off.
 
