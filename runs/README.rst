@@ -63,7 +63,7 @@ R15    Tile A0, branch buffers moved (run 3)  routed      -27.1      -373      -
 R15    Tile B0, the same scripts              global rt   -56.6      -256      +4.3    1         n/r    tile die 15,830
 R16    Top A0 sign-off, route-stage database  sign-off    -158.4     -39,450   -16.9   n/r       7      top die 100,505
        without the ECO (stopped)
-R17    Top RTL, registers at both ends of     synthesis   n/r        n/r       n/r     n/r       n/r    top 32,814 cells
+R17    Top RTL, registers at both ends of     clock tree  -55.0      -341      -15.2   n/r       n/r    top die 100,505
        the band
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 

@@ -101,7 +101,26 @@ was listed before: the skid buffer registers the same reset at the same edge, an
 argument without a proof is all we have. The four-state reset check passes on the RTL and on
 the synthesized netlist, and scan insertion gives eight chains with one clock change.
 
+First placement and clock stage
+-------------------------------
+
+At the end of this session the revised top was synthesized, placed and given its clock tree with
+the flow's scripts (4 threads, R13 tile views; flow figures, placement estimates):
+
+=====================================  ===========================  ===========================
+Top A0, SS                             R11 netlist (R14 clock DB)   R17 netlist
+=====================================  ===========================  ===========================
+Clock stage, before repair             -197.0 ps, TNS -28,070 ps    -141.6 ps, TNS -4,666 ps
+Clock stage, after repair              -57.9 ps, TNS -335 ps        -55.0 ps, TNS -341 ps
+``core_clk`` mean, spread              n/r                          798.1 ps, 72.0 ps
+=====================================  ===========================  ===========================
+
+Before repair the failing sum fell to a sixth. After repair the worst paths all start at the
+metadata port (``md_ins_valid`` into the slot clock gates of ``u_md_ins``, -55.0 ps, and
+``md_rec_ready``), the clock gates clocked early again, not the band crossings.
+
 Not run
 -------
 
-Layout and timing of the revised netlist, gate simulation, and the B0 levels on it.
+Global and detailed routing of the revised netlist, its sign-off, gate simulation, and the B0
+levels on it.
