@@ -40,7 +40,9 @@ set_output_delay {*}$outside -min 0 [get_ports in_tready]
 set requests [get_ports {probe_valid probe_fp* probe_lane* probe_seq* ins_valid ins_fp* ins_pba*}]
 set_input_delay {*}$outside -max 300 $requests
 set_input_delay {*}$outside -min 0 $requests
-set_input_delay {*}$outside -max 400 [get_ports probe_soon]
+# probe_soon leaves the OR of the slot registers above the tile; the plan derives its budget
+# from the routed top (Tile port budgets).
+set_input_delay {*}$outside -max 320 [get_ports probe_soon]
 set_input_delay {*}$outside -min 0 [get_ports probe_soon]
 set answers [get_ports {desc_* res_* ins_ready}]
 set_output_delay {*}$outside -max 600 $answers

@@ -1326,9 +1326,12 @@ the mean clock arrival, with a period of 1.0 ns.
      -
      - Driven by top registers placed above the tile
    * - ``probe_soon``, north
-     - 0.40
+     - 0.32
      -
-     - OR of the slot registers above the tile
+     - OR of the slot registers above the tile: flat timing of the routed top
+       (R16) delivered it 184 to 282 ps after the tile's mean clock arrival;
+       0.32 keeps 38 ps for a new top layout and gives the way gates' enables
+       the rest (the budget was 0.40 up to R17)
    * - ``desc_*``, ``res_*``, north
      -
      - 0.60

@@ -16,6 +16,56 @@ define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.92
+
+# CHANNEL ENDS
+# Rows that end at a way macro's pin edge end 2.2 um from it, and the regular strap pair nearest
+# that edge stands over the halo, outside the rows, so the first cells of each row drew their
+# current up to 5.3 um along the M1 and M2 rails to the next pair. A branch buffer of the clock
+# tree at such a row start dropped VSS by 1.0056% against 1.0% (R15). Wherever a row ends more
+# than half a pitch from the nearest pair inside it, one more pair stands 0.1 um inside the row
+# end. It ties the rails of the whole channel together there, and it is no supply pin: the top
+# lands its stacks on the regular pitch only. Rows that end at the core's edge keep the regular
+# grid, since the tile's signal pins stand there.
+set channel_pairs {}
+set core_box [[ord::get_db_block] getCoreArea]
+set block_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_x0 [expr {[$core_box xMin] / double($block_dbu)}]
+set strap_width 0.12
+set pair_step [expr {$strap_width + 0.072}]
+set row_ends {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  dict set row_ends [expr {[$box xMin] / double($block_dbu)}] 1
+  dict set row_ends [expr {-[$box xMax] / double($block_dbu)}] 1
+}
+foreach end [dict keys $row_ends] {
+  # A negative key is a row's east end.
+  set x [expr {abs($end)}]
+  if {abs($x - $core_x0) < 0.01 || abs($x - [$core_box xMax] / double($block_dbu)) < 0.01} {
+    continue
+  }
+  set nearest 1e9
+  for {set k 0} {$k < 40} {incr k} {
+    set first [expr {$core_x0 + 3.92 + 5.4 * $k - $strap_width / 2}]
+    set last [expr {$first + $pair_step + $strap_width}]
+    if {$end >= 0 && $first >= $x} {
+      set nearest [expr {min($nearest, $last - $x)}]
+    } elseif {$end < 0 && $last <= $x} {
+      set nearest [expr {min($nearest, $x - $first)}]
+    }
+  }
+  if {$nearest <= 2.7 + $pair_step + $strap_width} {
+    continue
+  }
+  set first [expr {$end >= 0 ? $x + 0.1 : $x - 0.1 - $pair_step - $strap_width}]
+  lappend channel_pairs [expr {round(($first + $strap_width / 2) * 1000) / 1000.0}]
+}
+foreach centre [lsort -real $channel_pairs] {
+  puts "pdn: channel-end strap pair at x = [format %.3f $centre] um"
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch 5.4 \
+    -offset [expr {$centre - $core_x0}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -36,6 +86,18 @@ pdngen
 # landings at 2.16 + 5.4k um, so that no stack of the top spans two pieces.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The channel-end pairs keep their wires and lose their pin shapes.
+proc channel_strap {x0 x1} {
+  global channel_pairs pair_step strap_width dbu
+  foreach centre $channel_pairs {
+    set first [expr {round(($centre - $strap_width / 2) * $dbu)}]
+    set last [expr {round(($centre + $pair_step + $strap_width / 2) * $dbu)}]
+    if {$x0 >= $first - 1 && $x1 <= $last + 1} {
+      return 1
+    }
+  }
+  return 0
+}
 set piece [expr {round(5.4 * $dbu)}]
 set first_cut [expr {round(4.86 * $dbu)}]
 foreach bterm [concat [[$block findNet VDD] getBTerms] [[$block findNet VSS] getBTerms]] {
@@ -47,6 +109,9 @@ foreach bterm [concat [[$block findNet VDD] getBTerms] [[$block findNet VSS] get
       set y0 [$box yMin]
       set y1 [$box yMax]
       odb::dbBox_destroy $box
+      if {[channel_strap $x0 $x1]} {
+        continue
+      }
       set cut [expr {$first_cut + max(0, ($y0 - $first_cut) / $piece + 1) * $piece}]
       set low $y0
       while {$low < $y1} {

@@ -236,7 +236,7 @@ foreach {group ports} {
 }
 
 # INPUT BUDGETS
-# A tile is signed off with its crossbar inputs arriving at most 300 ps (probe_soon 400 ps)
+# A tile is signed off with its crossbar inputs arriving at most 300 ps (probe_soon 320 ps)
 # after the mean clock arrival at its own registers, and never before it. With ideal clocks that
 # mean is the clock edge. Arrivals are taken at the first cell inside the tile, so the wire from
 # the pin to that cell counts against the budget.
@@ -279,7 +279,7 @@ if {$mode eq "func"} {
     }
 
     foreach {name group budget} {
-      probe_soon probe_soon 400
+      probe_soon probe_soon 320
       probe_* {probe_valid probe_fp* probe_lane* probe_seq*} 300
       ins_* {ins_valid ins_fp* ins_pba*} 300
     } {
