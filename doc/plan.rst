@@ -946,6 +946,14 @@ Tile
 * The rails run at most 2.7 um to a strap. With the straps held ideal the
   estimate below gives 1.4 mV for VDD and 1.6 mV for VSS, so the straps and
   rails together stay within 5 mV of the 7 mV.
+* Rows that end at a way macro's pin edge end 2.2 um from it, and the regular
+  pair nearest that edge stands over the halo, outside the rows (x = 21.1,
+  75.1 and 91.3 um). Those rows ran up to 5.3 um of rail to the next pair, and
+  a branch buffer of the tree at such a row start dropped VSS by 7.04 mV
+  (R15). A further pair stands 0.1 um inside each such row end (x = 22.24,
+  75.70 and 90.85 um for VSS). It ties the rails of the whole channel together
+  and is no supply pin, so the top lands no stack on it. With it the worst VSS
+  drop fell to 3.35 mV, away from the channels (R18).
 * The way macros' grid has no halo. With the halo of 2.16 um the rail along the
   row boundary at y = 60.48 um lost its vias under the macros, and the cells of
   that row were fed along 43 um of rail (the 1.21% of run R07).

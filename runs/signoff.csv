@@ -1,18 +1,18 @@
 name,figure,value
 dedup_tile,bench_blocks_per_kcycle,250
 dedup_tile,bench_probe_round_trip_cycles,11
-dedup_tile,cell_area_um2,3422.73
+dedup_tile,cell_area_um2,3388.03
 dedup_tile,core_area_um2,17119.8
 dedup_tile,die_area_um2,17697.2
 dedup_tile,excepted_endpoints,0
 dedup_tile,exceptions,2
-dedup_tile,hold_slack_ns,0.006354
+dedup_tile,hold_slack_ns,0.00687
 dedup_tile,period_ns,1
-dedup_tile,power_mw,16.2348
-dedup_tile,setup_slack_ns,0.008521
+dedup_tile,power_mw,16.2104
+dedup_tile,setup_slack_ns,0.00558
 dedup_tile,synth_cells,18051
-dedup_tile,timed_endpoints,14656
-dedup_tile,wire_length_um,251104
+dedup_tile,timed_endpoints,14646
+dedup_tile,wire_length_um,234912
 dedup_tile_b0,bench_blocks_per_kcycle,250
 dedup_tile_b0,bench_probe_round_trip_cycles,11
 dedup_tile_b0,cell_area_um2,3426.65

@@ -180,6 +180,61 @@ if {$route_pass == 1} {
   # 6 ps hold margin the tile's loss in flat timing.
   est::set_parasitics_src detailed_routing
   repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence {vt_swap sizeup} -skip_pin_swap
+
+  # LONG NETS ON WEAK DRIVERS
+  # What swaps and sizes leave failing is a gate of the logic driving a net that the router took
+  # round the macros. The tile's last endpoint was a way gate's enable, driven by an AO21x2 in
+  # the east channel through 73 um of pins' spread to the west channel: 67 ps in the gate, 37 ps
+  # in the wire and a 139 ps edge at the enable, -13.1 ps at sign-off (R18). The resizer's own
+  # buffering needs a global route that a routed database does not give it, so on each failing
+  # endpoint's worst path the net with the widest spread of pins (20 um or more) whose driver is
+  # no strong buffer gets a BUFx6f beside its driver. The net is then routed again from the
+  # buffer, and the new timing is judged on the extraction at the end of this stage.
+  set strong {^(BUF|INV)x(6f|8|10|11|12|12f|13|16f|24)_}
+  set long_nets {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max 0 -scene ss] {
+    set widest ""
+    set widest_spread 20.0
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver] || [$pin instance] eq "NULL"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [regexp $strong [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm [get_property [get_pins [get_full_name $pin]] lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+      if {$spread >= $widest_spread} {
+        set widest [list $net $inst]
+        set widest_spread $spread
+      }
+    }
+    if {$widest ne ""} {
+      lassign $widest net inst
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_long_[llength $long_nets]_
+      puts [format "eco: %s (%s, pins over %.1f um) buffered beside its driver for %s at %.1f ps" \
+        [$net getName] [[$inst getMaster] getName] $widest_spread [get_full_name [$end pin]] \
+        [expr {[$end slack] * 1e12}]]
+      lappend long_nets [$net getName]
+    }
+  }
   repair_timing -hold -hold_margin 6
 
   set pins_repaired [net_pins $block]
@@ -303,12 +358,28 @@ proc route_failures {block messages report} {
   return [lsort -unique $names]
 }
 
+#
+# A first pass that changed no net's pins (threshold-voltage swaps only), on a route stage that
+# left no violation, has nothing to route, and the router is not started: on the top a detailed
+# route of a routed database takes most of an hour even where nothing is left to do.
 file delete -force $report_dir/drc.rpt
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $report_dir/drc.rpt -verbose 1} error]
-set messages [utl::teeStringEnd]
-if {!$failed && ![file exists $report_dir/drc.rpt]} {
-  stage_error "the router wrote no report $report_dir/drc.rpt"
+set route_markers -1
+if {[file exists $build_dir/reports/route/drc.rpt]} {
+  set handle [open $build_dir/reports/route/drc.rpt]
+  set route_markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+if {$route_pass == 1 && ![llength $touched] && !$unrouted && $route_markers == 0} {
+  puts "eco: no net changed its pins and the route stage left no violation, detailed routing skipped"
+  set failed 0
+  set messages ""
+} else {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/drc.rpt -verbose 1} error]
+  set messages [utl::teeStringEnd]
+  if {!$failed && ![file exists $report_dir/drc.rpt]} {
+    stage_error "the router wrote no report $report_dir/drc.rpt"
+  }
 }
 set names [route_failures $block $messages $report_dir/drc.rpt]
 if {$failed && ![llength $names]} {
