@@ -16,8 +16,8 @@ fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and 
 ## Targets and results
 
 Figures come from the runs named in `runs/` and are sign-off's unless marked as flow figures. The
-A0 outline is being closed: the tile passes every check but its VSS drop, 0.04 mV over the limit
-(R15), and the routed top was signed off without its ECO stage (R16). B0's tile is built and
+A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS), and the routed top was
+signed off without its ECO stage (R16). B0's tile is built and
 signed off OPEN (R13), its top is not yet signed off. The top's RTL gained registers at both ends
 of the band (R17) that have not been laid out yet, so the top's layout figures are on the R11
 netlist.
@@ -31,23 +31,22 @@ netlist.
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +8.5 ps (R15); top -158.4 ps on 814 endpoints, routed without its ECO (R16) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid`; top -206.1 ps on the global route after repair (flow figure) | R15, R16, R13, R14 |
-| Hold at SS and FF | >= 0 | tile +24.1 ps (SS), +6.4 ps (FF) (R15); top +1.6 ps (SS), -16.9 ps (FF, 182 `md_ins` inputs) (R16) | tile +6.9 ps; top -29.8 ps (FF, global route, flow figure) | R15, R16, R13, R14 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (30.2 ps, 51.7 ps); top passes (33.4 ps, 33.2 ps) | tile passes | R15, R16, R13 |
-| Slew, capacitance | kit limits | tile passes; top 855 slew pins and 1 capacitance pin, left for its ECO | tile: 9 scan-enable pins over 320 ps | R15, R16, R13 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 1.0056% VSS (a branch buffer of the tree at the start of a channel row); top 0.756% | tile 1.04% VSS | R15, R16, R13 |
-| Power, workload | | tile 16.23 mW | tile 16.42 mW | R15, R13 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -158.4 ps on 814 endpoints, routed without its ECO (R16) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid`; top -206.1 ps on the global route after repair (flow figure) | R18, R16, R13, R14 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top +1.6 ps (SS), -16.9 ps (FF, 182 `md_ins` inputs) (R16) | tile +6.9 ps; top -29.8 ps (FF, global route, flow figure) | R18, R16, R13, R14 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top passes (33.4 ps, 33.2 ps) | tile passes | R18, R16, R13 |
+| Slew, capacitance | kit limits | tile passes; top 855 slew pins and 1 capacitance pin, left for its ECO | tile: 9 scan-enable pins over 320 ps | R18, R16, R13 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.756% | tile 1.04% VSS | R18, R16, R13 |
+| Power, workload | | tile 16.21 mW | tile 16.42 mW | R18, R13 |
 | Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R13, R14 |
 | Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R17, R13 |
 | Mutants | 85% of 30, 70% of 20 | passes (29 of 30, 20 of 20) | passes | R17, R13 |
 
-The A0 tile figures are from its sign-off run on the layout of R15's run 2, built by the committed
-scripts in a scratch folder (`signoff run signoff/dedup_tile.toml`): SIGNOFF FAIL with 26 checks
-passing, failing only the VSS drop (7.04 mV against 7.0 mV) and the record check, whose recorded
-figures were R13's and are now updated. The B0 tile's are from `signoff run
-signoff/dedup_tile_b0.toml --record` (R13, SIGNOFF OPEN with 26 checks passing, the frozen netlist
-and equivalence to A0's among them); the R15 scripts do not route B0 yet (one global-route edge
-over by one track).
+The A0 tile figures are from `make views-tile` and `signoff run signoff/dedup_tile.toml --record`
+in the project's build folder (R18 run 2): SIGNOFF PASS with 28 checks passing and none pending.
+The B0 tile's are from `signoff run signoff/dedup_tile_b0.toml --record` (R13, SIGNOFF OPEN with
+26 checks passing, the frozen netlist and equivalence to A0's among them); the current scripts do
+not route B0 yet (R18: one clock gate's enable net crosses the middle macro pair on the global
+route).
 
 The A0 top (R16): its ECO stage restarted its detailed route from 30,739 violations, as many as a
 full route, and was stopped after 14 iterations, so the route stage's database of R14 was
@@ -76,17 +75,16 @@ the global route (R13: mean 787.4 ps, spread 77 ps, where a joint route gave 1,0
 the tile's port registers and slew pass (R13: route-stage clock corrections, ECO sizing on
 extracted slew); an ECO stage runs on the routed database of both levels; the top's repair keeps
 its buffers out of the channels between the tiles (R14); the kept pins are identical in A0 and B0
-(tile on its final layouts, top on its clock-stage databases).
+(tile on its final layouts, top on its clock-stage databases); the tile's IR drop passes with a
+strap pair inside each channel row end, and its ECO stage buffers the widest net of a path that
+swaps and sizes leave failing (R18).
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Tile A0: VSS drop 1.0056% at a branch buffer of the tree 0.5 um from the start of an
-  east-channel row, which its first strap pair does not reach (R15). Moving the branch buffers
-  into the channel cleared the estimate but its ECO route failed; a strap pair inside each
-  channel's first rows is the planned fix.
 - Tile B0: setup -70.0 ps (probe input to a way clock gate), 9 scan-enable slew pins on one long
-  net, IR 1.04% (R13 layout). The R15 scripts stop at its global route (one edge over by one
-  track). The top delivers `probe_soon` 118 ps inside its 400 ps budget (R16), so that budget is
-  to be derived again.
+  net, IR 1.04% (R13 layout). The current scripts stop at its global route's overflow check: a
+  queue gate's enable net, driven by a repair buffer in the east channel, crosses the middle
+  macro pair where no horizontal track exists (R18). `probe_soon`'s budget is now 320 ps (R18),
+  derived from what the routed top delivers.
 - Top A0 (R16, R11 netlist): setup -158.4 ps, hold -16.9 ps, 855 slew pins, 7 router violations.
   The worst paths are probe registers placed over the neighbouring tile, a result hop into a
   clock gate clocked 186 ps early, and the RTL paths that R17 now registers (not yet laid out).
@@ -98,7 +96,7 @@ Open (listed in `signoff/pending` where sign-off judges them):
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
 
-Nothing is signed off.
+The A0 tile is signed off (R18). Nothing else is.
 
 ## Use
 
