@@ -22,6 +22,16 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# MOVES
+# ECO_MOVES=swaps keeps every pin in place: setup is repaired by threshold-voltage swaps alone,
+# and slew, hold and long nets are left as they are, so the stage routes nothing where the route
+# stage left no violation. The top takes this while its full ECO costs a detailed route of hours
+# (R16: 14 iterations in about three hours from 30,739 violations, stopped).
+set moves [expr {[info exists ::env(ECO_MOVES)] ? $::env(ECO_MOVES) : "all"}]
+if {$moves ni {all swaps}} {
+  stage_error "ECO_MOVES is all or swaps, not $moves"
+}
+
 # PINS OF EVERY NET
 # A net is routed again when one of its pins is new, gone or moved, or sits on a cell of another
 # layout. The threshold-voltage flavours of a cell share one layout.
@@ -100,7 +110,7 @@ if {$route_pass == 1} {
   # Only cells that change width move in legalization, and their nets are routed again.
   set buffer_sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 12 13}}
   set_max_transition [expr {0.9 * 320}] [current_design]
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= ($moves eq "all" ? 3 : 0)} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
@@ -161,7 +171,9 @@ if {$route_pass == 1} {
   global_route -start_incremental
   est::set_parasitics_src placement
   unset_case_analysis [get_ports $test_ports]
-  repair_design -slew_margin 10 -cap_margin 10
+  if {$moves eq "all"} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   set_case_analysis 0 [get_ports $test_ports]
   global_route -end_incremental -allow_congestion
 
@@ -179,7 +191,8 @@ if {$route_pass == 1} {
   # -692 ps). The 10 ps setup margin covers the new routes of the nets on resized cells, and the
   # 6 ps hold margin the tile's loss in flat timing.
   est::set_parasitics_src detailed_routing
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence {vt_swap sizeup} -skip_pin_swap
+  repair_timing -setup -setup_margin 10 -repair_tns 100 \
+    -sequence [expr {$moves eq "all" ? {vt_swap sizeup} : {vt_swap}}] -skip_pin_swap
 
   # LONG NETS ON WEAK DRIVERS
   # What swaps and sizes leave failing is a gate of the logic driving a net that the router took
@@ -192,8 +205,8 @@ if {$route_pass == 1} {
   # buffer, and the new timing is judged on the extraction at the end of this stage.
   set strong {^(BUF|INV)x(6f|8|10|11|12|12f|13|16f|24)_}
   set long_nets {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-      -slack_max 0 -scene ss] {
+  foreach end [expr {$moves eq "all" ? [find_timing_paths -path_delay max -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max 0 -scene ss] : {}}] {
     set widest ""
     set widest_spread 20.0
     foreach pin [[$end path] pins] {
@@ -235,7 +248,9 @@ if {$route_pass == 1} {
       lappend long_nets [$net getName]
     }
   }
-  repair_timing -hold -hold_margin 6
+  if {$moves eq "all"} {
+    repair_timing -hold -hold_margin 6
+  }
 
   set pins_repaired [net_pins $block]
   dict for {name wire} $detached {
