@@ -186,14 +186,16 @@ cts-top: place-top
 		-- env DESIGN=dedup_top $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/6_cts.log flow/lib/shift_hold.tcl
 
 # The top's clock chains are set again on the global route's wires before repair, which reroutes
-# only the nets that it changes (flow/dedup_top/balance.tcl, flow/lib/route.tcl).
+# only the nets that it changes (flow/dedup_top/balance.tcl, flow/lib/route.tcl). Its detailed
+# route takes hours at the flow's 4 threads, so the stage runs at 10.
 route-top: cts-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_route.stamp \
 		--inputs $(PHYSICAL_TOP)/6_cts.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
 			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl flow/dedup_top/balance.tcl \
 			flow/dedup_top/clock_chains.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl \
 		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
-		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_REROUTE=full DROUTE_END_ITER=30 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
+		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_REROUTE=full DROUTE_END_ITER=30 FLOW_THREADS=10 \
+			$(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
 
 # The tiles' cells come from the tile's own GDS, and the record macros have no layout.
 final-top: eco-top final-tile

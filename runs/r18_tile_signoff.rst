@@ -4,9 +4,11 @@ R18: tile A0 signed off (channel-end straps, probe_soon budget, long-net ECO)
 R15's tile signed off OPEN on one item, the VSS drop of 1.0056% against 1.0% at a branch
 buffer of the clock tree at the start of an east-channel row. This record gives the grid change
 that removed it, the port budget and ECO rule that closed the last setup path, and the two B0
-runs with the same scripts. Every run is the flow's own (``make views-tile``, 4 threads, and for
-B0 ``make OUTLINE=B0 final-tile`` at 3 threads) in the project's build folder, from the scan
-netlist of R13, which is unchanged.
+runs with the same scripts. Every run is the flow's own (``make views-tile``, and for B0
+``make OUTLINE=B0 final-tile``) in the project's build folder, from the scan netlist of R13,
+which is unchanged. Every flow stage runs at 4 threads: ``flow/lib/setup.tcl`` sets the count,
+whatever ``-threads`` the command line gives (the 3 threads asked for B0 and the 7 that R14 and
+R16 give for the top's route stages had no effect on them).
 
 Cause of the drop
 -----------------

@@ -1,5 +1,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 4
+# Every stage runs at a fixed thread count, since the router's result depends on it: 4, or
+# FLOW_THREADS where a stage's make target sets it (the top's route stage).
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set stage_start [clock seconds]
 
 # The kit's Liberty files warn on every output-pin timing group.
