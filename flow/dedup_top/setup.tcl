@@ -40,8 +40,12 @@ set test_ports {scan_en test_mode}
 # MARGINS
 # Hold is repaired to 6 ps at the top, the step from global route to extracted wires.
 set hold_margin 6
-set setup_margin 0
-set slew_margin 0
+# Setup and slew are repaired at global route with margins for the step to extracted wires: the
+# R14 route read -110.4 ps at SS after repair on the global route and -158.4 ps extracted, and the
+# global route's estimate passed all but 345 slew pins where the extracted layout failed 855, which
+# the ECO stage then had to buffer and route again (R16).
+set setup_margin 30
+set slew_margin 20
 # Repair at global route is followed by a full route, clock nets first, as in the tile: an
 # incremental route of the repaired nets detoured them through the band (R13, route stage).
 set repair_reroute full
