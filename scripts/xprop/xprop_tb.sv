@@ -92,21 +92,20 @@ module xprop_tb;
   // CONTROL OUTPUTS
   // Ready and valid outputs are gated by the reset register behind their
   // port. The tiles' status and event outputs are plain flops that reset one
-  // edge after that register, so they are checked from one edge later.
-  localparam int CORE_SIGNALS = 14 + 4 * 12;
+  // edge after that register, so they are checked from one edge later. The
+  // scan outputs are no control outputs: in a scan-inserted netlist each is
+  // the last register of a chain, most of which have no reset, and the
+  // functional mode never reads them (the scan shift check covers them).
+  localparam int CORE_SIGNALS = 6 + 4 * 4;
   localparam int STATUS_SIGNALS = 4 * 4;
   localparam int REG_SIGNALS = 5;
 
   wire [CORE_SIGNALS-1:0] core_signals = {
-    lane_tready, md_rec_valid, md_ins_ready, scan_out,
+    lane_tready, md_rec_valid, md_ins_ready,
     dut.u_tile0.in_tready, dut.u_tile0.desc_valid, dut.u_tile0.res_valid, dut.u_tile0.ins_ready,
-    dut.u_tile0.scan_out,
     dut.u_tile1.in_tready, dut.u_tile1.desc_valid, dut.u_tile1.res_valid, dut.u_tile1.ins_ready,
-    dut.u_tile1.scan_out,
     dut.u_tile2.in_tready, dut.u_tile2.desc_valid, dut.u_tile2.res_valid, dut.u_tile2.ins_ready,
-    dut.u_tile2.scan_out,
-    dut.u_tile3.in_tready, dut.u_tile3.desc_valid, dut.u_tile3.res_valid, dut.u_tile3.ins_ready,
-    dut.u_tile3.scan_out
+    dut.u_tile3.in_tready, dut.u_tile3.desc_valid, dut.u_tile3.res_valid, dut.u_tile3.ins_ready
   };
 
   wire [STATUS_SIGNALS-1:0] status_signals = {
@@ -135,13 +134,9 @@ module xprop_tb;
       core_names[--index] = $sformatf("s%0d_axis_tready", lane);
     core_names[--index] = "md_rec_valid";
     core_names[--index] = "md_ins_ready";
-    for (int bit_index = 7; bit_index >= 0; bit_index--)
-      core_names[--index] = $sformatf("scan_out[%0d]", bit_index);
     for (int tile = 0; tile < 4; tile++) begin
       foreach (tile_outputs[output_index])
         core_names[--index] = $sformatf("u_tile%0d.%0s", tile, tile_outputs[output_index]);
-      for (int bit_index = 7; bit_index >= 0; bit_index--)
-        core_names[--index] = $sformatf("u_tile%0d.scan_out[%0d]", tile, bit_index);
     end
     index = STATUS_SIGNALS;
     for (int tile = 0; tile < 4; tile++)
