@@ -68,7 +68,9 @@ the counter read at both ends of the band and keeps each lane's copies of its co
 apart in synthesis. Design reviews of both changes are in `doc/design_review.rst`.
 
 Closed: flow timing equals sign-off's on the same layout (R10); the tile's way read data no
-longer detour (R11); the four-state reset check passes on the synthesized netlists; the top's scan
+longer detour (R11); the four-state reset check passes on the synthesized netlists and on the A0
+tile's final netlist (R18; scan outputs are left to the scan shift check, which passes through
+that netlist's eight chains); the top's scan
 chains change clock once and never cross more than one column; the top's clock tree is a designed
 H-tree, and its clock nets are routed before the signal nets, which keeps the tree's figures on
 the global route (R13: mean 787.4 ps, spread 77 ps, where a joint route gave 1,006 ps and 286 ps);
