@@ -11,11 +11,12 @@ eco-tile: route-tile
 		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/lib/eco.tcl
 
 # The top's full ECO costs a detailed route of hours, so it repairs setup by threshold-voltage
-# swaps alone, which move no pin (ECO_MOVES, flow/lib/eco.tcl).
+# swaps alone, which move no pin (ECO_MOVES, flow/lib/eco.tcl), and its router runs at 10
+# threads, as in the route stage.
 eco-top: route-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_eco.stamp \
 		--inputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef $(PHYSICAL_TILE)/views \
 			constraints/dedup_top.func.sdc $(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_top/setup.tcl \
 			flow/lib/eco.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl \
 		--outputs $(PHYSICAL_TOP)/7_eco.odb $(PHYSICAL_TOP)/7_eco.spef \
-		-- env DESIGN=dedup_top ECO_MOVES=swaps $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_eco.log flow/lib/eco.tcl
+		-- env DESIGN=dedup_top ECO_MOVES=swaps FLOW_THREADS=10 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_eco.log flow/lib/eco.tcl
