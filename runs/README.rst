@@ -69,6 +69,9 @@ R18    Tile A0, channel-end straps (run 1)    sign-off    -13.1      -13       +
 R18    Tile A0, long-net ECO buffer (run 2,   sign-off    +5.6       0         +6.9    0         0      tile die 17,697
        SIGNOFF PASS)
 R18    Tile B0, the same scripts (two runs)   global rt   -57.9      -1,046    +5.3    60        n/r    tile die 15,830
+R20    Top, gates copied to their leaves      clock tree  -22.4      -930      -14.9   n/r       n/r    top die 100,505
+       (trial)
+R20    The same, global route after repair    global rt   -171.9     -2,406    -7.3    0         n/r    top die 100,505
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO
@@ -80,5 +83,5 @@ with macros (tile) or with the tiles as black boxes (top).
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
 ``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
 ``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``, R10 in
-``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``), R15 in ``r15_tile_delay_buffers.rst``, R16 in ``r16_top_signoff_route.rst``, R17 in ``r17_band_registers.rst``, R18 in ``r18_tile_signoff.rst``. R03's top slack leaves out paths through
+``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``), R15 in ``r15_tile_delay_buffers.rst``, R16 in ``r16_top_signoff_route.rst``, R17 in ``r17_band_registers.rst``, R18 in ``r18_tile_signoff.rst``, R19 in ``r19_top_route.rst``, R20 in ``r20_gate_clones_trial.rst``. R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed and routed levels are in ``pictures/``.

@@ -67,6 +67,13 @@ foreach port {core_clk reg_clk} {
   dict set port_nets $port $buffered
 }
 
+# A trial copies every clock gate down to its leaves first (GATE_CLONES=1, run R20); the flow
+# does not.
+set cloned_gates {}
+if {[info exists ::env(GATE_CLONES)] && $::env(GATE_CLONES)} {
+  source flow/dedup_top/gate_clones.tcl
+}
+
 # SINKS
 # Every clock pin on core_clk is taken off the port net and sorted by column: clock gates, and
 # everything else (registers and macro clock pins).
@@ -181,7 +188,7 @@ puts "register clock: [llength $reg_gates] clock gates and [llength $reg_registe
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && $net ni $cloned_gates} {
       lappend tree_nets $net
     }
   }
