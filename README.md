@@ -17,10 +17,10 @@ fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and 
 
 Figures come from the runs named in `runs/` and are sign-off's unless marked as flow figures. The
 A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS), and the routed top was
-signed off without its ECO stage (R16). B0's tile is built and
-signed off OPEN (R13), its top is not yet signed off. The top's RTL gained registers at both ends
-of the band (R17) that have not been laid out yet, so the top's layout figures are on the R11
-netlist.
+signed off without its ECO stage (R16). B0's tile is built and signed off OPEN (R13), its top is
+not yet signed off. The top's RTL gained registers at both ends of the band (R17); that netlist
+has been placed, clocked and globally routed (R19: -117.4 ps after repair, flow figure), but its
+detailed route was stopped unfinished, so the top's sign-off figures are on the R11 netlist.
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -89,11 +89,16 @@ Open (listed in `signoff/pending` where sign-off judges them):
   derived from what the routed top delivers.
 - Top A0 (R16, R11 netlist): setup -158.4 ps, hold -16.9 ps, 855 slew pins, 7 router violations.
   The worst paths are probe registers placed over the neighbouring tile, a result hop into a
-  clock gate clocked 186 ps early, and the RTL paths that R17 now registers (not yet laid out).
-  The top's ECO stage costs as much as its detailed route (about three hours at 7 threads); it
-  should run threshold-voltage swaps first, which need no routing.
+  clock gate clocked 186 ps early, and the RTL paths that R17 now registers. The R17 netlist
+  (R19) reads -117.4 ps, TNS -3,181 ps after repair on the global route (R14: -110.4 ps, TNS
+  -33,860 ps); its detailed route reached 146 violations after 20 iterations and was stopped,
+  and is to be resumed from its global route. The metadata port's inputs into early-clocked slot
+  gates remain the worst class at the clock stage; copying the gates to their leaves (R20 trial)
+  helped the clock stage but not the global route. The top's ECO stage now repairs setup by
+  threshold-voltage swaps alone, which move no pin.
 - Top B0: detailed route not finished (stopped twice); not signed off.
-- Views of both revisions, the pin comparison on final layouts and release 1.0 have not run.
+- Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
+  run; the tile's kept pins are identical on R18's A0 and R13's B0 final layouts.
 - Cells synthesized are 105,018 (4 x 18,051 + 32,814, R17), 1.0% over the plan's 104,000.
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
