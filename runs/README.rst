@@ -69,6 +69,8 @@ R18    Tile A0, channel-end straps (run 1)    sign-off    -13.1      -13       +
 R18    Tile A0, long-net ECO buffer (run 2,   sign-off    +5.6       0         +6.9    0         0      tile die 17,697
        SIGNOFF PASS)
 R18    Tile B0, the same scripts (two runs)   global rt   -57.9      -1,046    +5.3    60        n/r    tile die 15,830
+R18    Tile B0, routed despite the overflow   routed      -92.6      -1,056    +2.8    60        0      tile die 15,830
+       (trial)
 R19    Top A0, R17 netlist, clock stage       clock tree  -55.3      -258      -19.6   n/r       n/r    top die 100,505
 R19    The same, global route after repair    global rt   -117.4     -3,181    -12.3   0         n/r    top die 100,505
        with margins (detailed route stopped)

@@ -102,3 +102,11 @@ route; it left the same 60 edges and is not in the flow (an offline trial had cl
 that session held no other net's usage). B0's setup after repair on the global route was
 -57.9 ps at ``u_way3.u_clock_gate.u_icg/ENA``, and its tree spread 102.6 ps (A0: 43.7 ps).
 B0's layout is still R13's; its fix is open (the pending rows name it).
+
+A third B0 run (trial, in a scratch worktree, 5 threads) let the detailed route start despite
+the 60 edges. The router left no violation, so the one net found its way round the macros in
+detail, but on the extracted wires that gate's enable read -92.6 ps at SS
+(``u_insert.distance0[4]_reg`` to ``u_queue.gen_entry[1].u_gate.u_icg``), followed by the
+queue's head pointer into way 2's and way 3's write pins (-81.1 and -75.6 ps); hold was +2.8 ps
+at FF and the tree's spread 104.6 ps. The flow keeps its overflow check: the net that overflows
+is also B0's worst path, and its driver's place, not the router, is the cause.
