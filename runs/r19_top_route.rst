@@ -49,17 +49,17 @@ Detailed route
 --------------
 
 The detailed route started again from the stage's global route at 10 threads and was stopped
-at the session's close after 20 iterations, with 146 violations; it is to be started again from
+at the session's close after 22 iterations, with 95 violations; it is to be started again from
 the same checkpoint (``7_1_grt.odb``, kept in the build folder). Violations after each iteration:
 
 .. code-block:: text
 
    34,862  11,088  10,314  2,438  1,172  910  718  532  446  373  264  236  174  135  84  79  79
-   809  154  146
+   809  154  146  105  95
 
 The first iteration took 8 minutes (17 min 56 s at 4 threads) and the later ones about 2 to 5,
 but after the jump to 809 each took about 20 minutes, most of it with one thread busy on the
-last regions. R13's route of the old netlist needed 21 iterations to reach 63. Ten of the 30
+last regions. R13's route of the old netlist needed 21 iterations to reach 63. Eight of the 30
 allowed iterations (``DROUTE_END_ITER``) were left. No extracted figure, ECO or sign-off of this
 layout exists yet, so the top's sign-off figures remain R16's (R11 netlist, R14 route-stage
 database).

@@ -91,7 +91,7 @@ Open (listed in `signoff/pending` where sign-off judges them):
   The worst paths are probe registers placed over the neighbouring tile, a result hop into a
   clock gate clocked 186 ps early, and the RTL paths that R17 now registers. The R17 netlist
   (R19) reads -117.4 ps, TNS -3,181 ps after repair on the global route (R14: -110.4 ps, TNS
-  -33,860 ps); its detailed route reached 146 violations after 20 iterations and was stopped,
+  -33,860 ps); its detailed route reached 95 violations after 22 iterations and was stopped,
   and is to be resumed from its global route. The metadata port's inputs into early-clocked slot
   gates remain the worst class at the clock stage; copying the gates to their leaves (R20 trial)
   helped the clock stage but not the global route. The top's ECO stage now repairs setup by
