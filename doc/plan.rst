@@ -581,6 +581,15 @@ chain from its first buffer, to the nearest free spot clear of the macros where 
 buffer stands within one strap pitch (5.4 um) across the straps or 2.7 um along them. The chain
 wires stay short, and the tree's spread at the clock stage grows from 49.6 to about 57 ps.
 
+A gate copied into both channels but not above the macros has an enable net with sinks on either
+side of the middle macro pair, which no horizontal layer below M5 crosses. Repair's buffering
+does not see the macros, and in B0 it fed both channels' copies of a queue entry's gate from one
+buffer in the east channel, so that the global route crossed the middle pair on 58 edges of no
+capacity (run R18). The clock stage therefore feeds each channel's copies of such a gate from a
+held buffer of their own at the channel's mouth below the macros (six enables in B0, none in A0,
+where every gate with copies in both channels has one above the macros, whose enable crosses
+there).
+
 On the global route's wires the route stage makes two corrections before repair. A clock gate
 whose port registers stand more than 35 ps late is fed one level higher in the tree, and a way
 macro whose write paths or clock-gate enable miss while its read paths have slack is clocked

@@ -98,6 +98,70 @@ foreach gate $gates {
   }
 }
 
+# ENABLES ACROSS THE MIDDLE MACROS
+# A gate with copies in both channels and none above the macros gets one buffer at each
+# channel's mouth on its enable. Repair's buffering does not see the macros, and in B0 it fed both
+# copies of a queue entry's gate from the east channel, across the middle pair (R18: 58 global
+# route edges without a track). The buffers are held, so that setup repair keeps them.
+set mouth_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set channel_x [dict create \
+  west [expr {([[lindex $macro_boxes 0] xMax] + [[lindex $macro_boxes 1] xMin]) / 2}] \
+  east [expr {([[lindex $macro_boxes 2] xMax] + [[lindex $macro_boxes 3] xMin]) / 2}]]
+set enables [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm ENA] getNet]
+    if {$net ne "NULL"} {
+      dict set enables [$net getName] $net
+    }
+  }
+}
+set mouths 0
+dict for {name net} $enables {
+  set sides [dict create]
+  set elsewhere 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set region [tile_region [$iterm getInst]]
+    if {$region in {west east}} {
+      dict lappend sides $region $iterm
+    } elseif {$region eq "north"} {
+      set elsewhere 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$elsewhere || [dict size $sides] < 2 || $driver eq "NULL"} {
+    continue
+  }
+  set driver_box [[$driver getInst] getBBox]
+  if {[$driver_box yMin] > $band_high} {
+    set mouth_y [expr {$band_high + round(2.0 * $dbu)}]
+  } else {
+    set mouth_y [expr {$band_low - round(2.0 * $dbu) - [$mouth_master getHeight]}]
+  }
+  dict for {side sinks} $sides {
+    set buffer [odb::dbInst_create $block $mouth_master enable_mouth_${side}_$mouths]
+    [$buffer findITerm A] connect $net
+    set branch [odb::dbNet_create $block enable_mouth_${side}_$mouths]
+    [$buffer findITerm Y] connect $branch
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $branch
+    }
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    $buffer setLocation [expr {[dict get $channel_x $side] - [$mouth_master getWidth] / 2}] $mouth_y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+  }
+  puts "enable $name: [dict size $sides] channels fed from their mouths"
+  incr mouths
+}
+puts "enable nets fed at the channel mouths: $mouths"
+
 # UNGATED REGISTERS
 # Registers that no gate drives are split the same way, behind one buffer for each region at the
 # centre of its registers, so that the tree builder clusters them region by region. On one tree

@@ -141,14 +141,31 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
   exit
 }
 
-# Detailed routing starts only from a global route without overflow. The router writes its
-# report only where it finds congestion.
+# Detailed routing starts only from a global route whose overflow the router can absorb: at most
+# five edges, each one track short and with tracks of its own. An edge without tracks lies over a
+# macro, and the router detours such a net round it, far from what repair timed (R18 B0: -92.6 ps
+# on one clock gate's enable). The router writes its report only where it finds congestion.
 if {[file exists $build_dir/reports/route/congestion.rpt]} {
   set handle [open $build_dir/reports/route/congestion.rpt]
-  set overflow [regexp -all -line {^violation type:} [read $handle]]
+  set text [read $handle]
   close $handle
-  if {$overflow > 0} {
-    stage_error "global routing left $overflow congested edges, see $build_dir/reports/route/congestion.rpt"
+  set edges [regexp -all -inline -line {capacity:(\d+) usage:(\d+) overflow:(\d+)} $text]
+  if {[llength $edges] / 4 != [regexp -all -line {^violation type:} $text]} {
+    stage_error "unparsed entries in $build_dir/reports/route/congestion.rpt"
+  }
+  set count 0
+  set blocking 0
+  foreach {all capacity usage overflow} $edges {
+    incr count
+    if {$capacity == 0 || $overflow > 1} {
+      incr blocking
+    }
+  }
+  if {$count > 5 || $blocking > 0} {
+    stage_error "global routing left $count congested edges, $blocking of them without tracks or short by more than one, see $build_dir/reports/route/congestion.rpt"
+  }
+  if {$count > 0} {
+    puts "detailed routing starts with $count edges one track short, see $build_dir/reports/route/congestion.rpt"
   }
 }
 
