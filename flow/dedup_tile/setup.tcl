@@ -40,10 +40,10 @@ set hold_margin 10
 # Setup and slew are repaired at global route with margins for the step to extracted wires, which
 # took 29 ps of setup (-16.1 to -45.1 ps at SS) and put a scan-enable net of B0 at 395.6 ps of
 # slew against 320 ps, where the global route read it as passing (R13).
-# B0 keeps neither margin: its worst path, probe_soon into the way gates' enable, stays near
-# -78 ps whatever the margin, and at 56% the extra repair left two edges of the north rows
-# overflowing by one track (R15).
-set setup_margin [expr {$outline eq "B0" ? 0 : 30}]
-set slew_margin [expr {$outline eq "B0" ? 0 : 20}]
+# B0 took neither margin while a north row one track short stopped its route (R15); the route
+# stage now admits that, and B0 lost 58 ps from global route to extracted wires without them
+# (-42.1 to -100.3 ps, R21).
+set setup_margin 30
+set slew_margin 20
 # Each repair at global route is followed by a full route (see the route stage).
 set repair_reroute full

@@ -107,6 +107,8 @@ if {$route_pass == 1} {
   # builds, so its slew can stay over the limit (R11f: three pins at 327 to 329 ps against 320, on
   # two buffer nets from the east channel to the west one). Here, on the extracted wires, every
   # buffer or inverter that drives a pin within 10% of the limit is sized up, one size a round.
+  # Clock buffers are left to the clock checks: a new layout would send their nets back to the
+  # router (B0, R21: a delay buffer of the tree).
   # Only cells that change width move in legalization, and their nets are routed again.
   set buffer_sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 12 13}}
   set_max_transition [expr {0.9 * 320}] [current_design]
@@ -124,7 +126,7 @@ if {$route_pass == 1} {
     set resized 0
     foreach name [dict keys $drivers] {
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"
           || ![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size vt]} {
         continue
       }
