@@ -144,7 +144,7 @@ dict for {name net} $enables {
   dict for {side sinks} $sides {
     set buffer [odb::dbInst_create $block $mouth_master enable_mouth_${side}_$mouths]
     [$buffer findITerm A] connect $net
-    set branch [odb::dbNet_create $block enable_mouth_${side}_$mouths]
+    set branch [odb::dbNet_create $block enable_branch_${side}_$mouths]
     [$buffer findITerm Y] connect $branch
     foreach sink $sinks {
       $sink disconnect
