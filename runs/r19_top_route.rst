@@ -63,3 +63,9 @@ last regions. R13's route of the old netlist needed 21 iterations to reach 63. E
 allowed iterations (``DROUTE_END_ITER``) were left. No extracted figure, ECO or sign-off of this
 layout exists yet, so the top's sign-off figures remain R16's (R11 netlist, R14 route-stage
 database).
+
+The detailed route was started once more from the same checkpoint at 10 threads, with the same
+scripts, and followed the same counts; its last iterations went on to 30, 27, 27, 15 and 15
+violations. It was stopped by mistake after the thirtieth iteration and before it wrote its
+database, so no routed R17 top exists, and the top's next route will be a new one on R18's tile
+views (R22).

@@ -17,10 +17,12 @@ fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and 
 
 Figures come from the runs named in `runs/` and are sign-off's unless marked as flow figures. The
 A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS), and the routed top was
-signed off without its ECO stage (R16). B0's tile is built and signed off OPEN (R13), its top is
-not yet signed off. The top's RTL gained registers at both ends of the band (R17); that netlist
-has been placed, clocked and globally routed (R19: -117.4 ps after repair, flow figure), but its
-detailed route was stopped unfinished, so the top's sign-off figures are on the R11 netlist.
+signed off without its ECO stage (R16). B0's tile routes again with the current scripts and was
+signed off on its route-stage database (R21, SIGNOFF FAIL on setup, hold and slew; its ECO stage
+did not finish); its top is not yet built. The top's RTL gained registers at both ends of the
+band (R17); that netlist has been placed, clocked and globally routed (R19: -117.4 ps after
+repair; R22 on the signed-off tile's views: -96.6 ps, flow figures), but not routed in detail to
+the end, so the top's sign-off figures are on the R11 netlist.
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -31,22 +33,23 @@ detailed route was stopped unfinished, so the top's sign-off figures are on the 
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -158.4 ps on 814 endpoints, routed without its ECO (R16) | tile -70.0 ps (10 endpoints, probe input to a way clock gate) and -9.1 ps at `res_valid`; top -206.1 ps on the global route after repair (flow figure) | R18, R16, R13, R14 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top +1.6 ps (SS), -16.9 ps (FF, 182 `md_ins` inputs) (R16) | tile +6.9 ps; top -29.8 ps (FF, global route, flow figure) | R18, R16, R13, R14 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -158.4 ps on 814 endpoints, routed without its ECO (R16) | tile -86.4 ps (94 endpoints, queue head into the write data of ways 2 and 3) and -26.1 ps at `res_pba[27]`, route-stage database (R21); top -206.1 ps on the global route after repair (flow figure, R14) | R18, R16, R21, R14 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top +1.6 ps (SS), -16.9 ps (FF, 182 `md_ins` inputs) (R16) | tile -17.3 ps (FF, 135 endpoints, route-stage database, R21); top -29.8 ps (FF, global route, flow figure, R14) | R18, R16, R21, R14 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top passes (33.4 ps, 33.2 ps) | tile passes | R18, R16, R13 |
-| Slew, capacitance | kit limits | tile passes; top 855 slew pins and 1 capacitance pin, left for its ECO | tile: 9 scan-enable pins over 320 ps | R18, R16, R13 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.756% | tile 1.04% VSS | R18, R16, R13 |
-| Power, workload | | tile 16.21 mW | tile 16.42 mW | R18, R13 |
-| Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R13, R14 |
+| Slew, capacitance | kit limits | tile passes; top 855 slew pins and 1 capacitance pin, left for its ECO | tile: 12 scan-enable pins over 320 ps (R21) | R18, R16, R21 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.756% | tile 0.68% VDD, 0.50% VSS (R21) | R18, R16, R21 |
+| Power, workload | | tile 16.21 mW | tile 16.60 mW (R21) | R18, R21 |
+| Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged, R18 A0 against R21 B0 (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R21, R14 |
 | Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R17, R13 |
 | Mutants | 85% of 30, 70% of 20 | passes (29 of 30, 20 of 20) | passes | R17, R13 |
 
 The A0 tile figures are from `make views-tile` and `signoff run signoff/dedup_tile.toml --record`
 in the project's build folder (R18 run 2): SIGNOFF PASS with 28 checks passing and none pending.
-The B0 tile's are from `signoff run signoff/dedup_tile_b0.toml --record` (R13, SIGNOFF OPEN with
-26 checks passing, the frozen netlist and equivalence to A0's among them); the current scripts do
-not route B0 yet (R18: one clock gate's enable net crosses the middle macro pair on the global
-route).
+The B0 tile's are from `signoff run signoff/dedup_tile_b0.toml` on the route-stage database of
+R21, finished in a scratch build folder in place of the unfinished ECO stage's output: SIGNOFF
+FAIL with 25 checks passing (routing, LVS, DRC, IR, the frozen netlist and equivalence to A0's
+among them), slack and electrical open, and `record` failing against R13's recorded figures,
+since this run was not recorded.
 
 The A0 top (R16): its ECO stage restarted its detailed route from 30,739 violations, as many as a
 full route, and was stopped after 14 iterations, so the route stage's database of R14 was
@@ -82,23 +85,26 @@ strap pair inside each channel row end, and its ECO stage buffers the widest net
 swaps and sizes leave failing (R18).
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Tile B0: setup -70.0 ps (probe input to a way clock gate), 9 scan-enable slew pins on one long
-  net, IR 1.04% (R13 layout). The current scripts stop at its global route's overflow check: a
-  queue gate's enable net, driven by a repair buffer in the east channel, crosses the middle
-  macro pair where no horizontal track exists (R18). `probe_soon`'s budget is now 320 ps (R18),
-  derived from what the routed top delivers.
+- Tile B0 (R21, route-stage database): setup -86.4 ps (queue head into ways 2 and 3), hold
+  -17.3 ps at FF, 12 scan-enable slew pins. The enables of gates copied into both channels now
+  leave at the channel mouths, which cleared the crossing that stopped its route (R18). Its ECO
+  stage, which repairs hold and slew, was still in its second route pass (8 violations) after two
+  hours and was stopped.
 - Top A0 (R16, R11 netlist): setup -158.4 ps, hold -16.9 ps, 855 slew pins, 7 router violations.
   The worst paths are probe registers placed over the neighbouring tile, a result hop into a
   clock gate clocked 186 ps early, and the RTL paths that R17 now registers. The R17 netlist
   (R19) reads -117.4 ps, TNS -3,181 ps after repair on the global route (R14: -110.4 ps, TNS
-  -33,860 ps); its detailed route reached 95 violations after 22 iterations and was stopped,
-  and is to be resumed from its global route. The metadata port's inputs into early-clocked slot
+  -33,860 ps), and -96.6 ps on the signed-off tile's views (R22); a second repair pass made it
+  worse. The worst classes there are result hops into lane registers clocked up to 124 ps
+  early, probe hops from the slices' slot state, and the metadata inputs into slot gates. R19's
+  detailed route, restarted once more from its global route, ran its 30 iterations down to 15
+  violations but was stopped before it wrote its database, so nothing of it was kept. The metadata port's inputs into early-clocked slot
   gates remain the worst class at the clock stage; copying the gates to their leaves (R20 trial)
   helped the clock stage but not the global route. The top's ECO stage now repairs setup by
   threshold-voltage swaps alone, which move no pin.
 - Top B0: detailed route not finished (stopped twice); not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
-  run; the tile's kept pins are identical on R18's A0 and R13's B0 final layouts.
+  run; the tile's kept pins are identical on R18's A0 and R21's B0 layouts.
 - Cells synthesized are 105,018 (4 x 18,051 + 32,814, R17), 1.0% over the plan's 104,000.
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
