@@ -1392,8 +1392,8 @@ Threshold voltage       SLVT at most 25% of cells, synthesis maps to LVT and RVT
 Throughput              250 blocks per 1,000 cycles, every lane at full rate
 Probe round trip        11 without contention, which is the limit
 Static IR drop          2.0% at the top, 1.0% in each tile
-Repair margins          at global route in the tile A0: setup 30 ps, slew 20%; hold 10 ps in
-                        the tile and 6 ps at the top; B0 and the top keep no setup or slew margin
+Repair margins          at global route at both levels and in both outlines: setup 30 ps, slew
+                        20%; hold 10 ps in the tile and 6 ps at the top
 Channels                10.584 um, 12 um at most
 ======================  ==============================================================
 
