@@ -69,7 +69,7 @@ pdn-tile: floorplan-tile
 place-tile: pdn-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/5_place.stamp \
 		--inputs $(PHYSICAL_TILE)/4_pdn.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
-			flow/dedup_tile/setup.tcl flow/dedup_tile/place.tcl flow/dedup_tile/channels.tcl \
+			flow/dedup_tile/setup.tcl flow/dedup_tile/place.tcl flow/dedup_tile/channels.tcl flow/dedup_tile/detours.tcl \
 		--outputs $(PHYSICAL_TILE)/5_place.odb \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/5_place.log flow/dedup_tile/place.tcl
 	python3 flow/stage.py $(PHYSICAL_TILE)/5_place_image.stamp \
@@ -102,7 +102,7 @@ cts-tile: place-tile
 route-tile: cts-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_route.stamp \
 		--inputs $(PHYSICAL_TILE)/6_cts.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
-			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/route.tcl flow/dedup_tile/balance.tcl \
+			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/route.tcl flow/lib/overflow.tcl flow/dedup_tile/balance.tcl \
 			flow/lib/keepout.tcl \
 		--outputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef \
 		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/lib/route.tcl
@@ -187,14 +187,18 @@ cts-top: place-top
 
 # The top's clock chains are set again on the global route's wires before repair, which reroutes
 # only the nets that it changes (flow/dedup_top/balance.tcl, flow/lib/route.tcl). Its detailed
-# route takes hours at the flow's 4 threads, so the stage runs at 10.
+# route takes hours at the flow's 4 threads, so the stage runs at 10. The router ends after 17
+# iterations (the 0th to the 16th): R19's route was down to 79 violations by then, in about an
+# hour, and its next iteration jumped to 809 and began a run of iterations of about 20 minutes
+# each, which took four more hours to reach 15. What the route stage leaves goes to the ECO stage's route passes,
+# which reroute only the nets round each violation.
 route-top: cts-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_route.stamp \
 		--inputs $(PHYSICAL_TOP)/6_cts.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
-			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl flow/dedup_top/balance.tcl \
+			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl flow/lib/overflow.tcl flow/dedup_top/balance.tcl \
 			flow/dedup_top/clock_chains.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl \
 		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
-		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_REROUTE=full DROUTE_END_ITER=30 FLOW_THREADS=10 \
+		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_REROUTE=full DROUTE_END_ITER=17 FLOW_THREADS=10 \
 			$(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl
 
 # The tiles' cells come from the tile's own GDS, and the record macros have no layout.

@@ -43,12 +43,19 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
 read_checked_sdc $func_sdc
+if {$relocate_detours} {
+  source flow/dedup_tile/detours.tcl
+  relocate_detoured_buffers $block
+}
 detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
 unset_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100
+if {$relocate_detours} {
+  relocate_detoured_buffers $block
+}
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -47,3 +47,11 @@ set setup_margin 30
 set slew_margin 20
 # Each repair at global route is followed by a full route (see the route stage).
 set repair_reroute full
+
+# DETOURED BUFFERS
+# In B0 the rows above the macro row are 16.4 um fewer, and the nets between the channels that
+# A0 takes over the macros go below them. The placement stage of B0 therefore moves each buffer
+# that legalization put in the wrong channel (flow/dedup_tile/detours.tcl): on R21's placement,
+# 85 cells whose wires ran 16 mm round the macros in all. A0 is left as released; the same
+# measure finds 120 such cells in its placement, which meets timing without the move.
+set relocate_detours [expr {$outline eq "B0"}]

@@ -334,6 +334,40 @@ if {$route_pass == 1} {
 # run's violations, where a new session cleared them. A clock net loses its wires only where a
 # violation names it (R13: an M2 spacing between a delay-chain net and a way macro's edge, left
 # by the route stage), and its new wires are timed on the extraction like every other net.
+#
+# A level can bound a pass that keeps other wires in place to ECO_DROUTE_END_ITER iterations: B0's
+# second pass reached 8 violations at its 16th iteration and kept them through 30 more (about two
+# hours, R21), since the wires that hem them in are not the router's to move. The passes after
+# the first follow ECO_ROUTE_PLAN:
+#   windows  every signal net with a pin within 5 um of a violation (second pass) or 15 um
+#            (third pass) is routed again; for the top, whose full route takes hours.
+#   all      every signal net loses its wires, and the second pass routes the repaired
+#            placement again as the route stage does: a new global route through the route
+#            stage's overflow gate, then a detailed route of at most 30 iterations (the route
+#            stage's took 12). For the tile, whose full route takes about 30 minutes at 4
+#            threads. The ECO's own global routes are incremental and admit congestion, and
+#            on their guides B0's full detailed route kept two spacings to the way macros'
+#            edges through 20 iterations: the queue gates' scan enable at the top of the east
+#            channel, and a repair buffer's net from the west channel to the east one (R23).
+set route_plan [expr {[info exists ::env(ECO_ROUTE_PLAN)] ? $::env(ECO_ROUTE_PLAN) : "windows"}]
+if {$route_plan ni {windows all}} {
+  stage_error "ECO_ROUTE_PLAN is windows or all, not $route_plan"
+}
+set route_passes [expr {$route_plan eq "all" ? 2 : 3}]
+set end_iteration {}
+if {$route_plan eq "all" && $route_pass == 2} {
+  set end_iteration [list -droute_end_iter 30]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  file delete -force $report_dir/congestion.rpt
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+  source flow/lib/overflow.tcl
+  check_global_overflow $report_dir/congestion.rpt
+} elseif {[info exists ::env(ECO_DROUTE_END_ITER)]} {
+  set end_iteration [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+}
 proc route_failures {block messages report} {
   set names {}
   foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $messages] {
@@ -392,7 +426,7 @@ if {$route_pass == 1 && ![llength $touched] && !$unrouted && $route_markers == 0
   set messages ""
 } else {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/drc.rpt -verbose 1} error]
+  set failed [catch {detailed_route -output_drc $report_dir/drc.rpt -verbose 1 {*}$end_iteration} error]
   set messages [utl::teeStringEnd]
   if {!$failed && ![file exists $report_dir/drc.rpt]} {
     stage_error "the router wrote no report $report_dir/drc.rpt"
@@ -403,16 +437,31 @@ if {$failed && ![llength $names]} {
   stage_error "detailed routing stopped: $error"
 }
 if {[llength $names]} {
-  set route_passes 3
   puts "eco: route pass $route_pass left [llength $names] nets with violations or without pin access"
   if {$route_pass == $route_passes} {
     stage_error "detailed routing left violations on [llength $names] nets, see $report_dir/drc.rpt"
+  }
+  if {$route_plan eq "all"} {
+    set clock_names {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend clock_names $name
+      }
+    }
+    set names $clock_names
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+    puts "eco: route pass [expr {$route_pass + 1}] routes all [llength $names] signal nets again on their guides"
   }
   # A violation that survives a pass is usually a pin access that the net alone cannot change
   # (an M2 spacing to a way macro's edge held on net2063 through three passes, run R11). From
   # the second pass on, every signal net with a pin within a window round each marker loses its
   # wires too, 5 um for the second pass and 15 um for the third.
-  if {[file exists $report_dir/drc.rpt]} {
+  if {$route_plan eq "windows" && [file exists $report_dir/drc.rpt]} {
     set window [expr {round(($route_pass == 1 ? 5.0 : 15.0) * [$block getDbUnitsPerMicron])}]
     set handle [open $report_dir/drc.rpt]
     set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]]

@@ -141,33 +141,9 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
   exit
 }
 
-# Detailed routing starts only from a global route whose overflow the router can absorb: at most
-# five edges, each one track short and with tracks of its own. An edge without tracks lies over a
-# macro, and the router detours such a net round it, far from what repair timed (R18 B0: -92.6 ps
-# on one clock gate's enable). The router writes its report only where it finds congestion.
-if {[file exists $build_dir/reports/route/congestion.rpt]} {
-  set handle [open $build_dir/reports/route/congestion.rpt]
-  set text [read $handle]
-  close $handle
-  set edges [regexp -all -inline -line {capacity:(\d+) usage:(\d+) overflow:(\d+)} $text]
-  if {[llength $edges] / 4 != [regexp -all -line {^violation type:} $text]} {
-    stage_error "unparsed entries in $build_dir/reports/route/congestion.rpt"
-  }
-  set count 0
-  set blocking 0
-  foreach {all capacity usage overflow} $edges {
-    incr count
-    if {$capacity == 0 || $overflow > 1} {
-      incr blocking
-    }
-  }
-  if {$count > 5 || $blocking > 0} {
-    stage_error "global routing left $count congested edges, $blocking of them without tracks or short by more than one, see $build_dir/reports/route/congestion.rpt"
-  }
-  if {$count > 0} {
-    puts "detailed routing starts with $count edges one track short, see $build_dir/reports/route/congestion.rpt"
-  }
-}
+# Detailed routing starts only from a global route whose overflow the router can absorb.
+source flow/lib/overflow.tcl
+check_global_overflow $build_dir/reports/route/congestion.rpt
 
 # DETAILED ROUTE
 # A level can bound the router's iterations (DROUTE_END_ITER): the top's route went from 29,651
