@@ -871,6 +871,19 @@ legalization (``flow/dedup_top/keepout.tcl``, ``flow/lib/keepout.tcl``), at the 
 in the ECO. Hold buffers stay beside the pins they delay, and the cells that stood in the
 channels before repair (the tiles' clock arms and the drivers of their side pins) stay there.
 
+Inside the tile the way macros play the part of the tiles: no layer below M5 runs east to west
+over them, so a net between the two channels goes round the macro row. Placement repair builds
+its buffer trees on straight Steiner trees, and legalization pushes a buffer that lands on the
+middle macro pair into the nearer channel, which is often the wrong one. In B0, whose rows above
+the macro row are 16.4 um fewer, a write data buffer of ways 2 and 3 (east channel) stood 51 um
+up the west channel and the bit reached the macros 198 ps after it left the logic below them
+(run R21, -86.4 ps). B0's placement stage therefore moves each buffer or inverter whose wires,
+counted round the macros, are 20 um or more longer than counted straight, to the point of a
+2 um grid where they are shortest (``flow/dedup_tile/detours.tcl``): 85 cells on the same
+netlist, and the global route before repair read -191.1 ps and TNS -29.3 ns where R21 read
+-312.8 ps and -55.2 ns (run R23, flow figures). A0, which meets timing, keeps its released
+placement; the same measure finds 120 such cells in it.
+
 Power grid
 ----------
 

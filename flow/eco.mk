@@ -2,16 +2,16 @@
 
 .PHONY: eco-tile eco-top
 
-# The tile's second route pass, where the first leaves violations, routes the repaired placement
-# again in full (ECO_ROUTE_PLAN=all, flow/lib/eco.tcl): about 30 minutes at 4 threads. Its first
-# pass ends after 40 iterations; A0's took 34 to reach no violation (R18).
+# The tile's route passes end after 40 iterations each; A0's first took 34 to reach no violation
+# (R18). Where a pass leaves violations, the next reroutes the nets round them (flow/lib/eco.tcl).
+# A full reroute of the repaired placement (ECO_ROUTE_PLAN=all) is not used (R23).
 eco-tile: route-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco.stamp \
 		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
 			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/eco.tcl flow/lib/overflow.tcl \
 			flow/lib/keepout.tcl \
 		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
-		-- env DESIGN=dedup_tile ECO_ROUTE_PLAN=all ECO_DROUTE_END_ITER=40 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/lib/eco.tcl
+		-- env DESIGN=dedup_tile ECO_ROUTE_PLAN=windows ECO_DROUTE_END_ITER=40 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/lib/eco.tcl
 
 # The top's full ECO costs a detailed route of hours, so it repairs setup by threshold-voltage
 # swaps alone, which move no pin (ECO_MOVES, flow/lib/eco.tcl), and its router runs at 10

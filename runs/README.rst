@@ -85,6 +85,11 @@ R21    The same, sign-off on the route-stage  sign-off    -86.4      -2,408    -
 R22    Top A0 on R18's tile views, one        global rt   -96.6      -1,777    -15.0   0         n/r    top die 100,505
        repair pass (trial)
 R22    The same, second repair pass           global rt   -132.9     -2,724    -14.2   0         n/r    top die 100,505
+R23    Tile B0, buffers moved off the wrong   global rt   -60.4      -260      +7.5    4         n/r    tile die 15,830
+       channel (trial)
+R23    Tile B0, the same in full (route       routed      -83.9      -512      +6.2    1         0      tile die 15,830
+       stage)
+R24    Top A0 routed on R18's tile views      routed      -228.4     -9,722    -14.2   0         32     top die 100,505
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO
@@ -96,5 +101,5 @@ with macros (tile) or with the tiles as black boxes (top).
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
 ``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
 ``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``, R10 in
-``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``), R15 in ``r15_tile_delay_buffers.rst``, R16 in ``r16_top_signoff_route.rst``, R17 in ``r17_band_registers.rst``, R18 in ``r18_tile_signoff.rst``, R19 in ``r19_top_route.rst``, R20 in ``r20_gate_clones_trial.rst``, R21 in ``r21_b0_tile_route.rst``, R22 in ``r22_top_repair_passes_trial.rst``. R03's top slack leaves out paths through
+``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``), R15 in ``r15_tile_delay_buffers.rst``, R16 in ``r16_top_signoff_route.rst``, R17 in ``r17_band_registers.rst``, R18 in ``r18_tile_signoff.rst``, R19 in ``r19_top_route.rst``, R20 in ``r20_gate_clones_trial.rst``, R21 in ``r21_b0_tile_route.rst``, R22 in ``r22_top_repair_passes_trial.rst``, R23 in ``r23_b0_detours_eco_route.rst``, R24 in ``r24_top_route.rst``. R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed and routed levels are in ``pictures/``.

@@ -3,7 +3,7 @@
 # between a channel and the far side of a macro, goes round the macro row, below it or above it.
 # Repair builds its buffer trees on straight Steiner trees and legalization then pushes a buffer
 # that landed on a macro into the nearest channel, often the wrong one: in B0 a write data
-# buffer of ways 2 and 3 (east channel) stood 98 um up the west channel, and the bit reached the
+# buffer of ways 2 and 3 (east channel) stood 51 um up the west channel, and the bit reached the
 # macros 198 ps after it left the logic below them (R21, -86.4 ps at SS).
 #
 # Each buffer and inverter is judged by the length of its input and output wires, each pin

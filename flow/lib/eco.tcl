@@ -340,15 +340,15 @@ if {$route_pass == 1} {
 # hours, R21), since the wires that hem them in are not the router's to move. The passes after
 # the first follow ECO_ROUTE_PLAN:
 #   windows  every signal net with a pin within 5 um of a violation (second pass) or 15 um
-#            (third pass) is routed again; for the top, whose full route takes hours.
+#            (third pass) is routed again. Both levels take this.
 #   all      every signal net loses its wires, and the second pass routes the repaired
 #            placement again as the route stage does: a new global route through the route
-#            stage's overflow gate, then a detailed route of at most 30 iterations (the route
-#            stage's took 12). For the tile, whose full route takes about 30 minutes at 4
-#            threads. The ECO's own global routes are incremental and admit congestion, and
-#            on their guides B0's full detailed route kept two spacings to the way macros'
-#            edges through 20 iterations: the queue gates' scan enable at the top of the east
-#            channel, and a repair buffer's net from the west channel to the east one (R23).
+#            stage's overflow gate, then a detailed route of at most 30 iterations. The ECO's
+#            own global routes are incremental and admit congestion, and on their guides B0's
+#            full detailed route had kept two spacings to the way macros' edges through 20
+#            iterations (R23). A new global route cleared them on R21's placement, but gave up
+#            the routes that repair had timed (-153.4 ps), and on R23's it crossed the middle
+#            macros with three write data nets (175 edges without tracks), so no level uses it.
 set route_plan [expr {[info exists ::env(ECO_ROUTE_PLAN)] ? $::env(ECO_ROUTE_PLAN) : "windows"}]
 if {$route_plan ni {windows all}} {
   stage_error "ECO_ROUTE_PLAN is windows or all, not $route_plan"

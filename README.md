@@ -11,18 +11,17 @@ The engine is hardened in ASAP7 at 1.0 GHz as two levels: the partition `dedup_t
 fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and the top `dedup_top`
 (crossbars, reorder buffers, coalescers, record queues in eight `fakeregfile_64x64`, registers).
 
-![Routed A0 top of run R14, signed off in R16: four tiles along the south edge, the band above them](runs/pictures/dedup_top_r14_routed.png)
+![Routed A0 top of run R24 (route-stage database): four tiles along the south edge, the band above them](runs/pictures/dedup_top_r24_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in `runs/` and are sign-off's unless marked as flow figures. The
-A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS), and the routed top was
-signed off without its ECO stage (R16). B0's tile routes again with the current scripts and was
-signed off on its route-stage database (R21, SIGNOFF FAIL on setup, hold and slew; its ECO stage
-did not finish); its top is not yet built. The top's RTL gained registers at both ends of the
-band (R17); that netlist has been placed, clocked and globally routed (R19: -117.4 ps after
-repair; R22 on the signed-off tile's views: -96.6 ps, flow figures), but not routed in detail to
-the end, so the top's sign-off figures are on the R11 netlist.
+A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS). The top's R17 netlist
+is routed on the signed-off tile's views (R24) and its route-stage database was run through
+sign-off's checks without its ECO stage and without the deck's DRC (not a sign-off run): setup,
+hold, slew, one clock leaf and 32 router violations are open. B0's tile, placed with its
+buffers moved off the wrong channel, was signed off on its route-stage database (R23, SIGNOFF
+FAIL on setup and slew; hold passes); its ECO stage did not finish, and its top is not yet built.
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -33,12 +32,12 @@ the end, so the top's sign-off figures are on the R11 netlist.
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -158.4 ps on 814 endpoints, routed without its ECO (R16) | tile -86.4 ps (94 endpoints, queue head into the write data of ways 2 and 3) and -26.1 ps at `res_pba[27]`, route-stage database (R21); top -206.1 ps on the global route after repair (flow figure, R14) | R18, R16, R21, R14 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top +1.6 ps (SS), -16.9 ps (FF, 182 `md_ins` inputs) (R16) | tile -17.3 ps (FF, 135 endpoints, route-stage database, R21); top -29.8 ps (FF, global route, flow figure, R14) | R18, R16, R21, R14 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top passes (33.4 ps, 33.2 ps) | tile passes | R18, R16, R13 |
-| Slew, capacitance | kit limits | tile passes; top 855 slew pins and 1 capacitance pin, left for its ECO | tile: 12 scan-enable pins over 320 ps (R21) | R18, R16, R21 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.756% | tile 0.68% VDD, 0.50% VSS (R21) | R18, R16, R21 |
-| Power, workload | | tile 16.21 mW | tile 16.60 mW (R21) | R18, R21 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`) | tile -53.7 ps (45 endpoints, way clock gate enables) and -82.5 ps at the output `res_pba[25]`, route-stage database (R23); top -206.1 ps on the global route after repair (flow figure, R14) | R18, R24, R23, R14 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +22.4 ps (SS), +6.2 ps (FF) (R23); top -29.8 ps (FF, global route, flow figure, R14) | R18, R24, R23, R14 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top: port registers 37.7 ps, clock slew 102.0 ps on 20 pins of one leaf (fails) | tile passes (34.9 ps, 36.9 ps) | R18, R24, R23 |
+| Slew, capacitance | kit limits | tile passes; top 732 slew pins and 3 capacitance pins, left for its ECO | tile: 6 pins over 320 ps at SS, 2 output buffers at TT and FF (R23) | R18, R24, R23 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% | tile 0.689% (R23) | R18, R24, R23 |
+| Power, workload | | tile 16.21 mW; top 78.8 mW (the tiles counted with their own runs' power) | tile 16.67 mW (R23) | R18, R24, R23 |
 | Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged, R18 A0 against R21 B0 (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R21, R14 |
 | Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R17, R13 |
 | Mutants | 85% of 30, 70% of 20 | passes (29 of 30, 20 of 20) | passes | R17, R13 |
@@ -46,20 +45,21 @@ the end, so the top's sign-off figures are on the R11 netlist.
 The A0 tile figures are from `make views-tile` and `signoff run signoff/dedup_tile.toml --record`
 in the project's build folder (R18 run 2): SIGNOFF PASS with 28 checks passing and none pending.
 The B0 tile's are from `signoff run signoff/dedup_tile_b0.toml` on the route-stage database of
-R21, finished in a scratch build folder in place of the unfinished ECO stage's output: SIGNOFF
-FAIL with 25 checks passing (routing, LVS, DRC, IR, the frozen netlist and equivalence to A0's
-among them), slack and electrical open, and `record` failing against R13's recorded figures,
-since this run was not recorded.
+R23 (commit 39e874f), finished in a scratch worktree in place of the unfinished ECO stage's
+output: SIGNOFF FAIL with 27 checks passing (routing, LVS, DRC, IR, clocks, the frozen netlist
+and equivalence to A0's among them), slack and electrical open, and `record` failing against
+R13's recorded wire length, since this run was not recorded.
 
-The A0 top (R16): its ECO stage restarted its detailed route from 30,739 violations, as many as a
-full route, and was stopped after 14 iterations, so the route stage's database of R14 was
-finished and signed off in a scratch folder. SIGNOFF FAIL: IR (0.756%), the clock checks and
-the grid's via stacks now pass on a routed top; setup -158.4 ps, hold -16.9 ps at FF, 855 slew
-pins and 7 router violations (one M2 short, which LVS reports) remain. Flat timing over this top
-and the R13 tile fails in every mode and corner (func SS -246.2 ps). The metadata outputs meet
-their budget (+102.1 ps setup, +40.6 ps hold); the inputs miss (-70.6 ps into a slot clock gate,
--15.5 ps hold). CI (`make test` on a clean clone) passed in 12 min 51 s on the R17 RTL (commit
-3d02375).
+The A0 top (R24, commit 39e874f): the R17 netlist was built with `make route-top` on R18's tile
+views and routed in detail (18 iterations, 32 violations left for the ECO stage). Its
+route-stage database was finished in a scratch worktree and run through sign-off with every
+check but the function checks, the deck's DRC and the lock (`--only`, so no sign-off): IR
+(0.971%), port skew, structure, equivalence and the RTL match pass; setup -228.4 ps, hold
+-14.2 ps at FF, 732 slew pins, one clock leaf at 102 ps of slew and the router's violations (8
+shorts in LVS) remain. The ECO stage, flat timing and the metadata port's paths were not run on
+this layout; R16's figures for them are on the R11 netlist (flat func SS -246.2 ps; metadata
+outputs +102.1 ps, inputs -70.6 ps). CI (`make test` on a clean clone) passed on commit 2a2c205
+in 14 min 58 s.
 
 ## Status
 
@@ -85,23 +85,20 @@ strap pair inside each channel row end, and its ECO stage buffers the widest net
 swaps and sizes leave failing (R18).
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Tile B0 (R21, route-stage database): setup -86.4 ps (queue head into ways 2 and 3), hold
-  -17.3 ps at FF, 12 scan-enable slew pins. The enables of gates copied into both channels now
-  leave at the channel mouths, which cleared the crossing that stopped its route (R18). Its ECO
-  stage, which repairs hold and slew, was still in its second route pass (8 violations) after two
-  hours and was stopped.
-- Top A0 (R16, R11 netlist): setup -158.4 ps, hold -16.9 ps, 855 slew pins, 7 router violations.
-  The worst paths are probe registers placed over the neighbouring tile, a result hop into a
-  clock gate clocked 186 ps early, and the RTL paths that R17 now registers. The R17 netlist
-  (R19) reads -117.4 ps, TNS -3,181 ps after repair on the global route (R14: -110.4 ps, TNS
-  -33,860 ps), and -96.6 ps on the signed-off tile's views (R22); a second repair pass made it
-  worse. The worst classes there are result hops into lane registers clocked up to 124 ps
-  early, probe hops from the slices' slot state, and the metadata inputs into slot gates. R19's
-  detailed route, restarted once more from its global route, ran its 30 iterations down to 15
-  violations but was stopped before it wrote its database, so nothing of it was kept. The metadata port's inputs into early-clocked slot
-  gates remain the worst class at the clock stage; copying the gates to their leaves (R20 trial)
-  helped the clock stage but not the global route. The top's ECO stage now repairs setup by
-  threshold-voltage swaps alone, which move no pin.
+- Tile B0 (R23, route-stage database): setup -53.7 ps on 45 endpoints (way clock gate enables,
+  which the ECO stage buffers) and -82.5 ps at the output `res_pba[25]`, whose route-stage
+  repair buffers zig-zag up the west channel; 6 slew pins. Hold passes. Placement now moves the
+  buffers that legalization put in the wrong channel (85 cells; write data of ways 2 and 3 no
+  longer detour); the route stage's own repair buffers are not yet moved. The ECO stage stopped
+  twice on pins without access point, each in a new session, which used up two of its three route
+  passes; its third pass had not ended at the close.
+- Top A0 (R24, R17 netlist on R18's tile views, route-stage database): setup -228.4 ps (TNS
+  -9.85 ns), hold -14.2 ps at FF, 732 slew pins, 32 router violations, one gated record read
+  clock leaf of 110 um (102 ps of slew at TT). The global route after one repair pass read
+  -96.6 ps; the router lengthened the result hops into the lane registers (a placement buffer
+  driving 72.9 fF, lane 3 clocked 121 ps before the launch register) and the probe hops from the
+  slices' slot state (a 42.8 fF final net). The ECO stage (threshold-voltage swaps and route
+  passes round the violations) has not run on it, nor flat timing or the metadata port's paths.
 - Top B0: detailed route not finished (stopped twice); not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
   run; the tile's kept pins are identical on R18's A0 and R21's B0 layouts.
