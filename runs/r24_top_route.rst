@@ -55,9 +55,15 @@ R22 named, now with the long nets that detailed routing gave them:
 * Further result and probe hops, ``u_lane1.record_data``, ``ins_fp`` and the result gate of
   lane 0 (-88 to -152 ps).
 
-Both classes are nets that the router took much longer than the global route had them: one
-repair pass on the global route cannot see it. The next changes are to the hops' buffering
-(where their buffers stand between the tiles and the band) and to the lane registers' clock.
+Both classes are nets that the router took much longer than the global route had them, and
+both zig-zag along the band. The worst result hop starts above tile 3 (``place7682`` at
+x = 386.5 um), runs west to the result select of lane 3 (``_48745_``, an ``OA22x2`` at
+x = 232.7 um), and comes back east to lane 3's register (through ``wire17091`` at x = 315.6 um):
+about 160 um more than the straight run. Placement puts each lane's result select at the middle
+of its inputs, which come from all four tiles, instead of beside the lane register that it feeds.
+The worst probe hop does the same between x = 128 and 250 um. The next changes are to place each
+hop's select beside its receiving register (a region for each lane's and slice's select, as the
+tile fences its channel logic), and then to the lane registers' clock.
 
 Sign-off on the route-stage database
 ------------------------------------
@@ -93,5 +99,42 @@ x = 190 um to the record read data registers that R17 added, at x = 92 um. ``lev
 only because its pending row has nothing under it since the tile passes (R18), and the row is
 removed; ``goals`` reads the bench figures, which this run did not include.
 
+Flat timing
+-----------
+
+``make check-flat-timing`` over this top's sign-off folder and the R18 tile's
+(``FLAT_TOP_OUT`` set to the scratch run's folder) fails in every mode and corner:
+
+===============  =================  =================  ======================
+Mode, corner     Setup, flat        Hold, flat         Top alone, setup/hold
+===============  =================  =================  ======================
+func SS          -228.4 ps          -46.9 ps           -228.4 / -12.0 ps
+func FF          +85.8 ps           -23.2 ps           +86.0 / -14.2 ps
+shift SS         +6,269.6 ps        -46.9 ps           +6,253.4 / -12.0 ps
+shift FF         +6,572.8 ps        -23.2 ps           +6,573.5 / -10.4 ps
+===============  =================  =================  ======================
+
+Flat setup equals the top's own, since the worst paths are the top's. Flat hold is 35 ps worse at
+SS: the descriptor hop from tile 3 into lane 3's reorder buffer
+(``u_tile3/desc_lba[21]_reg`` to ``u_lane3.u_reorder.entry_lba[21]_reg``, -46.9 ps). The tiles'
+input budgets are exceeded at SS: ``probe_soon`` arrives 418.8 to 480.2 ps after the tile's mean
+clock against 320 ps, the probe inputs up to 486.9 ps and the insert inputs up to 483.6 ps
+against 300 ps, where R16 read 385.7 ps for the probe inputs.
+
+Metadata port at the routed top (the second review's case 2), flat, worst slack:
+
+===================  ===========================================================  =========
+Path group           SS                                                           FF
+===================  ===========================================================  =========
+md_* inputs, setup   -54.9 ps, ``md_ins_valid`` to a slot clock gate's enable     +85.8 ps
+md_* inputs, hold    -16.4 ps, ``md_rec_ready`` to ``u_md_rec.count[2]_reg``      -8.2 ps
+md_* outputs, setup  +70.6 ps, ``u_md_rec.output_valid_reg`` to ``md_rec_valid``  +208.7 ps
+md_* outputs, hold   +113.5 ps                                                    +42.0 ps
+===================  ===========================================================  =========
+
+The outputs meet their 650 ps budget against the real clock latency at the east edge, as in
+R16; the inputs miss into the slot clock gates and in hold.
+
 Not run in this record: the ECO stage (threshold-voltage swaps and the route passes for the 32
-router violations), which the session's time did not allow after the route stage.
+router violations), which the session's time did not allow after the route stage, the deck's
+DRC, scan shift and four-state simulation of this netlist.

@@ -56,9 +56,11 @@ route-stage database was finished in a scratch worktree and run through sign-off
 check but the function checks, the deck's DRC and the lock (`--only`, so no sign-off): IR
 (0.971%), port skew, structure, equivalence and the RTL match pass; setup -228.4 ps, hold
 -14.2 ps at FF, 732 slew pins, one clock leaf at 102 ps of slew and the router's violations (8
-shorts in LVS) remain. The ECO stage, flat timing and the metadata port's paths were not run on
-this layout; R16's figures for them are on the R11 netlist (flat func SS -246.2 ps; metadata
-outputs +102.1 ps, inputs -70.6 ps). CI (`make test` on a clean clone) passed on commit 2a2c205
+shorts in LVS) remain. Flat timing over this top and the R18 tile fails in every mode and
+corner (func SS -228.4 ps setup, -46.9 ps hold; the tiles' probe and insert inputs arrive up to
+487 ps after their clock against 300 ps). The metadata outputs meet their budget (+70.6 ps setup,
++42.0 ps hold at FF); the inputs miss (-54.9 ps into a slot clock gate, -16.4 ps hold). The ECO
+stage was not run on this layout. CI (`make test` on a clean clone) passed on commit 2a2c205
 in 14 min 58 s.
 
 ## Status
@@ -98,7 +100,8 @@ Open (listed in `signoff/pending` where sign-off judges them):
   -96.6 ps; the router lengthened the result hops into the lane registers (a placement buffer
   driving 72.9 fF, lane 3 clocked 121 ps before the launch register) and the probe hops from the
   slices' slot state (a 42.8 fF final net). The ECO stage (threshold-voltage swaps and route
-  passes round the violations) has not run on it, nor flat timing or the metadata port's paths.
+  passes round the violations) has not run on it. Flat timing fails (func SS -228.4 ps setup,
+  -46.9 ps hold on the descriptor hop from tile 3 into lane 3's reorder buffer).
 - Top B0: detailed route not finished (stopped twice); not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
   run; the tile's kept pins are identical on R18's A0 and R21's B0 layouts.
