@@ -151,9 +151,12 @@ Power, workload                        16.60 mW                            16.67
 The ECO stage run on this database stopped twice on pins without access point before any
 routing (``u_queue.entry_words[145]_reg/D``, then ``entry_words[464]_reg/SE``), each time in a
 new session that named another pin, which used up two of its three route passes; its third
-pass was at 12 violations after 16 iterations when this record was written. A stop for pin
-access should not use up a pass; that change is written but has not run yet, so the stage
-keeps the passes as they ran here.
+pass was at 11 violations after 27 iterations and was stopped. A stop for pin access now
+runs the same pass again in a new session with the named nets unrouted, without using up a
+pass (at most eight times, ``flow/lib/eco.tcl``). The stage was run again with it: its first
+pass stopped on the same two pins in turn and ran again each time, and was then routing (157
+violations after its second iteration) when the session closed, so no ECO database of R23
+exists yet.
 
 The first attempt at this run lost its route stage after the detailed route: a script that the
 session was reading was replaced under it. The stage was run again from its start.

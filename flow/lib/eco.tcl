@@ -9,8 +9,9 @@ set report_dir $build_dir/reports/eco
 set checkpoint $build_dir/7_eco_grt.odb
 
 # Detailed routing may go on in later sessions from the checkpoint, see DETAILED ROUTE.
-set route_pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : 1}]
-if {$route_pass == 1} {
+set resumed [info exists ::env(ECO_ROUTE_PASS)]
+set route_pass [expr {$resumed ? $::env(ECO_ROUTE_PASS) : 1}]
+if {!$resumed} {
   read_db $build_dir/7_route.odb
   file delete -force $report_dir
   file mkdir $report_dir
@@ -66,7 +67,7 @@ proc changed_nets {before after} {
   return $names
 }
 
-if {$route_pass == 1} {
+if {!$resumed} {
   # PARASITICS
   # The constraints take the register nearest the mean clock arrival as the reference of every port
   # delay, so they are read on the extracted wires, as sign-off reads them. The parasitics are then
@@ -420,7 +421,7 @@ if {[file exists $build_dir/reports/route/drc.rpt]} {
   set route_markers [regexp -all -line {^violation type:} [read $handle]]
   close $handle
 }
-if {$route_pass == 1 && ![llength $touched] && !$unrouted && $route_markers == 0} {
+if {!$resumed && ![llength $touched] && !$unrouted && $route_markers == 0} {
   puts "eco: no net changed its pins and the route stage left no violation, detailed routing skipped"
   set failed 0
   set messages ""
@@ -436,12 +437,28 @@ set names [route_failures $block $messages $report_dir/drc.rpt]
 if {$failed && ![llength $names]} {
   stage_error "detailed routing stopped: $error"
 }
+# A stop for a pin without access point comes before any routing, and each new session named
+# another pin (B0, R23: u_queue.entry_words[145]_reg/D, then entry_words[464]_reg/SE). Such a
+# stop does not use up a pass: the same pass runs again in a new session with the named nets
+# unrouted, up to eight times in the stage.
+set access_stop [expr {$failed && ![file exists $report_dir/drc.rpt]
+  && [regexp {DRT-1231} $messages]}]
+set access_stops [expr {[info exists ::env(ECO_ACCESS_STOPS)] ? $::env(ECO_ACCESS_STOPS) : 0}]
 if {[llength $names]} {
   puts "eco: route pass $route_pass left [llength $names] nets with violations or without pin access"
-  if {$route_pass == $route_passes} {
+  if {$access_stop} {
+    incr access_stops
+    if {$access_stops > 8} {
+      stage_error "the router stopped on pins without access point $access_stops times"
+    }
+    set next $route_pass
+    puts "eco: route pass $next runs again with those nets unrouted (stop $access_stops for pin access)"
+  } elseif {$route_pass == $route_passes} {
     stage_error "detailed routing left violations on [llength $names] nets, see $report_dir/drc.rpt"
+  } else {
+    set next [expr {$route_pass + 1}]
   }
-  if {$route_plan eq "all"} {
+  if {$route_plan eq "all" && !$access_stop} {
     set clock_names {}
     foreach name $names {
       set net [$block findNet $name]
@@ -455,7 +472,7 @@ if {[llength $names]} {
         lappend names [$net getName]
       }
     }
-    puts "eco: route pass [expr {$route_pass + 1}] routes all [llength $names] signal nets again on their guides"
+    puts "eco: route pass $next routes all [llength $names] signal nets again on a new global route"
   }
   # A violation that survives a pass is usually a pin access that the net alone cannot change
   # (an M2 spacing to a way macro's edge held on net2063 through three passes, run R11). From
@@ -485,7 +502,7 @@ if {[llength $names]} {
       }
     }
     set names [lsort -unique $names]
-    puts "eco: route pass [expr {$route_pass + 1}] reroutes [llength $names] nets round the violations"
+    puts "eco: route pass $next reroutes [llength $names] nets round the violations"
   }
   foreach name $names {
     set net [$block findNet $name]
@@ -500,10 +517,11 @@ if {[llength $names]} {
     }
   }
   write_db $checkpoint
-  set next [expr {$route_pass + 1}]
-  if {[catch {exec env ECO_ROUTE_PASS=$next openroad -threads [ord::thread_count] -exit -no_init \
-      -log $build_dir/7_eco_pass$next.log flow/lib/eco.tcl >@ stdout 2>@ stderr}]} {
-    stage_error "route pass $next failed, see $build_dir/7_eco_pass$next.log"
+  set log $build_dir/7_eco_pass$next[expr {$access_stops ? "_$access_stops" : ""}].log
+  if {[catch {exec env ECO_ROUTE_PASS=$next ECO_ACCESS_STOPS=$access_stops \
+      openroad -threads [ord::thread_count] -exit -no_init -log $log flow/lib/eco.tcl \
+      >@ stdout 2>@ stderr}]} {
+    stage_error "route pass $next failed, see $log"
   }
   exit 0
 }
@@ -522,7 +540,7 @@ finish_stage $build_dir/7_eco.odb
 
 # TIMING ON THE EXTRACTED WIRES
 extract_routed $build_dir/7_eco.spef {ss ff}
-if {$route_pass > 1} {
+if {$resumed} {
   read_checked_sdc $func_sdc
   foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/7_eco.spef

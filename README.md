@@ -92,8 +92,8 @@ Open (listed in `signoff/pending` where sign-off judges them):
   repair buffers zig-zag up the west channel; 6 slew pins. Hold passes. Placement now moves the
   buffers that legalization put in the wrong channel (85 cells; write data of ways 2 and 3 no
   longer detour); the route stage's own repair buffers are not yet moved. The ECO stage stopped
-  twice on pins without access point, each in a new session, which used up two of its three route
-  passes; its third pass had not ended at the close.
+  twice on pins without access point, each in a new session; such a stop no longer uses up a
+  route pass, but the stage had not ended at the close, so no ECO database of B0 exists.
 - Top A0 (R24, R17 netlist on R18's tile views, route-stage database): setup -228.4 ps (TNS
   -9.85 ns), hold -14.2 ps at FF, 732 slew pins, 32 router violations, one gated record read
   clock leaf of 110 um (102 ps of slew at TT). The global route after one repair pass read
