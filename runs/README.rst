@@ -89,7 +89,11 @@ R23    Tile B0, buffers moved off the wrong   global rt   -60.4      -260      +
        channel (trial)
 R23    Tile B0, the same in full (route       routed      -83.9      -512      +6.2    1         0      tile die 15,830
        stage)
+R23    The same, sign-off on the route-stage  sign-off    -82.5      -542      +6.2    1         0      tile die 15,830
+       database (ECO unfinished)
 R24    Top A0 routed on R18's tile views      routed      -228.4     -9,722    -14.2   0         32     top die 100,505
+R24    The same, sign-off's checks on the     sign-off    -228.4     -9,845    -14.2   0         32     top die 100,505
+       route-stage database (``--only``)
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO
