@@ -154,9 +154,9 @@ new session that named another pin, which used up two of its three route passes;
 pass was at 11 violations after 27 iterations and was stopped. A stop for pin access now
 runs the same pass again in a new session with the named nets unrouted, without using up a
 pass (at most eight times, ``flow/lib/eco.tcl``). The stage was run again with it: its first
-pass stopped on the same two pins in turn and ran again each time, and was then routing (157
-violations after its second iteration) when the session closed, so no ECO database of R23
-exists yet.
+pass stopped on the same two pins in turn and ran again each time, and was then routing (35
+violations after its ninth iteration) when it was stopped at the session's close, so no ECO
+database of R23 exists yet.
 
 The first attempt at this run lost its route stage after the detailed route: a script that the
 session was reading was replaced under it. The stage was run again from its start.
