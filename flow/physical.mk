@@ -103,7 +103,7 @@ route-tile: cts-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_route.stamp \
 		--inputs $(PHYSICAL_TILE)/6_cts.odb constraints/dedup_tile.func.sdc $(PHYSICAL_LIB) \
 			flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/route.tcl flow/lib/overflow.tcl flow/dedup_tile/balance.tcl \
-			flow/lib/keepout.tcl \
+			flow/lib/keepout.tcl flow/dedup_tile/detours.tcl \
 		--outputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef \
 		-- env DESIGN=dedup_tile $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_route.log flow/lib/route.tcl
 

@@ -52,6 +52,13 @@ set repair_reroute full
 # In B0 the rows above the macro row are 16.4 um fewer, and the nets between the channels that
 # A0 takes over the macros go below them. The placement stage of B0 therefore moves each buffer
 # that legalization put in the wrong channel (flow/dedup_tile/detours.tcl): on R21's placement,
-# 85 cells whose wires ran 16 mm round the macros in all. A0 is left as released; the same
-# measure finds 120 such cells in its placement, which meets timing without the move.
+# 85 cells whose wires ran 16 mm round the macros in all. The route stage does the same after
+# each repair pass (flow/lib/route.tcl). A0 is left as released; the same measure finds 120 such
+# cells in its placement, which meets timing without the move.
 set relocate_detours [expr {$outline eq "B0"}]
+
+# CLOCK GATES BY REGION
+# B0 also splits the clock gates on core_clk by the part of the tile that holds them, as it does
+# the registers (flow/dedup_tile/clock.tcl). A0 is left as released: its gates' clock edges meet
+# the limits (R18).
+set region_gates [expr {$outline eq "B0"}]

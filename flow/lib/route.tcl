@@ -98,9 +98,20 @@ if {!$from_global} {
   # (flow/dedup_top/keepout.tcl, flow/lib/keepout.tcl).
   source flow/lib/keepout.tcl
   keepout_load
+  if {[info exists relocate_detours] && $relocate_detours} {
+    source flow/$::env(DESIGN)/detours.tcl
+  }
   proc reroute_after_repair {} {
-    global build_dir repair_reroute
+    global build_dir repair_reroute relocate_detours
     file delete -force $build_dir/reports/route/congestion.rpt
+    # A level that moves its detoured buffers at placement (relocate_detours) moves those of each
+    # repair pass too, before they are legalized: repair buffers a net along its global route and
+    # by length, and in B0 the pass left chains that ran up one channel and back (R23: the output
+    # res_pba[25] went from the logic below the macros to y = 92 um in the west channel, back to
+    # y = 61 um and up to the north pin, -82.5 ps at sign-off).
+    if {[info exists relocate_detours] && $relocate_detours} {
+      relocate_detoured_buffers [ord::get_db_block]
+    }
     if {$repair_reroute eq "incremental"} {
       global_route -start_incremental
       keepout_place
