@@ -167,18 +167,11 @@ puts "enable nets fed at the channel mouths: $mouths"
 # centre of its registers, so that the tree builder clusters them region by region. On one tree
 # a leaf of six north registers hung on a buffer in the east channel (R11: 67.8 ps of clock slew
 # at TT and a port register 67.4 ps after the mean at SS).
-#
-# A level that asks for it (region_gates) splits the clock gates that hang on core_clk the same
-# way. Left to the tree builder, B0's gates in the west channel hung on leaves in the east one,
-# across the middle macro pair: way 0's gate took its clock through 71 um of wire with a 228 ps
-# edge, which put 76 ps of setup on its enable (R23: -53.7 ps at sign-off, where A0's edge there
-# is 39 ps), and 25 gates stood over 30 um from their leaf buffer.
 set clock_net [[$block findBTerm core_clk] getNet]
 set parts [dict create]
-set split_cells [expr {[info exists region_gates] && $region_gates ? {^(SDF|DFF|ICG)} : {^(SDF|DFF)}}]
 foreach iterm [$clock_net getITerms] {
   set master [[$iterm getInst] getMaster]
-  if {[$iterm isInputSignal] && [regexp $split_cells [$master getName]]} {
+  if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [$master getName]]} {
     dict lappend parts [tile_region [$iterm getInst]] $iterm
   }
 }

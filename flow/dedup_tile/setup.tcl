@@ -56,9 +56,3 @@ set repair_reroute full
 # each repair pass (flow/lib/route.tcl). A0 is left as released; the same measure finds 120 such
 # cells in its placement, which meets timing without the move.
 set relocate_detours [expr {$outline eq "B0"}]
-
-# CLOCK GATES BY REGION
-# B0 also splits the clock gates on core_clk by the part of the tile that holds them, as it does
-# the registers (flow/dedup_tile/clock.tcl). A0 is left as released: its gates' clock edges meet
-# the limits (R18).
-set region_gates [expr {$outline eq "B0"}]
