@@ -162,7 +162,7 @@ sources-tile: pdn-top
 place-top: pdn-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/5_place.stamp \
 		--inputs $(PHYSICAL_TOP)/4_pdn.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
-			flow/dedup_top/setup.tcl flow/dedup_top/place.tcl \
+			flow/dedup_top/setup.tcl flow/dedup_top/place.tcl flow/dedup_top/columns.tcl \
 		--outputs $(PHYSICAL_TOP)/5_place.odb \
 		-- $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/5_place.log flow/dedup_top/place.tcl
 	python3 flow/stage.py $(PHYSICAL_TOP)/5_place_image.stamp \

@@ -82,8 +82,25 @@ foreach tile [lsort [dict keys $launch]] {
   puts "launch registers above u_tile$tile: $index"
 }
 
+# RECEIVERS
+# A trial (COLUMN_FENCES=1) fences the receiving registers and their selects over their tile for
+# global placement, above the launch registers' rows (flow/dedup_top/columns.tcl). It is not
+# used: at global route after one repair pass it read -331.1 ps against -96.6 ps without it
+# (R26): every hop then runs the full distance between its tiles, from a launch register clocked
+# up to 136 ps after its receiver, and the long buses detoured after the full reroute.
+set column_fences [expr {[info exists ::env(COLUMN_FENCES)] && $::env(COLUMN_FENCES)}]
+if {$column_fences} {
+  source flow/dedup_top/columns.tcl
+  set launch_rows [tcl::mathfunc::max {*}[lmap tile [dict keys $launch] {
+    expr {([llength [dict get $launch $tile]] + 79) / 80}}]]
+  fence_columns [expr {1.35 * ($launch_rows + 1) + 0.54}] 0.45
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.62
+if {$column_fences} {
+  remove_column_fences
+}
 estimate_parasitics -placement
 foreach anchor $anchors {
   [lindex $anchor 1] setPlacementStatus PLACED
