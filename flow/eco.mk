@@ -9,9 +9,9 @@ eco-tile: route-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco.stamp \
 		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
 			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/eco.tcl flow/lib/overflow.tcl \
-			flow/lib/keepout.tcl \
+			flow/lib/keepout.tcl flow/lib/eco_sessions.sh \
 		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
-		-- env DESIGN=dedup_tile ECO_ROUTE_PLAN=windows ECO_DROUTE_END_ITER=40 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TILE)/7_eco.log flow/lib/eco.tcl
+		-- flow/lib/eco_sessions.sh $(PHYSICAL_TILE) env DESIGN=dedup_tile ECO_ROUTE_PLAN=windows ECO_DROUTE_END_ITER=40 $(PHYSICAL_OPENROAD)
 
 # The top's full ECO costs a detailed route of hours, so it repairs setup by threshold-voltage
 # swaps alone, which move no pin (ECO_MOVES, flow/lib/eco.tcl), and its router runs at 10
@@ -21,6 +21,6 @@ eco-top: route-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_eco.stamp \
 		--inputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef $(PHYSICAL_TILE)/views \
 			constraints/dedup_top.func.sdc $(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_top/setup.tcl \
-			flow/lib/eco.tcl flow/lib/overflow.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl \
+			flow/lib/eco.tcl flow/lib/overflow.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl flow/lib/eco_sessions.sh \
 		--outputs $(PHYSICAL_TOP)/7_eco.odb $(PHYSICAL_TOP)/7_eco.spef \
-		-- env DESIGN=dedup_top ECO_MOVES=swaps ECO_DROUTE_END_ITER=20 FLOW_THREADS=10 $(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_eco.log flow/lib/eco.tcl
+		-- flow/lib/eco_sessions.sh $(PHYSICAL_TOP) env DESIGN=dedup_top ECO_MOVES=swaps ECO_DROUTE_END_ITER=20 FLOW_THREADS=10 $(PHYSICAL_OPENROAD)

@@ -11,6 +11,8 @@ set checkpoint $build_dir/7_eco_grt.odb
 # Detailed routing may go on in later sessions from the checkpoint, see DETAILED ROUTE.
 set resumed [info exists ::env(ECO_ROUTE_PASS)]
 set route_pass [expr {$resumed ? $::env(ECO_ROUTE_PASS) : 1}]
+set next_session $build_dir/7_eco.next
+file delete -force $next_session
 if {!$resumed} {
   read_db $build_dir/7_route.odb
   file delete -force $report_dir
@@ -516,13 +518,15 @@ if {[llength $names]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # The next session is started by the stage's driver (flow/lib/eco_sessions.sh) once this one
+  # has ended, from the checkpoint and the pass named here. Started from inside this session, it
+  # held a second copy of the database for each earlier session: on the top the fourth nested
+  # session was ended by the kernel for want of memory (R26).
   write_db $checkpoint
   set log $build_dir/7_eco_pass$next[expr {$access_stops ? "_$access_stops" : ""}].log
-  if {[catch {exec env ECO_ROUTE_PASS=$next ECO_ACCESS_STOPS=$access_stops \
-      openroad -threads [ord::thread_count] -exit -no_init -log $log flow/lib/eco.tcl \
-      >@ stdout 2>@ stderr}]} {
-    stage_error "route pass $next failed, see $log"
-  }
+  set handle [open $next_session w]
+  puts $handle "$next $access_stops $log"
+  close $handle
   exit 0
 }
 if {![design_is_routed -verbose]} {
