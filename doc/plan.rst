@@ -881,8 +881,11 @@ up the west channel and the bit reached the macros 198 ps after it left the logi
 counted round the macros, are 20 um or more longer than counted straight, to the point of a
 2 um grid where they are shortest (``flow/dedup_tile/detours.tcl``): 85 cells on the same
 netlist, and the global route before repair read -191.1 ps and TNS -29.3 ns where R21 read
--312.8 ps and -55.2 ns (run R23, flow figures). A0, which meets timing, keeps its released
-placement; the same measure finds 120 such cells in it.
+-312.8 ps and -55.2 ns (run R23, flow figures). The route stage of B0 moves the buffers of
+each of its repair passes in the same way before they are legalized: 6 and then 3 cells, and the
+outputs whose repair buffers had run up one channel and back pass after the ECO stage (run R25).
+A0, which meets timing, keeps its released placement; the same measure finds 120 such cells in
+it.
 
 Power grid
 ----------

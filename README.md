@@ -19,9 +19,10 @@ Figures come from the runs named in `runs/` and are sign-off's unless marked as 
 A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS). The top's R17 netlist
 is routed on the signed-off tile's views (R24) and its route-stage database was run through
 sign-off's checks without its ECO stage and without the deck's DRC (not a sign-off run): setup,
-hold, slew, one clock leaf and 32 router violations are open. B0's tile, placed with its
-buffers moved off the wrong channel, was signed off on its route-stage database (R23, SIGNOFF
-FAIL on setup and slew; hold passes); its ECO stage did not finish, and its top is not yet built.
+hold, slew, one clock leaf and 32 router violations are open; its ECO stage was started on it
+(R26) and had not ended at the close. B0's tile went through its ECO stage for the first time
+and was signed off on the result (R25, SIGNOFF FAIL on setup and slew; hold, routing, DRC, LVS
+and IR pass); its top is not yet built.
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -32,23 +33,24 @@ FAIL on setup and slew; hold passes); its ECO stage did not finish, and its top 
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`) | tile -53.7 ps (45 endpoints, way clock gate enables) and -82.5 ps at the output `res_pba[25]`, route-stage database (R23); top -206.1 ps on the global route after repair (flow figure, R14) | R18, R24, R23, R14 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +22.4 ps (SS), +6.2 ps (FF) (R23); top -29.8 ps (FF, global route, flow figure, R14) | R18, R24, R23, R14 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top: port registers 37.7 ps, clock slew 102.0 ps on 20 pins of one leaf (fails) | tile passes (34.9 ps, 36.9 ps) | R18, R24, R23 |
-| Slew, capacitance | kit limits | tile passes; top 732 slew pins and 3 capacitance pins, left for its ECO | tile: 6 pins over 320 ps at SS, 2 output buffers at TT and FF (R23) | R18, R24, R23 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% | tile 0.689% (R23) | R18, R24, R23 |
-| Power, workload | | tile 16.21 mW; top 78.8 mW (the tiles counted with their own runs' power) | tile 16.67 mW (R23) | R18, R24, R23 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`) | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables; outputs pass (R25, after the ECO stage); top -206.1 ps on the global route after repair (flow figure, R14) | R18, R24, R25, R14 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +24.2 ps (SS), +6.7 ps (FF) (R25); top -29.8 ps (FF, global route, flow figure, R14) | R18, R24, R25, R14 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top: port registers 37.7 ps, clock slew 102.0 ps on 20 pins of one leaf (fails) | tile passes (31.3 ps, 37.8 ps) | R18, R24, R25 |
+| Slew, capacitance | kit limits | tile passes; top 732 slew pins and 3 capacitance pins, left for its ECO | tile: 2 pins over 320 ps (344.7 ps at SS) (R25) | R18, R24, R25 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% | tile 0.685% (R25) | R18, R24, R25 |
+| Power, workload | | tile 16.21 mW; top 78.8 mW (the tiles counted with their own runs' power) | tile 16.64 mW (R25) | R18, R24, R25 |
 | Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged, R18 A0 against R21 B0 (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R21, R14 |
 | Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R17, R13 |
 | Mutants | 85% of 30, 70% of 20 | passes (29 of 30, 20 of 20) | passes | R17, R13 |
 
 The A0 tile figures are from `make views-tile` and `signoff run signoff/dedup_tile.toml --record`
 in the project's build folder (R18 run 2): SIGNOFF PASS with 28 checks passing and none pending.
-The B0 tile's are from `signoff run signoff/dedup_tile_b0.toml` on the route-stage database of
-R23 (commit 39e874f), finished in a scratch worktree in place of the unfinished ECO stage's
-output: SIGNOFF FAIL with 27 checks passing (routing, LVS, DRC, IR, clocks, the frozen netlist
-and equivalence to A0's among them), slack and electrical open, and `record` failing against
-R13's recorded wire length, since this run was not recorded.
+The B0 tile's are from `signoff run signoff/dedup_tile_b0.toml` on R25's database after its ECO
+stage (`make OUTLINE=B0 final-tile views-tile-b0`, commit fa9ff5a, built in a scratch worktree and
+copied into the project's build folder, whose stamps match the committed scripts): SIGNOFF FAIL
+with 26 checks passing (routing with no violation, LVS, DRC, IR, clocks, the frozen netlist and
+equivalence to A0's among them), slack and electrical open, and `record` failing against R13's
+recorded wire length; the run with `--record` is described in R25.
 
 The A0 top (R24, commit 39e874f): the R17 netlist was built with `make route-top` on R18's tile
 views and routed in detail (18 iterations, 32 violations left for the ECO stage). Its
@@ -60,7 +62,9 @@ shorts in LVS) remain. Flat timing over this top and the R18 tile fails in every
 corner (func SS -228.4 ps setup, -46.9 ps hold; the tiles' probe and insert inputs arrive up to
 487 ps after their clock against 300 ps). The metadata outputs meet their budget (+70.6 ps setup,
 +42.0 ps hold at FF); the inputs miss (-54.9 ps into a slot clock gate, -16.4 ps hold). The ECO
-stage was not run on this layout. CI (`make test` on a clean clone) passed on commit 2a2c205
+stage was started on a copy of this layout (R26): its threshold-voltage swaps read -70.6 ps on
+15 endpoints (resizer figure), and its route passes ended at 18 and then 10 violations before
+the third was stopped at the close, so no ECO database of the top exists. CI (`make test` on a clean clone) passed on commit 2a2c205
 in 14 min 58 s.
 
 ## Status
@@ -87,21 +91,26 @@ strap pair inside each channel row end, and its ECO stage buffers the widest net
 swaps and sizes leave failing (R18).
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Tile B0 (R23, route-stage database): setup -53.7 ps on 45 endpoints (way clock gate enables,
-  which the ECO stage buffers) and -82.5 ps at the output `res_pba[25]`, whose route-stage
-  repair buffers zig-zag up the west channel; 6 slew pins. Hold passes. Placement now moves the
-  buffers that legalization put in the wrong channel (85 cells; write data of ways 2 and 3 no
-  longer detour); the route stage's own repair buffers are not yet moved. The ECO stage stopped
-  twice on pins without access point, each in a new session; such a stop no longer uses up a
-  route pass, but the stage had not ended at the close, so no ECO database of B0 exists.
+- Tile B0 (R25, after its ECO stage): setup -68.7 ps on 24 endpoints, every one the `probe_soon`
+  input into a way clock gate's enable; outputs, hold, routing, DRC, LVS and IR pass; 2 slew
+  pins (344.7 ps). `probe_soon` is budgeted 320 ps after the tile's reference register and the
+  gate takes its clock 225 ps before that register, while the top delivered it up to 480 ps
+  late (R24), so this hop misses on both sides and its cause is in the probe's timing, not in
+  the route. The route stage now moves its repair buffers off their detours (outputs from
+  -82.5 ps in R23 to passing after the ECO stage); clock gates split by region made the tree
+  later and worse and were dropped (R25).
 - Top A0 (R24, R17 netlist on R18's tile views, route-stage database): setup -228.4 ps (TNS
   -9.85 ns), hold -14.2 ps at FF, 732 slew pins, 32 router violations, one gated record read
   clock leaf of 110 um (102 ps of slew at TT). The global route after one repair pass read
   -96.6 ps; the router lengthened the result hops into the lane registers (a placement buffer
   driving 72.9 fF, lane 3 clocked 121 ps before the launch register) and the probe hops from the
   slices' slot state (a 42.8 fF final net). The ECO stage (threshold-voltage swaps and route
-  passes round the violations) has not run on it. Flat timing fails (func SS -228.4 ps setup,
-  -46.9 ps hold on the descriptor hop from tile 3 into lane 3's reorder buffer).
+  passes round the violations) was started on a copy of it: swaps read -70.6 ps on 15
+  endpoints (resizer figure) and the route passes were at 10 violations when the third pass was
+  stopped at the close (R26). Flat timing fails (func SS -228.4 ps setup, -46.9 ps hold on the
+  descriptor hop from tile 3 into lane 3's reorder buffer). Receivers fenced over their tiles
+  were tried and not used (R26: -331.1 ps at global route against -96.6 ps); the hops' launch
+  registers are clocked up to 136 ps after their receivers, which is the next change.
 - Top B0: detailed route not finished (stopped twice); not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
   run; the tile's kept pins are identical on R18's A0 and R21's B0 layouts.
