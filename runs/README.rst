@@ -102,6 +102,7 @@ R25    The same, sign-off on the route-stage  sign-off    -62.4      -525      +
        database
 R25    The same after the ECO stage           routed      -68.9      -469      +6.7    3         0      tile die 15,830
 R25    The same, sign-off after the ECO       sign-off    -68.7      -465      +6.7    3         0      tile die 15,830
+       (recorded, SIGNOFF OPEN)
 R26    Top A0, receivers fenced over their    global rt   -331.1     -12,403   -8.0    n/r       n/r    top die 100,505
        tiles (trial 1, not used)
 R26    The same with the read data registers  global rt   -312.5     -18,908   -8.1    n/r       n/r    top die 100,505

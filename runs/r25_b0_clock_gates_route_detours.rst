@@ -165,6 +165,11 @@ Power, workload                        16.64 mW
 Router violations, DRC                 0, 0
 =====================================  ==================================
 
+The same database was then signed off in the project's build folder with ``--record``
+(``signoff run signoff/dedup_tile_b0.toml -j 6 --record``): ``SIGNOFF OPEN``, 27 checks
+passing (``lock`` among them), every failure on the pending list (slack and electrical, figures
+as above), and its 14 figures written to ``runs/signoff.csv`` in place of R13's.
+
 Layout: ``pictures/dedup_tile_b0_r25_final.png``. This is the first B0 tile database that passed
 through its ECO stage; its views are the B0 top's inputs.
 

@@ -21,8 +21,8 @@ is routed on the signed-off tile's views (R24) and its route-stage database was 
 sign-off's checks without its ECO stage and without the deck's DRC (not a sign-off run): setup,
 hold, slew, one clock leaf and 32 router violations are open; its ECO stage was started on it
 (R26) and had not ended at the close. B0's tile went through its ECO stage for the first time
-and was signed off on the result (R25, SIGNOFF FAIL on setup and slew; hold, routing, DRC, LVS
-and IR pass); its top is not yet built.
+and was signed off on the result (R25, SIGNOFF OPEN: setup and slew open; hold, routing, DRC,
+LVS and IR pass); its top is not yet built.
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -47,10 +47,10 @@ The A0 tile figures are from `make views-tile` and `signoff run signoff/dedup_ti
 in the project's build folder (R18 run 2): SIGNOFF PASS with 28 checks passing and none pending.
 The B0 tile's are from `signoff run signoff/dedup_tile_b0.toml` on R25's database after its ECO
 stage (`make OUTLINE=B0 final-tile views-tile-b0`, commit fa9ff5a, built in a scratch worktree and
-copied into the project's build folder, whose stamps match the committed scripts): SIGNOFF FAIL
-with 26 checks passing (routing with no violation, LVS, DRC, IR, clocks, the frozen netlist and
-equivalence to A0's among them), slack and electrical open, and `record` failing against R13's
-recorded wire length; the run with `--record` is described in R25.
+copied into the project's build folder, whose stamps match the committed scripts), run there with
+`--record`: SIGNOFF OPEN with 27 checks passing (routing with no violation, LVS, DRC, IR, clocks,
+the frozen netlist and equivalence to A0's among them) and slack and electrical open on the
+pending list.
 
 The A0 top (R24, commit 39e874f): the R17 netlist was built with `make route-top` on R18's tile
 views and routed in detail (18 iterations, 32 violations left for the ECO stage). Its
@@ -64,8 +64,9 @@ corner (func SS -228.4 ps setup, -46.9 ps hold; the tiles' probe and insert inpu
 +42.0 ps hold at FF); the inputs miss (-54.9 ps into a slot clock gate, -16.4 ps hold). The ECO
 stage was started on a copy of this layout (R26): its threshold-voltage swaps read -70.6 ps on
 15 endpoints (resizer figure), and its route passes ended at 18 and then 10 violations before
-the third was stopped at the close, so no ECO database of the top exists. CI (`make test` on a clean clone) passed on commit 2a2c205
-in 14 min 58 s.
+the third was stopped at the close, so no ECO database of the top exists.
+
+CI (`make test` on a clean clone) passed on commit 774fee0 in 11 min 3 s.
 
 ## Status
 
