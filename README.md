@@ -85,9 +85,9 @@ chains change clock once and never cross more than one column; the top's clock t
 H-tree, and its clock nets are routed before the signal nets, which keeps the tree's figures on
 the global route (R13: mean 787.4 ps, spread 77 ps, where a joint route gave 1,006 ps and 286 ps);
 the tile's port registers and slew pass (R13: route-stage clock corrections, ECO sizing on
-extracted slew); an ECO stage runs on the routed database of both levels; the top's repair keeps
-its buffers out of the channels between the tiles (R14); the kept pins are identical in A0 and B0
-(tile on its final layouts, top on its clock-stage databases); the tile's IR drop passes with a
+extracted slew); an ECO stage runs on the routed database of both levels (the top's has not
+yet reached its end, R26); the top's repair keeps its buffers out of the channels between the
+tiles (R14); the kept pins are identical in A0 and B0 (tile on its final layouts, top on its clock-stage databases); the tile's IR drop passes with a
 strap pair inside each channel row end, and its ECO stage buffers the widest net of a path that
 swaps and sizes leave failing (R18).
 
