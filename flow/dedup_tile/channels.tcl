@@ -161,3 +161,76 @@ proc remove_channel_fences {} {
     }
   }
 }
+
+# LATE SELECT
+# probe_soon arrives late and selects the way macros' enables, write enable and address, and
+# the enables of their clock gates. In B0 the rows above the macro row are too few for that
+# logic, and the placer pulled its first gates (the insert read, probe_soon with the insert
+# conditions) below the macros to the insert FIFO that they also feed: probe_soon then ran down
+# the channel and back up to the gates, and missed them by 68.7 ps (run R25). In A0 the same
+# cells stood in the upper part of the east channel, beside the rest of the select, and kept
+# 37 ps (run R18). The cells of probe_soon's cone that lead to a way macro's input or a way
+# gate's enable are therefore fenced, for global placement only, into the upper part of the
+# east channel; other cells may share the region.
+proc fence_late_select {ways halo height} {
+  global block dbu
+  set port [$block findBTerm probe_soon]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "fence_late_select: no probe_soon port"
+  }
+  set cone [forward_cone [list [$port getNet]]]
+  set way_names [dict create]
+  foreach way $ways {
+    dict set way_names $way 1
+  }
+  # A cell qualifies when one of its outputs reaches a way macro or a way gate directly or
+  # through cells that qualify, in as many passes as the cone is deep.
+  set cells [dict create]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $cone {
+      if {[dict exists $cells $name]} {
+        continue
+      }
+      foreach net [cell_outputs $inst] {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set sink [$iterm getInst]
+          set sink_name [$sink getName]
+          set gate [regsub {\.u_clock_gate\.u_icg$} $sink_name {.u_ram}]
+          if {[dict exists $cells $sink_name] || ([[$sink getMaster] isBlock] && [dict exists $way_names $sink_name])
+              || ($gate ne $sink_name && [dict exists $way_names $gate])} {
+            dict set cells $name $inst
+            set changed 1
+            break
+          }
+        }
+        if {[dict exists $cells $name]} {
+          break
+        }
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    error "fence_late_select: no cell of probe_soon's cone reaches a way macro"
+  }
+  set west_box [[$block findInst [lindex $ways 2]] getBBox]
+  set east_box [[$block findInst [lindex $ways 3]] getBBox]
+  set x0 [expr {[$west_box xMax] + round($halo * $dbu)}]
+  set x1 [expr {[$east_box xMin] - round($halo * $dbu)}]
+  set y1 [$west_box yMax]
+  set y0 [expr {$y1 - round($height * $dbu)}]
+  set region [odb::dbRegion_create $block channel_select]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region channel_select]
+  dict for {name inst} $cells {
+    $group addInst $inst
+  }
+  puts [format "late select: %d of %d cells of probe_soon's cone fenced to (%.2f %.2f) (%.2f %.2f)" \
+    [dict size $cells] [dict size $cone] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
