@@ -169,14 +169,17 @@ proc remove_channel_fences {} {
 # conditions) below the macros to the insert FIFO that they also feed: probe_soon then ran down
 # the channel and back up to the gates, and missed them by 68.7 ps (run R25). In A0 the same
 # cells stood in the upper part of the east channel, beside the rest of the select, and kept
-# 37 ps (run R18). The cells of probe_soon's cone that lead to a way macro's input or a way
-# gate's enable are therefore fenced, for global placement only, into the upper part of the
-# east channel; other cells may share the region.
-proc fence_late_select {ways halo height} {
-  global block dbu
+# 37 ps (run R18). A fence over that part for global placement put them there but moved the
+# rest of the tile's placement as well (R27: -90.9 ps and TNS -21.6 ns at global route after
+# repair, against -46.5 ps and -0.25 ns). So after global placement, each cell of probe_soon's
+# cone that leads to a way macro's input or a way gate's enable and stands outside the upper
+# part of the east channel is moved to the centre of those that stand in it. Legalization and
+# repair follow.
+proc late_select_cells {ways} {
+  global block
   set port [$block findBTerm probe_soon]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    error "fence_late_select: no probe_soon port"
+    error "late select: no probe_soon port"
   }
   set cone [forward_cone [list [$port getNet]]]
   set way_names [dict create]
@@ -215,22 +218,45 @@ proc fence_late_select {ways halo height} {
     }
   }
   if {![dict size $cells]} {
-    error "fence_late_select: no cell of probe_soon's cone reaches a way macro"
+    error "late select: no cell of probe_soon's cone reaches a way macro"
   }
+  return $cells
+}
+
+proc move_late_select {ways halo height} {
+  global block dbu
+  set cells [late_select_cells $ways]
   set west_box [[$block findInst [lindex $ways 2]] getBBox]
   set east_box [[$block findInst [lindex $ways 3]] getBBox]
   set x0 [expr {[$west_box xMax] + round($halo * $dbu)}]
   set x1 [expr {[$east_box xMin] - round($halo * $dbu)}]
   set y1 [$west_box yMax]
   set y0 [expr {$y1 - round($height * $dbu)}]
-  set region [odb::dbRegion_create $block channel_select]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region channel_select]
+  set inside {}
+  set outside {}
   dict for {name inst} $cells {
-    $group addInst $inst
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend inside [list $x $y]
+    } else {
+      lappend outside $inst
+    }
   }
-  puts [format "late select: %d of %d cells of probe_soon's cone fenced to (%.2f %.2f) (%.2f %.2f)" \
-    [dict size $cells] [dict size $cone] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  if {[llength $inside]} {
+    set cx [expr {round([tcl::mathop::+ {*}[lmap point $inside {lindex $point 0}]] / double([llength $inside]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap point $inside {lindex $point 1}]] / double([llength $inside]))}]
+  } else {
+    set cx [expr {($x0 + $x1) / 2}]
+    set cy [expr {($y0 + $y1) / 2}]
+  }
+  set moved 0.0
+  foreach inst $outside {
+    lassign [$inst getLocation] x y
+    set moved [expr {$moved + (abs($x - $cx) + abs($y - $cy)) / double($dbu)}]
+    $inst setLocation $cx $cy
+  }
+  puts [format "late select: %d of %d cells moved to (%.2f %.2f), %.1f um in all; %d stood in (%.2f %.2f) (%.2f %.2f)" \
+    [llength $outside] [dict size $cells] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $moved \
+    [llength $inside] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+    [expr {$y1 / double($dbu)}]]
 }

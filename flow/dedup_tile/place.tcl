@@ -30,13 +30,13 @@ foreach inst [$block getInsts] {
 }
 set ways [lmap entry [lsort -integer -index 1 $ways] {lindex $entry 0}]
 fence_channels $ways 2.16 40.0
-if {$outline eq "B0"} {
-  fence_late_select $ways 2.16 30.0
-}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.62
 remove_channel_fences
+if {$outline eq "B0"} {
+  move_late_select $ways 2.16 30.0
+}
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
