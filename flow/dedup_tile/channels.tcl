@@ -169,11 +169,13 @@ proc remove_channel_fences {} {
 # conditions) below the macros to the insert FIFO that they also feed: probe_soon then ran down
 # the channel and back up to the gates, and missed them by 68.7 ps (run R25). In A0 the same
 # cells stood in the upper part of the east channel, beside the rest of the select, and kept
-# 37 ps (run R18). A fence over that part for global placement put them there but moved the
+# 37 ps (run R18). A fence over that part through global placement put them there but moved the
 # rest of the tile's placement as well (R27: -90.9 ps and TNS -21.6 ns at global route after
-# repair, against -46.5 ps and -0.25 ns). So after global placement, each cell of probe_soon's
-# cone that leads to a way macro's input or a way gate's enable and stands outside the upper
-# part of the east channel is moved to the centre of those that stand in it. Legalization and
+# repair, against -46.5 ps and -0.25 ns), and moving every cell of the select into the east
+# channel after global placement took the enables of the west channel's gates across the middle
+# macros (R27: a 28 fF net into way 1's enable, -82.3 ps on the extracted route stage). So after
+# global placement only the cells of the select that stand below the macro row are moved, to the
+# rows above the middle macro pair, between the probe pins and both channels. Legalization and
 # repair follow.
 proc late_select_cells {ways} {
   global block
@@ -223,40 +225,24 @@ proc late_select_cells {ways} {
   return $cells
 }
 
-proc move_late_select {ways halo height} {
+proc move_late_select {ways halo} {
   global block dbu
   set cells [late_select_cells $ways]
-  set west_box [[$block findInst [lindex $ways 2]] getBBox]
-  set east_box [[$block findInst [lindex $ways 3]] getBBox]
-  set x0 [expr {[$west_box xMax] + round($halo * $dbu)}]
-  set x1 [expr {[$east_box xMin] - round($halo * $dbu)}]
-  set y1 [$west_box yMax]
-  set y0 [expr {$y1 - round($height * $dbu)}]
-  set inside {}
-  set outside {}
+  set middle_west [[$block findInst [lindex $ways 1]] getBBox]
+  set middle_east [[$block findInst [lindex $ways 2]] getBBox]
+  set macro_low [$middle_west yMin]
+  set tx [expr {([$middle_west xMax] + [$middle_east xMin]) / 2}]
+  set ty [expr {[$middle_west yMax] + round($halo * $dbu)}]
+  set moved 0
+  set length 0.0
   dict for {name inst} $cells {
     lassign [$inst getLocation] x y
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      lappend inside [list $x $y]
-    } else {
-      lappend outside $inst
+    if {$y < $macro_low} {
+      set length [expr {$length + (abs($x - $tx) + abs($y - $ty)) / double($dbu)}]
+      $inst setLocation $tx $ty
+      incr moved
     }
   }
-  if {[llength $inside]} {
-    set cx [expr {round([tcl::mathop::+ {*}[lmap point $inside {lindex $point 0}]] / double([llength $inside]))}]
-    set cy [expr {round([tcl::mathop::+ {*}[lmap point $inside {lindex $point 1}]] / double([llength $inside]))}]
-  } else {
-    set cx [expr {($x0 + $x1) / 2}]
-    set cy [expr {($y0 + $y1) / 2}]
-  }
-  set moved 0.0
-  foreach inst $outside {
-    lassign [$inst getLocation] x y
-    set moved [expr {$moved + (abs($x - $cx) + abs($y - $cy)) / double($dbu)}]
-    $inst setLocation $cx $cy
-  }
-  puts [format "late select: %d of %d cells moved to (%.2f %.2f), %.1f um in all; %d stood in (%.2f %.2f) (%.2f %.2f)" \
-    [llength $outside] [dict size $cells] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $moved \
-    [llength $inside] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
-    [expr {$y1 / double($dbu)}]]
+  puts [format "late select: %d of %d cells moved from below the macros to (%.2f %.2f), %.1f um in all" \
+    $moved [dict size $cells] [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] $length]
 }
