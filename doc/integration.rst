@@ -1,10 +1,10 @@
 Bahada-DDE integration notes
 ============================
 
-``dedup_top`` is a hard block of 498.312 x 200.340 um in A0 and
-498.312 x 183.94 um in B0. It holds four placements of the partition
-``dedup_tile`` (113.40 x 154.71 um in A0, 113.40 x 138.31 um in B0). The two
-revisions differ only in height, because B0 gives a strip of 16.40 um at the
+``dedup_top`` is a hard block of 498.312 x 201.690 um in A0 and
+498.312 x 185.220 um in B0. It holds four placements of the partition
+``dedup_tile`` (113.40 x 156.06 um in A0, 113.40 x 139.59 um in B0). The two
+revisions differ only in height, because B0 gives a strip of 16.47 um at the
 north edge to the compression engine. Every pin on the south, east and west
 edges of the top is identical in both, in position and layer, and the north
 edge carries no pins. The block routes on M1 to M7 and uses M8 and M9 for its
