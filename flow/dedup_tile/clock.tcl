@@ -141,33 +141,9 @@ dict for {name net} $enables {
   } else {
     set mouth_y [expr {$band_low - round(2.0 * $dbu) - [$mouth_master getHeight]}]
   }
-  # The driver feeds two held buffers beside it: one for the mouth buffers and one for the
-  # enable's other loads. No net that repair may buffer then holds a held pin: where repair had
-  # to buffer a net that fed a mouth buffer, it stopped (B0, R27: RSZ-3006 on insert_decide,
-  # driven by an INVx1 over 73 um).
-  set other_net [odb::dbNet_create $block enable_loads_$mouths]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $other_net
-    }
-  }
-  set mouth_net [odb::dbNet_create $block enable_mouths_$mouths]
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  foreach kind {loads mouths} output [list $other_net $mouth_net] {
-    set root [odb::dbInst_create $block $mouth_master enable_${kind}_$mouths]
-    [$root findITerm A] connect $net
-    [$root findITerm Y] connect $output
-    foreach supply {VDD VSS} {
-      [$root findITerm $supply] connect [$block findNet $supply]
-    }
-    $root setLocation $driver_x $driver_y
-    $root setPlacementStatus PLACED
-    $root setDoNotTouch 1
-  }
   dict for {side sinks} $sides {
     set buffer [odb::dbInst_create $block $mouth_master enable_mouth_${side}_$mouths]
-    [$buffer findITerm A] connect $mouth_net
+    [$buffer findITerm A] connect $net
     set branch [odb::dbNet_create $block enable_branch_${side}_$mouths]
     [$buffer findITerm Y] connect $branch
     foreach sink $sinks {

@@ -34,9 +34,6 @@ fence_channels $ways 2.16 40.0
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.62
 remove_channel_fences
-if {$outline eq "B0"} {
-  move_late_select $ways 2.16
-}
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
