@@ -588,7 +588,8 @@ buffer in the east channel, so that the global route crossed the middle pair on 
 capacity (run R18). The clock stage therefore feeds each channel's copies of such a gate from a
 held buffer of their own at the channel's mouth below the macros (six enables in B0, none in A0,
 where every gate with copies in both channels has one above the macros, whose enable crosses
-there).
+there). Repair stops on a net that it must buffer and that feeds such a held buffer (R27:
+RSZ-3006 in a trial layout); R25's B0 does not meet it.
 
 On the global route's wires the route stage makes two corrections before repair. A clock gate
 whose port registers stand more than 35 ps late is fed one level higher in the tree, and a way
@@ -770,6 +771,19 @@ utilization from 50% to 56% (`B0 strip`_). The tile is 113.40 x 139.59 um
 macro row and everything south of it keep their places. Only the crossbar pins
 on the north edge move with the edge, and every other tile pin keeps its place
 and layer.
+
+With 8 um of rows above the macro row, against 24.5 um in A0, the placer puts
+the first gates of ``probe_soon``'s late select (the insert read, which the
+insert FIFO below the macros also takes) beside that FIFO, and ``probe_soon``
+then runs down a channel and back up to the way gates' enables (R25: 452 ps
+from the pin to way 0's enable, against 303 ps in A0, -68.7 ps at sign-off).
+A fence for that logic through global placement and two ways of moving its
+cells after global placement were tried and dropped (R27): each changed the
+rest of the layout by more than the select gained (-82.3 and -85.3 ps on the
+extracted route stage against R25's -62.4 ps; the fence -90.9 ps at global
+route against -46.5 ps). The hop is B0's open class; the remedies
+left are in the netlist (a gate enable that does not wait for ``probe_soon``,
+or the late select kept as the last gate through synthesis).
 
 Top A0
 ~~~~~~

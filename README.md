@@ -19,8 +19,8 @@ Figures come from the runs named in `runs/` and are sign-off's unless marked as 
 A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS). The top's R17 netlist
 is routed on the signed-off tile's views (R24) and its route-stage database was run through
 sign-off's checks without its ECO stage and without the deck's DRC (not a sign-off run): setup,
-hold, slew, one clock leaf and 32 router violations are open; its ECO stage was started on it
-(R26) and had not ended at the close. B0's tile went through its ECO stage for the first time
+hold, slew, one clock leaf and 32 router violations are open; its ECO stage ran to its end on
+it and left 15 router violations, so it wrote no database (R28). B0's tile went through its ECO stage for the first time
 and was signed off on the result (R25, SIGNOFF OPEN: setup and slew open; hold, routing, DRC,
 LVS and IR pass); its top is not yet built.
 
@@ -62,9 +62,10 @@ shorts in LVS) remain. Flat timing over this top and the R18 tile fails in every
 corner (func SS -228.4 ps setup, -46.9 ps hold; the tiles' probe and insert inputs arrive up to
 487 ps after their clock against 300 ps). The metadata outputs meet their budget (+70.6 ps setup,
 +42.0 ps hold at FF); the inputs miss (-54.9 ps into a slot clock gate, -16.4 ps hold). The ECO
-stage was started on a copy of this layout (R26): its threshold-voltage swaps read -70.6 ps on
-15 endpoints (resizer figure), and its route passes ended at 18 and then 10 violations before
-the third was stopped at the close, so no ECO database of the top exists.
+stage ran on a copy of this layout (R28, commit 99b65c6, the stage command that `make eco-top`
+gives): its threshold-voltage swaps read -70.6 ps on 15 endpoints (resizer figure), and its
+three route passes ended at 18, 10 and 15 violations, so the stage failed and no ECO database of
+the top exists.
 
 CI (`make test` on a clean clone) passed on commit 774fee0 in 11 min 3 s.
 
@@ -85,33 +86,43 @@ chains change clock once and never cross more than one column; the top's clock t
 H-tree, and its clock nets are routed before the signal nets, which keeps the tree's figures on
 the global route (R13: mean 787.4 ps, spread 77 ps, where a joint route gave 1,006 ps and 286 ps);
 the tile's port registers and slew pass (R13: route-stage clock corrections, ECO sizing on
-extracted slew); an ECO stage runs on the routed database of both levels (the top's has not
-yet reached its end, R26); the top's repair keeps its buffers out of the channels between the
+extracted slew); an ECO stage runs on the routed database of both levels, its sessions one
+after another (the top's ran to its end and left 15 router violations, R28); the top's repair keeps its buffers out of the channels between the
 tiles (R14); the kept pins are identical in A0 and B0 (tile on its final layouts, top on its clock-stage databases); the tile's IR drop passes with a
 strap pair inside each channel row end, and its ECO stage buffers the widest net of a path that
 swaps and sizes leave failing (R18).
 
 Open (listed in `signoff/pending` where sign-off judges them):
 - Tile B0 (R25, after its ECO stage): setup -68.7 ps on 24 endpoints, every one the `probe_soon`
-  input into a way clock gate's enable; outputs, hold, routing, DRC, LVS and IR pass; 2 slew
-  pins (344.7 ps). `probe_soon` is budgeted 320 ps after the tile's reference register and the
-  gate takes its clock 225 ps before that register, while the top delivered it up to 480 ps
-  late (R24), so this hop misses on both sides and its cause is in the probe's timing, not in
-  the route. The route stage now moves its repair buffers off their detours (outputs from
-  -82.5 ps in R23 to passing after the ECO stage); clock gates split by region made the tree
-  later and worse and were dropped (R25).
+  input into a way clock gate's enable or a way macro's address; outputs, hold, routing, DRC,
+  LVS and IR pass; 2 slew pins (344.7 ps). The same paths keep 37 to 92 ps in A0 (R18). B0's
+  placer puts the select's first gates (the insert read) below the macros beside the insert FIFO,
+  so `probe_soon` runs down a channel and back to the gates (452 ps from the pin to way 0's
+  enable against 303 ps in A0, R27). A fence for that logic and two ways of moving its cells
+  after global placement were tried and dropped: each changed the rest of the layout by more
+  than it gained (-82.3 and -85.3 ps on the extracted route stage against R25's -62.4 ps, R27).
+  The remedies left are RTL changes to the tile (a gate enable that does not wait for
+  `probe_soon`, or the late select kept as the last gate through synthesis).
 - Top A0 (R24, R17 netlist on R18's tile views, route-stage database): setup -228.4 ps (TNS
   -9.85 ns), hold -14.2 ps at FF, 732 slew pins, 32 router violations, one gated record read
   clock leaf of 110 um (102 ps of slew at TT). The global route after one repair pass read
   -96.6 ps; the router lengthened the result hops into the lane registers (a placement buffer
   driving 72.9 fF, lane 3 clocked 121 ps before the launch register) and the probe hops from the
-  slices' slot state (a 42.8 fF final net). The ECO stage (threshold-voltage swaps and route
-  passes round the violations) was started on a copy of it: swaps read -70.6 ps on 15
-  endpoints (resizer figure) and the route passes were at 10 violations when the third pass was
-  stopped at the close (R26). Flat timing fails (func SS -228.4 ps setup, -46.9 ps hold on the
+  slices' slot state (a 42.8 fF final net). Its ECO stage (threshold-voltage swaps and route
+  passes round the violations) ran to its end on a copy of it, its sessions one after another
+  (R28): swaps read -70.6 ps on 15 endpoints (resizer figure), and the three route passes left
+  15 violations, so the stage failed and no ECO database exists. Eleven of them are M6 spacings
+  to the band's supply stacks along three record macros' west edges and four lie at a tap
+  column under an M5 strap in slice 0's crossbar selects, the places of R24's; their causes are
+  in the power grid and the floorplan. Flat timing fails (func SS -228.4 ps setup, -46.9 ps hold on the
   descriptor hop from tile 3 into lane 3's reorder buffer). Receivers fenced over their tiles
   were tried and not used (R26: -331.1 ps at global route against -96.6 ps); the hops' launch
-  registers are clocked up to 136 ps after their receivers, which is the next change.
+  registers are clocked up to 136 ps after their receivers. The next changes are the band's
+  supply stacks off the record macros' edges, the selects off the strap and tap column, and that
+  clock skew. A weakness found by reasoning, not yet measured: the tile's timing models hold one delay
+  for each arc, so the top alone cannot see the spread between early and late delays inside the
+  tile (5% OCV on each side of about 450 ps of clock and clock-to-output); flat timing read hold
+  on the hop from tile 3 35 ps worse than the top alone (R24).
 - Top B0: detailed route not finished (stopped twice); not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
   run; the tile's kept pins are identical on R18's A0 and R21's B0 layouts.
