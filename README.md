@@ -20,9 +20,9 @@ A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS). The top'
 is routed on the signed-off tile's views (R24) and its route-stage database was run through
 sign-off's checks without its ECO stage and without the deck's DRC (not a sign-off run): setup,
 hold, slew, one clock leaf and 32 router violations are open; its ECO stage ran to its end on
-it and left 15 router violations, so it wrote no database (R28). B0's tile went through its ECO stage for the first time
-and was signed off on the result (R25, SIGNOFF OPEN: setup and slew open; hold, routing, DRC,
-LVS and IR pass); its top is not yet built.
+it and left 15 router violations, so it wrote no database (R28). B0's tile went through its ECO stage and was signed off
+on the result (R25, SIGNOFF OPEN: setup and slew open; hold, routing, DRC, LVS and IR pass);
+its top is built through global route (R29).
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -33,8 +33,8 @@ LVS and IR pass); its top is not yet built.
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`) | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables; outputs pass (R25, after the ECO stage); top -206.1 ps on the global route after repair (flow figure, R14) | R18, R24, R25, R14 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +24.2 ps (SS), +6.7 ps (FF) (R25); top -29.8 ps (FF, global route, flow figure, R14) | R18, R24, R25, R14 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`) | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables and way macro addresses; outputs pass (R25, after the ECO stage); top -139.2 ps on the global route after repair (flow figure, R29) | R18, R24, R25, R29 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +24.2 ps (SS), +6.7 ps (FF) (R25); top -9.4 ps (FF, global route, flow figure, R29) | R18, R24, R25, R29 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top: port registers 37.7 ps, clock slew 102.0 ps on 20 pins of one leaf (fails) | tile passes (31.3 ps, 37.8 ps) | R18, R24, R25 |
 | Slew, capacitance | kit limits | tile passes; top 732 slew pins and 3 capacitance pins, left for its ECO | tile: 2 pins over 320 ps (344.7 ps at SS) (R25) | R18, R24, R25 |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% | tile 0.685% (R25) | R18, R24, R25 |
@@ -123,7 +123,10 @@ Open (listed in `signoff/pending` where sign-off judges them):
   for each arc, so the top alone cannot see the spread between early and late delays inside the
   tile (5% OCV on each side of about 450 ps of clock and clock-to-output); flat timing read hold
   on the hop from tile 3 35 ps worse than the top alone (R24).
-- Top B0: detailed route not finished (stopped twice); not signed off.
+- Top B0: built again on R25's tile views through global route (R29): -139.2 ps after its repair
+  pass and full reroute (A0's R24: -96.6 ps), hold -9.4 ps at FF; the worst path is a probe hop
+  in slice 3 whose launch register is clocked 146.5 ps after its receiver. Not routed in detail,
+  not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
   run; the tile's kept pins are identical on R18's A0 and R21's B0 layouts.
 - Cells synthesized are 105,018 (4 x 18,051 + 32,814, R17), 1.0% over the plan's 104,000.
