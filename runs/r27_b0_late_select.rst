@@ -80,6 +80,9 @@ After repair pass 2 and full reroute        -46.5 ps, TNS -248      -62.9 ps, TN
 Detailed route, violations left             0                       0                       0
 Route stage, extracted                      -62.4 ps, TNS -524      -82.3 ps, TNS -743      -85.3 ps, TNS -5,621
 ECO stage's repair on the extraction        -50.9 ps                -82.3 ps                -74.5 ps
+ECO stage, extracted                        -68.9 ps, TNS -469      failed: its third pass  -81.0 ps, TNS -2,852
+                                                                    left violations on 18
+                                                                    nets
 ==========================================  ======================  ======================  ======================
 
 With the whole select in the east channel, the enables of the west channel's gates crossed the
