@@ -119,10 +119,12 @@ Open (listed in `signoff/pending` where sign-off judges them):
   were tried and not used (R26: -331.1 ps at global route against -96.6 ps); the hops' launch
   registers are clocked up to 136 ps after their receivers. The next changes are the band's
   supply stacks off the record macros' edges, the selects off the strap and tap column, and that
-  clock skew. A weakness found by reasoning, not yet measured: the tile's timing models hold one delay
-  for each arc, so the top alone cannot see the spread between early and late delays inside the
-  tile (5% OCV on each side of about 450 ps of clock and clock-to-output); flat timing read hold
-  on the hop from tile 3 35 ps worse than the top alone (R24).
+  clock skew. A weakness: the tile's timing models hold one delay for each arc, so the top alone sees less
+  than the spread between early and late delays inside the tile. On R18's tile at SS (sign-off's
+  netlist, parasitics and constraints, no load) the clock-to-output of `desc_lba[21]` spans
+  429.9 ps (min) to 503.1 ps (max); the model holds 470.3 ps, which the top's 5% derates take to
+  446.5 and 493.5 ps. Flat timing read hold on the hop from tile 3 35 ps worse than the top
+  alone (R24).
 - Top B0: built again on R25's tile views through global route (R29): -139.2 ps after its repair
   pass and full reroute (A0's R24: -96.6 ps), hold -9.4 ps at FF; the worst path is a probe hop
   in slice 3 whose launch register is clocked 146.5 ps after its receiver. Not routed in detail,
