@@ -67,7 +67,7 @@ gives): its threshold-voltage swaps read -70.6 ps on 15 endpoints (resizer figur
 three route passes ended at 18, 10 and 15 violations, so the stage failed and no ECO database of
 the top exists.
 
-CI (`make test` on a clean clone) passed on commit 774fee0 in 11 min 3 s.
+CI (`make test` on a clean clone) passed on commit 9f73b4d in about 11 minutes.
 
 ## Status
 
