@@ -51,9 +51,16 @@ band's M5-to-M8 supply stacks at the west edges of three record macros
 x = 173.45, 297.65 and 421.85 um): a VSS strap of M5 (x = 173.42 to 173.54 um) runs along
 the macro's edge, and where the M8 straps cross it, each stack lands on M6 with a pad of
 0.054 x 0.60 um across M6's direction. The same places held R24's route-stage violations, so
-rerouting the nets round them, in windows of 5 and 15 um, does not clear them. The other four
-lie at x = 199 to 201 um, y = 165 to 168 um, where a tap column stands under a VDD strap of M5
-in the densest part of slice 0's crossbar logic (``OA22x2`` selects), also as in R24.
+rerouting the nets round them, in windows of 5 and 15 um, does not clear them. Read from R24's
+database, each of those three macros has a strap pair 0 to 0.6 um inside its west edge (lane 1:
+VSS 173.42 and VDD 173.61 um against the edge at 173.448 um; lane 2: 297.62 and 297.81 against
+297.432; lane 3: 421.82 and 422.01 against 421.416), while lane 0's low macro has its pair
+astride the edge (VSS 49.22, VDD 49.41 against 49.464 um) and no violation; the high macros'
+west pairs stand 2.5 to 2.9 um inside. The other four
+lie at x = 199 to 201 um, y = 165 to 168 um, just below the south-east corner of lane 1's high
+record macro (east edge 200.924 um), where a tap column stands under a VDD strap of M5
+(x = 200.61 um) in the densest part of slice 0's crossbar logic (``OA22x2`` selects), also as
+in R24.
 
 Both are causes in the power grid and the floorplan, not in the route: the next change moves
 the band's M5 straps or their stacks off the record macros' edges and keeps the crossbar's
