@@ -20,7 +20,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 5.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 
 # A VSS strap every 10.8 um from y = 6.48 um and a VDD strap 5.4 um above each. The spacing is
 # that of the stacks on every tile strap, which keeps the drop along the 0.12 um straps small.
