@@ -9,7 +9,6 @@
     "rtl/fingerprint_unit.v",
     "rtl/table_clear.v",
     "rtl/insert_fifo.v",
-    "rtl/way_control_select.v",
     "rtl/slice_arbiter.v",
     "rtl/pending_queue.v",
     "rtl/way_compare.v",

@@ -78,21 +78,9 @@ module slice_arbiter #(
     wire [7:0] address_when_soon = drain_possible ? head_bucket : read_bucket;
     wire [7:0] address_when_free = insert_possible ? fifo_bucket : address_when_soon;
 
-    // The pick is synthesized as a module of its own, so that probe_soon stays one gate from
-    // the macro pins. Mapped with the rest, it was merged into the insert read and placed with
-    // the insert FIFO below the macros.
-    wire [12:0] controls_when_soon = clearing ? {4'b1111, 1'b1, clear_bucket}
-                                              : {enable_when_soon, write_when_soon, address_when_soon};
-    wire [12:0] controls_when_free = clearing ? {4'b1111, 1'b1, clear_bucket}
-                                              : {enable_when_free, write_when_free, address_when_free};
-
-    way_control_select u_select (
-        .probe_soon (probe_soon),
-        .when_soon  (controls_when_soon),
-        .when_free  (controls_when_free),
-        .controls   ({ram_enable, ram_write, ram_address})
-    );
-
+    assign ram_enable = clearing ? 4'b1111 : (probe_soon ? enable_when_soon : enable_when_free);
+    assign ram_write = clearing | (probe_soon ? write_when_soon : write_when_free);
+    assign ram_address = clearing ? clear_bucket : (probe_soon ? address_when_soon : address_when_free);
     assign ram_write_data = clearing ? 128'd0 : {1'b1, head_word, 9'd0};
 
 endmodule

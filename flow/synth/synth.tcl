@@ -23,21 +23,11 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*} {
 
 # RTL
 set files [exec python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv\[1\]))\['files'\]))" $design_json]
-if {![info exists mapped_apart]} {
-    set mapped_apart {}
-}
 set slang_args [list --top $top --ignore-assertions]
-foreach block [concat $hardened_blocks $mapped_apart] {
+foreach block $hardened_blocks {
     lappend slang_args --blackboxed-module $block
 }
 read_slang {*}$slang_args {*}$files
-
-# A module mapped apart is left out of the elaboration, which flattens, and read again by
-# itself. It stays a module of its own through logic mapping and is flattened after it.
-foreach module $mapped_apart {
-    read_verilog -overwrite -sv [lsearch -inline $files */$module.v]
-    setattr -mod -set keep_hierarchy 1 $module
-}
 hierarchy -check -top $top
 
 # Each unit has its own reset register, placed beside the ports it gates.
@@ -102,11 +92,6 @@ foreach lib $cell_libs {
     lappend liberty_args -liberty $lib
 }
 abc -script $abc_script -constr $constraints {*}$liberty_args {*}$dont_use
-opt_clean -purge
-foreach module $mapped_apart {
-    setattr -mod -unset keep_hierarchy $module
-}
-flatten
 opt_clean -purge
 
 # CLEANUP
