@@ -15,6 +15,7 @@ proc reroute_chains {} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
+balance_gates {global_route -start_incremental} reroute_chains
 balance_clock_chains {global_route -start_incremental} reroute_chains 0
 tune_tile_arms {global_route -start_incremental} reroute_chains
 buffer_macro_clocks {global_route -start_incremental} reroute_chains

@@ -216,6 +216,8 @@ proc estimate_again {} {
   estimate_parasitics -placement
 }
 balance_clock_chains {} estimate_again
+balance_gates {} estimate_again
+balance_clock_chains {} estimate_again
 tune_tile_arms {} estimate_again
 
 report_clock_skew -setup -digits 1

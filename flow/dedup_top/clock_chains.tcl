@@ -331,6 +331,90 @@ proc balance_clock_chains {before after {shorten 1}} {
   }
 }
 
+# CLOCK GATES
+# A gate's registers hang on a tree of their own, as deep as their number and spread ask, so the
+# gates of a column stood up to 90 ps apart while each gate's registers stayed within 10 ps (R24,
+# extracted). Each gate is brought up to the latest gate of its column by a chain ahead of its
+# clock pin, named after the gate, and the column chains then take the whole column back to the
+# tiles' registers.
+proc gates_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc gate_chain_name {gate} {
+  return gate_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+}
+
+proc balance_gates {before after} {
+  global dbu
+  set changes {}
+  foreach column [chain_columns] {
+    if {![llength [chain_buffers gates_$column]]} {
+      continue
+    }
+    set clock [chain_clock $column]
+    set step [chain_step gates_$column $clock]
+    set means {}
+    foreach gate [gates_below [chain_output gates_$column]] {
+      set sinks [sinks_below [[$gate findITerm GCLK] getNet]]
+      if {[llength $sinks]} {
+        lappend means $gate [corner_sum [pins_mean $sinks $clock]]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set counts {}
+    dict for {gate mean} $means {
+      set count [expr {min(6, round(($latest - $mean) / $step))}]
+      if {$count > 0} {
+        lappend changes $gate $count
+        lappend counts $count
+      }
+    }
+    puts [format "clock gates of column %s: %d gates, %.1f ps apart summed over the corners, %d given %d chain buffers" \
+      $column [dict size $means] [expr {($latest - [tcl::mathfunc::min {*}[dict values $means]]) * 1e12}] \
+      [llength $counts] [tcl::mathop::+ 0 {*}$counts]]
+  }
+  if {![llength $changes]} {
+    return
+  }
+  {*}$before
+  hold_tree 0
+  foreach {gate count} $changes {
+    set name [gate_chain_name $gate]
+    set pin [$gate findITerm CLK]
+    if {![llength [chain_buffers $name]]} {
+      lassign [$gate getLocation] x y
+      set output [start_chain $name [$pin getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27}] 0]
+      $pin disconnect
+      $pin connect $output
+      incr count -1
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lengthen_chain $name
+    }
+  }
+  {*}$after
+  hold_tree 1
+}
+
 # TILE ARMS, FINE
 # A chain buffer moves a tile pin by about 27 ps a corner, more than the 10 ps that the tile pins
 # may differ. The last buffer of each tile chain then takes, from buffers of other drives and
