@@ -101,8 +101,12 @@ Open (listed in `signoff/pending` where sign-off judges them):
   enable against 303 ps in A0, R27). A fence for that logic and two ways of moving its cells
   after global placement were tried and dropped: each changed the rest of the layout by more
   than it gained (-82.3 and -85.3 ps on the extracted route stage against R25's -62.4 ps, R27).
-  The remedies left are RTL changes to the tile (a gate enable that does not wait for
-  `probe_soon`, or the late select kept as the last gate through synthesis).
+  The pick on `probe_soon` synthesized as a module of its own (R30) kept the function (proved
+  equivalent) but remapped the whole tile: B0 read -117.2 ps on the extracted route stage, its
+  worst paths moved to `probe_valid`, and A0 fell from -49.9 to -110.3 ps, so it was dropped.
+  After these four attempts R25 stays the B0 tile, listed with its figure, and the B0 hand-off
+  goes on from it; B0's ways 0 and 1 also miss on their read side there (-10.6 and -44.8 ps at
+  R25's global route), so a gate enable without `probe_soon` would not close it alone.
 - Top A0 (R24, R17 netlist on R18's tile views, route-stage database): setup -228.4 ps (TNS
   -9.85 ns), hold -14.2 ps at FF, 732 slew pins, 32 router violations, one gated record read
   clock leaf of 110 um (102 ps of slew at TT). The global route after one repair pass read
