@@ -622,7 +622,11 @@ balanced again on the global route's wires in the route stage
 The chains are set by measurement. The column chains and ``reg_clk``'s bring the mean arrival
 of the top's registers to the tiles' registers, which is the tile pin's arrival plus the tile's
 own mean latency from its timing views. The gate and register chains bring gated and ungated
-registers level. The tile chains bring the four tile pins level with the latest. Each chain is
+registers level. Each clock gate also has a chain of its own ahead of its clock pin, which
+brings the mean of its registers up to the latest gate of its column: the tree builder gives a
+gate with more or wider-spread registers a deeper tree, and on R24's extracted layout the
+gates' means lay 90 ps apart at SS while each gate's registers stayed within 10 ps of each
+other. The tile chains bring the four tile pins level with the latest. Each chain is
 judged by the sum of its errors at SS and FF. The clock stage sets the chains on placement
 estimates. The route stage sets them again after its first global route, lengthening only, and
 reroutes only the changed nets, so that the clock keeps the routes it was balanced on. The
