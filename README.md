@@ -39,7 +39,7 @@ its top is built through global route (R29).
 | Slew, capacitance | kit limits | tile passes; top 732 slew pins and 3 capacitance pins, left for its ECO | tile: 2 pins over 320 ps (344.7 ps at SS) (R25) | R18, R24, R25 |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% | tile 0.685% (R25) | R18, R24, R25 |
 | Power, workload | | tile 16.21 mW; top 78.8 mW (the tiles counted with their own runs' power) | tile 16.64 mW (R25) | R18, R24, R25 |
-| Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged, R18 A0 against R21 B0 (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R21, R14 |
+| Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged, R18 A0 against R25 B0 final layouts (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R25, R14 |
 | Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R17, R13 |
 | Mutants | 85% of 30, 70% of 20 | passes (29 of 30, 20 of 20) | passes | R17, R13 |
 
@@ -134,7 +134,7 @@ Open (listed in `signoff/pending` where sign-off judges them):
   in slice 3 whose launch register is clocked 146.5 ps after its receiver. Not routed in detail,
   not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
-  run; the tile's kept pins are identical on R18's A0 and R21's B0 layouts.
+  run; the tile's kept pins are identical on R18's A0 and R25's B0 final layouts (make check-pins-tile).
 - Cells synthesized are 105,018 (4 x 18,051 + 32,814, R17), 1.0% over the plan's 104,000.
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
