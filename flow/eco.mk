@@ -13,14 +13,14 @@ eco-tile: route-tile
 		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
 		-- flow/lib/eco_sessions.sh $(PHYSICAL_TILE) env DESIGN=dedup_tile ECO_ROUTE_PLAN=windows ECO_DROUTE_END_ITER=40 $(PHYSICAL_OPENROAD)
 
-# The top's full ECO costs a detailed route of hours, so it repairs setup by threshold-voltage
-# swaps alone, which move no pin (ECO_MOVES, flow/lib/eco.tcl), and its router runs at 10
-# threads, as in the route stage. Its route passes keep other wires in place and end after 20
-# iterations each.
+# The top takes every move, as the tile does: swaps alone left its 732 slew pins (R28), and on
+# R24's extracted wires the slew sizing and buffering took setup from -228.4 to -110.4 ps before
+# timing repair (-70.6 ps, resizer figure). Its router runs at 10 threads, as in the route stage,
+# and its route passes keep other wires in place and end after 20 iterations each.
 eco-top: route-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_eco.stamp \
 		--inputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef $(PHYSICAL_TILE)/views \
 			constraints/dedup_top.func.sdc $(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_top/setup.tcl \
 			flow/lib/eco.tcl flow/lib/overflow.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl flow/lib/eco_sessions.sh \
 		--outputs $(PHYSICAL_TOP)/7_eco.odb $(PHYSICAL_TOP)/7_eco.spef \
-		-- flow/lib/eco_sessions.sh $(PHYSICAL_TOP) env DESIGN=dedup_top ECO_MOVES=swaps ECO_DROUTE_END_ITER=20 FLOW_THREADS=10 $(PHYSICAL_OPENROAD)
+		-- flow/lib/eco_sessions.sh $(PHYSICAL_TOP) env DESIGN=dedup_top ECO_MOVES=all ECO_DROUTE_END_ITER=20 FLOW_THREADS=10 $(PHYSICAL_OPENROAD)

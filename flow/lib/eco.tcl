@@ -129,8 +129,10 @@ if {!$resumed} {
     set resized 0
     foreach name [dict keys $drivers] {
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"
-          || ![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size vt]} {
+      # A register or a macro can drive a pin over the limit too, and has no output Y.
+      if {$inst eq "NULL" || [$inst isDoNotTouch]
+          || ![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size vt]
+          || [set out [[$inst findITerm Y] getNet]] eq "NULL" || [$out getSigType] eq "CLOCK"} {
         continue
       }
       set sizes [dict get $buffer_sizes $kind]

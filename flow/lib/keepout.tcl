@@ -20,7 +20,7 @@ proc keepout_load {} {
   set keepout_cells {}
   set keepout_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set keepout_before [$inst getName] 1
+    dict set keepout_before [$inst getName] [[$inst getMaster] getWidth]
     lassign [$inst getLocation] x y
     foreach rect $keepout_rects {
       lassign $rect x1 y1 x2 y2
@@ -57,10 +57,13 @@ proc keepout_place {} {
   foreach rect $keepout_rects {
     lappend blockages [odb::dbBlockage_create $block {*}$rect]
   }
+  # A cell in a keep-out area that repair made wider may move, since held it would overlap its
+  # neighbour (DPL-0033, R28).
   set held {}
   foreach name $keepout_cells {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
+        && [[$inst getMaster] getWidth] == [dict get $keepout_before $name]} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
