@@ -66,27 +66,10 @@ set record_master [[ord::get_db] findMaster fakeregfile_64x64]
 set record_width [expr {[$record_master getWidth] / double($dbu)}]
 set record_height [expr {[$record_master getHeight] / double($dbu)}]
 set record_y [expr {floor(($margin + $core_height - $halo - $record_height) / 2.16) * 2.16}]
-
-# A strap pair that ran 0 to 0.6 um inside a macro's outer edge left the router M6 spacing
-# violations at the stacks' landings there (R28), where pairs 2.5 um inside or astride the edge
-# left none. Each lane's pair of macros is therefore moved, by at most half a strap pitch, until
-# both outer edges stand about 2.3 um from the nearest pair.
-set record_span [expr {2 * $record_width + $record_channel}]
-set pair_gap_middle [expr {(0.252 + $strap_pitch - 0.06) / 2}]
-set edge_target [expr {$pair_gap_middle - fmod($record_span, $strap_pitch) / 2}]
-proc lane_center {lane} {
-  global tile_x tile_width record_span margin strap_offset strap_pitch edge_target
-  set center [expr {[lindex $tile_x $lane] + $tile_width / 2}]
-  set west [expr {$center - $record_span / 2 - $margin - $strap_offset}]
-  set shift [expr {$edge_target - ($west - floor($west / $strap_pitch) * $strap_pitch)}]
-  set shift [expr {$shift - round($shift / $strap_pitch) * $strap_pitch}]
-  return [expr {$center + $shift}]
-}
-
 foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *] {
   set name [get_full_name $cell]
   regexp {u_lane([0-3])\..*u_record_(low|high)\.} $name -> lane half
-  set center [lane_center $lane]
+  set center [expr {[lindex $tile_x $lane] + $tile_width / 2}]
   if {$half eq "low"} {
     set x [expr {$center - $record_channel / 2 - $record_width}]
     set orientation MY
@@ -97,7 +80,6 @@ foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *]
   set x [expr {$margin + [on_grid [expr {$x - $margin}] 0.054]}]
   place_macro -macro_name $name -orientation $orientation -location [list $x $record_y]
   [$block findInst $name] setPlacementStatus FIRM
-  puts [format "%s at x %.3f um" $name $x]
 }
 check_macros
 

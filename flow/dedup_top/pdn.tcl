@@ -20,7 +20,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 5.0
 
 # A VSS strap every 10.8 um from y = 6.48 um and a VDD strap 5.4 um above each. The spacing is
 # that of the stacks on every tile strap, which keeps the drop along the 0.12 um straps small.
@@ -60,6 +60,57 @@ define_pdn_grid -name records -macro -cells fakeregfile_64x64
 add_pdn_connect -grid records -layers {M4 M5}
 
 pdngen
+
+# STACKS AT THE RECORD MACROS' EDGES
+# Where a strap pair ran 0 to 0.6 um inside a record macro's outer edge, the M6 landings of its
+# stacks to M8 left the router M6 spacing violations beside the edge (R28). Moving the macros off
+# the pairs put their pin edges on pairs instead (R31). The stacks within 1 um of a macro's edge,
+# over the macro's rows and half an M8 pitch beyond, are therefore taken out; their straps stay
+# joined to M8 by the stacks below the macros.
+set edge_clearance [expr {round(1.0 * $dbu)}]
+set row_margin [expr {round(2.7 * $dbu)}]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set box [$inst getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+      lappend edges [list $x [expr {[$box yMin] - $row_margin}] [expr {[$box yMax] + $row_margin}]]
+    }
+  }
+}
+set removed {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      # A stack is its three vias and its landings on M6 and M7, which carry no strap.
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$sbox getTechLayer] getName]
+      }
+      if {$layer ni {M5 M6 M7} || (![$sbox isVia] && $layer eq "M5")} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach edge $edges {
+        lassign $edge edge_x low high
+        if {abs($x - $edge_x) <= $edge_clearance && $y >= $low && $y <= $high} {
+          lappend removed $sbox
+          break
+        }
+      }
+    }
+  }
+}
+foreach sbox $removed {
+  odb::dbSBox_destroy $sbox
+}
+puts "record macro edges: [llength $removed] vias and landings of the M5 to M8 stacks taken out"
 check_supply
 
 finish_stage $build_dir/4_pdn.odb

@@ -23,12 +23,6 @@ proc corner_macro_libs {corner} {
 }
 set macro_libs [corner_macro_libs ss]
 
-# SUPPLY STRAPS
-# The band's M5 straps come in pairs, VSS and then VDD 0.192 um east of it, one pair every 5.4 um
-# from 5.0 um past the core's west edge. The record macros are placed against them (floorplan).
-set strap_pitch 5.4
-set strap_offset 5.0
-
 # ROUTING
 # The top routes over the tiles on M6 and M7, and the tiles' abstracts block M1 to M5.
 set signal_layers M2-M7
