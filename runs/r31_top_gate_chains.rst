@@ -71,7 +71,11 @@ at their outer edges put their pin edges on pairs: with macros 8.36 um wide and 
 pitch, no position keeps all four edges more than 1.1 um from a pair. Commit 8b7d2e9 puts the
 macros back where R24 had them (pin edges 2 um from the pairs) and takes out the M5-to-M8 stacks
 within 1 um of a macro edge over its rows instead (48 stacks, 192 vias and landings; both grids
-stay connected at the grid stage). That change has not been routed yet.
+stay connected at the grid stage). Read back from that grid stage's database, no M5-to-M8 via
+and no M6 landing is left at R28's violation sites (x = 173.48, 297.68 and 421.88 um over the low
+macros, and x = 200.48 um, y = 168.8 um beside lane 1's high macro), where only the record grid's
+M4-to-M5 vias and the rails remain. That change has not been routed yet, and its effect on the
+IR drop has not been analysed.
 
 B0 top
 ------
