@@ -1028,6 +1028,13 @@ Top
   between M8 straps and up to 3.4 mV at the macro's ends. The band grid
   therefore counts on the gated clocks, since a record macro with free-running
   clocks draws seven times as much.
+* No stack from M5 to M8 stands within 1 um of a record macro's edge over its
+  rows. The macros' outer edges fall on strap pairs in three lanes, and the M6
+  landings of the stacks there left the router spacing violations (R28). A
+  macro 8.36 um wide cannot keep all four edges clear of pairs 5.4 um apart,
+  so the stacks are taken out and the macros' pin edges keep their 2 um
+  (R31). The strap over the macro is then fed by the stacks below it, which
+  adds to the drop over the macro; that has not been analysed yet.
 * The rows below the tiles lie under no mesh strap. A pair of M8 straps 0.48 um
   wide, VSS from y = 1.08 to 1.56 um and VDD from 2.56 to 3.04 um, feeds them.
   The width gives six rows of cuts on every level of their stacks, and their

@@ -93,5 +93,29 @@ The worst path after the B0 repair pass is again a probe hop in slice 3
 capture at 782.7 ps, 43 ps apart at mid-corner where R29's worst hop had 64 ps, and 40.0 ps
 return as reconvergence pessimism.
 
+ECO stage with every move
+-------------------------
+
+R28's trial of the top's ECO stage with every move had stopped on two faults of the stage that
+only the top meets (a driver without a ``Y`` pin in the slew sizing, and a sized-up cell held in a
+keep-out area, DPL-0033). With both fixed (94743a2), the stage was run on a copy of R24's
+route-stage database (``ECO_MOVES=all``, 4 threads, router at 10) through repair and legalization,
+and stopped in its first route pass, since R24's grid still has the stacks at the macro edges:
+
+=========================================  ==============================
+Step (resizer figures, R24's extraction)   Result
+=========================================  ==============================
+Slew sizing, three rounds                  347, 137 and 114 drivers sized up
+Slew and capacitance repair                637 slew and 11 capacitance pins; 350 buffers,
+                                           33 cells sized; setup -228.4 -> -110.4 ps
+Setup repair                               -70.6 ps on 14 endpoints (346 cells sized)
+Hold repair, 6 ps margin                   -14.2 -> -10.2 ps at FF, 220 buffers
+Legalization                               legal, 11 new buffers lifted out of the keep-outs
+=========================================  ==============================
+
+The tiles' route and ECO stages were run again with the fixed scripts in a scratch build folder
+(4 threads): A0 gave R18's final DEF, SPEF and GDS (GDS byte-identical), B0 gave R25's route and
+ECO databases byte-identical, so both tiles' stamps stand with the new scripts.
+
 Layout of the A0 route stage: ``pictures/dedup_top_r31_routed.png``. Not run: the ECO stages and
 sign-off of either top, and flat timing. The runs do not change what is signed off.
