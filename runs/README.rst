@@ -124,8 +124,10 @@ R30    Tile A0, late pick mapped apart        routed      -110.3     -3,734    -
 R30    Tile B0, the same (trial, dropped)     routed      -117.2     -24,172   -5.0    n/r       0      tile die 15,830
 R31    Top A0, clock gate chains, macros      routed      -188.7     -14,031   -29.0   n/r       230    top die 100,505
        off the strap pairs (trial)
-R31    Top B0, the same, repair pass and      global rt   -62.8      -1,873    -8.9    n/r       n/r    top die 92,297
-       full reroute
+R31    Top A0, chains, stacks at the macro    global rt   -67.8      -1,398    -8.1    n/r       n/r    top die 100,505
+       edges taken out (8b7d2e9)
+R31    Top B0, chains, macros moved, repair   global rt   -62.8      -1,873    -8.9    n/r       n/r    top die 92,297
+       pass and full reroute
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO

@@ -93,6 +93,28 @@ The worst path after the B0 repair pass is again a probe hop in slice 3
 capture at 782.7 ps, 43 ps apart at mid-corner where R29's worst hop had 64 ps, and 40.0 ps
 return as reconvergence pessimism.
 
+A0 with the stacks taken out
+----------------------------
+
+The A0 top was then started again in the project's build folder with the scripts of 8b7d2e9
+(``make route-top``, R18's views), the macros back in R24's places and the stacks at their edges
+taken out. Its route stage had written its global route when the session ended; the detailed
+route was stopped in its first iterations, so the grid change is judged here at global route
+only:
+
+==============================================  ============================  ============================
+Top A0 (flow figures)                           R24                           8b7d2e9
+==============================================  ============================  ============================
+Clock stage after repair                        -55.7 ps                      -24.1 ps, TNS -190 ps
+``core_clk`` spread, global route (SS)          102.7 ps (R22)                48.9 ps
+Global route before repair                      -320.3 ps, TNS -23,976 ps     -148.4 ps, TNS -37,661 ps
+After repair pass 1 and full reroute            -96.6 ps, TNS -1,777 ps       -67.8 ps, TNS -1,398 ps
+Hold after pass 1, FF                           -15.0 ps                      -8.1 ps
+==============================================  ============================  ============================
+
+Its ``7_1_grt.odb`` stays in ``build/dedup_top`` for a detailed route from it
+(``ROUTE_FROM_GLOBAL=1``) while the stage's inputs are unchanged.
+
 ECO stage with every move
 -------------------------
 
