@@ -128,6 +128,7 @@ R31    Top A0, chains, stacks at the macro    global rt   -67.8      -1,398    -
        edges taken out (8b7d2e9)
 R31    Top B0, chains, macros moved, repair   global rt   -62.8      -1,873    -8.9    n/r       n/r    top die 92,297
        pass and full reroute
+R31    Top B0, the same, routed               routed      -140.7     -7,964    -24.9   n/r       359    top die 92,297
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO

@@ -17,7 +17,7 @@ tops were built again from their floorplans:
 The A0 top ran on R18's tile views (``make route-top``, scratch worktree and build folder, scripts
 of 6acd7d7), the B0 top on R25's (``make OUTLINE=B0 route-top``, first with ``GLOBAL_ONLY=1``,
 then routed in detail from its own global route with ``ROUTE_FROM_GLOBAL=1``, scripts of
-6acd7d7 and the records after it). Floorplan to clock stage at 4 threads, the route stage at 10.
+6acd7d7 and the records after it, before 8b7d2e9 and 94743a2). Floorplan to clock stage at 4 threads, the route stage at 10.
 Figures are the flow's own, at SS for setup and FF for hold.
 
 Clock
@@ -86,12 +86,21 @@ Top B0 (flow figures)                           R29                           R3
 Global route before repair                      -239.8 ps, TNS -43,017 ps     -278.0 ps, TNS -45,915 ps
 After repair pass 1 and full reroute            -139.2 ps, TNS -3,339 ps      -62.8 ps, TNS -1,873 ps
 Hold after pass 1, FF                           -9.4 ps                       -8.9 ps
+Detailed route                                  not run                       18 iterations from the
+                                                                              stage's global route
+Router violations left                          n/r                           359
+Extracted, setup SS                             n/r                           -140.7 ps, TNS -7,964 ps
+Extracted, hold SS / FF                         n/r                           +10.8 ps / -24.9 ps
+Slew and capacitance pins (flow report, SS)     n/r                           637
 ==============================================  ============================  ============================
 
 The worst path after the B0 repair pass is again a probe hop in slice 3
 (``u_slice3.priority_lane[1]_reg`` to ``probe_fp[243]_reg``, -62.8 ps): launch at 910.4 ps and
 capture at 782.7 ps, 43 ps apart at mid-corner where R29's worst hop had 64 ps, and 40.0 ps
-return as reconvergence pessimism.
+return as reconvergence pessimism. The detailed route lost 78 ps on the extracted wires, the
+slew class of A0, and its last iteration went from 153 to 359 violations, most of them at the
+record macros' pin edges again (93 at x = 180 to 190 um, 149 at x = 300 to 310 um), where the
+move had put the strap pairs.
 
 A0 with the stacks taken out
 ----------------------------

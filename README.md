@@ -20,9 +20,10 @@ A0 outline is being closed: the tile is signed off (R18, SIGNOFF PASS). The top'
 is routed on the signed-off tile's views (R24) and its route-stage database was run through
 sign-off's checks without its ECO stage and without the deck's DRC (not a sign-off run): setup,
 hold, slew, one clock leaf and 32 router violations are open; its ECO stage ran to its end on
-it and left 15 router violations, so it wrote no database (R28). B0's tile went through its ECO stage and was signed off
+it and left 15 router violations, so it wrote no database (R28). Both tops were built again with
+a designed balance of every clock gate (R31, flow figures). B0's tile went through its ECO stage and was signed off
 on the result (R25, SIGNOFF OPEN: setup and slew open; hold, routing, DRC, LVS and IR pass);
-its top is built through global route (R29).
+after four attempts to close it (R27, R30) it stays the B0 tile.
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -120,19 +121,29 @@ Open (listed in `signoff/pending` where sign-off judges them):
   column under an M5 strap in slice 0's crossbar selects, the places of R24's; their causes are
   in the power grid and the floorplan. Flat timing fails (func SS -228.4 ps setup, -46.9 ps hold on the
   descriptor hop from tile 3 into lane 3's reorder buffer). Receivers fenced over their tiles
-  were tried and not used (R26: -331.1 ps at global route against -96.6 ps); the hops' launch
-  registers are clocked up to 136 ps after their receivers. The next changes are the band's
-  supply stacks off the record macros' edges, the selects off the strap and tap column, and that
-  clock skew. A weakness: the tile's timing models hold one delay for each arc, so the top alone sees less
+  were tried and not used (R26: -331.1 ps at global route against -96.6 ps). R31 built the top
+  again with a delay chain ahead of every clock gate, which brings each gate up to the latest of
+  its column (the gates' means had lain 90 ps apart at SS on R24's extracted wires), and with the
+  record macros moved off the strap pairs: `core_clk`'s spread on the global route fell from
+  102.7 to 59.5 ps, but the route stage read -188.7 ps extracted (TNS -14.0 ns, hold -29.0 ps at
+  FF, 688 slew pins, flow figures) and left 230 router violations, most of them at the record
+  macros' pin edges, which the move had put on strap pairs. The macros are back in place and the
+  grid stage now takes out the supply stacks within 1 um of a record macro's edge (8b7d2e9): on
+  that grid the route stage's global route read -67.8 ps (TNS -1.40 ns, hold -8.1 ps at FF)
+  after its repair pass and full reroute, against R24's -96.6 ps; its detailed route was stopped
+  when the session ended. The ECO stage now takes every move at the top (94743a2), since the
+  slew class is what the reroute after repair leaves. A weakness: the tile's timing models hold one delay for each arc, so the top alone sees less
   than the spread between early and late delays inside the tile. On R18's tile at SS (sign-off's
   netlist, parasitics and constraints, no load) the clock-to-output of `desc_lba[21]` spans
   429.9 ps (min) to 503.1 ps (max); the model holds 470.3 ps, which the top's 5% derates take to
   446.5 and 493.5 ps. Flat timing read hold on the hop from tile 3 35 ps worse than the top
   alone (R24).
-- Top B0: built again on R25's tile views through global route (R29): -139.2 ps after its repair
-  pass and full reroute (A0's R24: -96.6 ps), hold -9.4 ps at FF; the worst path is a probe hop
-  in slice 3 whose launch register is clocked 146.5 ps after its receiver. Not routed in detail,
-  not signed off.
+- Top B0 on R25's tile views, with the clock gate chains and the macros moved (R31): -62.8 ps
+  (TNS -1.87 ns) after its repair pass and full reroute, against R29's -139.2 ps, hold -8.9 ps at
+  FF; the worst path is a probe hop in slice 3 (43 ps between launch and capture at mid-corner,
+  R29: 64 ps). Routed in detail from that global route, it read -140.7 ps extracted (TNS
+  -7.96 ns, hold -24.9 ps at FF) and left 359 router violations, most at the record macros' pin
+  edges as in A0's R31, before the grid change of 8b7d2e9. Not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
   run; the tile's kept pins are identical on R18's A0 and R25's B0 final layouts (make check-pins-tile).
 - Cells synthesized are 105,018 (4 x 18,051 + 32,814, R17), 1.0% over the plan's 104,000.
