@@ -666,6 +666,16 @@ both sides. The descriptor and result hops across the die are the paths with the
 below the common point, which is why they take two registers (`Crossbar hop`_). Paths between
 ``reg_clk`` and ``core_clk`` have a full core period and stay inside the register block.
 
+Measured on R32's routed A0 top (flow extraction, SS): the band's registers are brought to
+about 860 ps, level with the tiles' registers, and a hop from tile 3's launch register to lane 0
+shares only the trunk, about 240 ps, with its capture (24 ps return as reconvergence
+pessimism). Launch late at 913.6 ps against 859.0 ps at mid-corner, and lane 0's result gate
+early at 726.5 ps: the derates cost about 69 ps on that hop, against the 54 ps of the table.
+The band's delay (the column chains, 8 or 9 buffers each, about 240 ps) lies below each
+column's tap. Held in one chain ahead of a second trunk that serves only the band, it would be
+common to every hop between columns and return about 24 ps more on each of them; the tile arms
+keep their own trunk, so the crossings between a tile and the band stay as they are.
+
 Resets
 ------
 

@@ -11,7 +11,7 @@ The engine is hardened in ASAP7 at 1.0 GHz as two levels: the partition `dedup_t
 fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and the top `dedup_top`
 (crossbars, reorder buffers, coalescers, record queues in eight `fakeregfile_64x64`, registers).
 
-![Routed A0 top of run R24 (route-stage database): four tiles along the south edge, the band above them](runs/pictures/dedup_top_r24_routed.png)
+![Routed A0 top of run R32 (route-stage database, placement density): four tiles along the south edge, the band above them](runs/pictures/dedup_top_r32_routed.png)
 
 ## Targets and results
 
@@ -34,8 +34,8 @@ after four attempts to close it (R27, R30) it stays the B0 tile.
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`) | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables and way macro addresses; outputs pass (R25, after the ECO stage); top -139.2 ps on the global route after repair (flow figure, R29) | R18, R24, R25, R29 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +24.2 ps (SS), +6.7 ps (FF) (R25); top -9.4 ps (FF, global route, flow figure, R29) | R18, R24, R25, R29 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`); R32 route stage -146.9 ps, ECO repair -57.0 ps (flow and resizer figures, ECO not finished) | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables and way macro addresses; outputs pass (R25, after the ECO stage); top -220.9 ps on the route stage's extraction, -62.8 ps after its ECO repair (flow and resizer figures, R32, ECO not finished) | R18, R24, R25, R32 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +24.2 ps (SS), +6.7 ps (FF) (R25); top -24.6 ps (FF, route stage, flow figure, R32) | R18, R24, R25, R32 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top: port registers 37.7 ps, clock slew 102.0 ps on 20 pins of one leaf (fails) | tile passes (31.3 ps, 37.8 ps) | R18, R24, R25 |
 | Slew, capacitance | kit limits | tile passes; top 732 slew pins and 3 capacitance pins, left for its ECO | tile: 2 pins over 320 ps (344.7 ps at SS) (R25) | R18, R24, R25 |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% | tile 0.685% (R25) | R18, R24, R25 |
@@ -130,20 +130,29 @@ Open (listed in `signoff/pending` where sign-off judges them):
   macros' pin edges, which the move had put on strap pairs. The macros are back in place and the
   grid stage now takes out the supply stacks within 1 um of a record macro's edge (8b7d2e9): on
   that grid the route stage's global route read -67.8 ps (TNS -1.40 ns, hold -8.1 ps at FF)
-  after its repair pass and full reroute, against R24's -96.6 ps; its detailed route was stopped
-  when the session ended. The ECO stage now takes every move at the top (94743a2), since the
-  slew class is what the reroute after repair leaves. A weakness: the tile's timing models hold one delay for each arc, so the top alone sees less
+  after its repair pass and full reroute, against R24's -96.6 ps. The ECO stage now takes every
+  move at the top (94743a2), since the slew class is what the reroute after repair leaves. R32
+  routed that global route in detail: -146.9 ps extracted (TNS -7.34 ns, hold -27.6 ps at FF,
+  481 slew pins, flow figures) and 132 router violations, none at R28's sites (71 in the
+  crowded rows south of lane 1's record macros, the rest M6 at the stacks that the grid keeps
+  over the low macros 2.7 um inside their pin edges). Its ECO stage's repair read -57.0 ps on 19
+  endpoints and hold -1.1 ps (resizer figures); its first route pass left 33 violations, and the
+  run was stopped in its second pass, so no ECO database exists. The worst path is the result
+  hop from tile 3 to lane 0's result gate: -23.0 ps on the global route, -146.9 ps extracted,
+  116 ps of it in the routed wires of lane 0's result select, which placement put at the middle
+  of its inputs, 100 to 160 um east of lane 0's registers, in those crowded rows; the derates
+  cost about 69 ps on that hop, since the band's delay chains lie below each column's tap. A weakness: the tile's timing models hold one delay for each arc, so the top alone sees less
   than the spread between early and late delays inside the tile. On R18's tile at SS (sign-off's
   netlist, parasitics and constraints, no load) the clock-to-output of `desc_lba[21]` spans
   429.9 ps (min) to 503.1 ps (max); the model holds 470.3 ps, which the top's 5% derates take to
   446.5 and 493.5 ps. Flat timing read hold on the hop from tile 3 35 ps worse than the top
   alone (R24).
-- Top B0 on R25's tile views, with the clock gate chains and the macros moved (R31): -62.8 ps
-  (TNS -1.87 ns) after its repair pass and full reroute, against R29's -139.2 ps, hold -8.9 ps at
-  FF; the worst path is a probe hop in slice 3 (43 ps between launch and capture at mid-corner,
-  R29: 64 ps). Routed in detail from that global route, it read -140.7 ps extracted (TNS
-  -7.96 ns, hold -24.9 ps at FF) and left 359 router violations, most at the record macros' pin
-  edges as in A0's R31, before the grid change of 8b7d2e9. Not signed off.
+- Top B0 on R25's tile views (R32, rebuilt from its grid stage with the scripts of 9a62b9e):
+  -78.5 ps (TNS -3.54 ns, hold -2.8 ps at FF) after its repair pass and full reroute; routed in
+  detail, -220.9 ps extracted (TNS -10.8 ns, hold -24.6 ps at FF) with 15 router violations
+  (R31, before the grid change: 359), M6 at the stacks over the low record macros as in A0. Its
+  ECO stage's repair read -62.8 ps on 37 endpoints (resizer figure); it was stopped in its second
+  route pass. The worst path is A0's, tile 3 to lane 0. Not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
   run; the tile's kept pins are identical on R18's A0 and R25's B0 final layouts (make check-pins-tile).
 - Cells synthesized are 105,018 (4 x 18,051 + 32,814, R17), 1.0% over the plan's 104,000.
