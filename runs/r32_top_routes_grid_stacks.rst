@@ -105,9 +105,11 @@ Route pass 1                               four stops for pins without     two s
                                            21 iterations, 33 violations
                                            on 30 nets
 Route pass 2                               2,874 nets within 5 um of a     1,140 nets; two more access
-                                           violation; 143 violations       stops (six in the stage); 45
-                                           after 16 of its 20 iterations   violations after 15 iterations
-                                           when stopped                    when stopped
+                                           violation; 122 violations       stops (six in the stage); 21
+                                           after 18 iterations, 1,358      iterations, 26 violations on
+                                           after the 19th; stopped         27 nets
+Route pass 3                               not reached                     10,796 nets within 15 um;
+                                                                           stopped in its first iteration
 =========================================  ==============================  ==============================
 
 The stops for pins without access point came in the router's second iteration, not before it,

@@ -136,8 +136,8 @@ Open (listed in `signoff/pending` where sign-off judges them):
   481 slew pins, flow figures) and 132 router violations, none at R28's sites (71 in the
   crowded rows south of lane 1's record macros, the rest M6 at the stacks that the grid keeps
   over the low macros 2.7 um inside their pin edges). Its ECO stage's repair read -57.0 ps on 19
-  endpoints and hold -1.1 ps (resizer figures); its first route pass left 33 violations, and the
-  run was stopped in its second pass, so no ECO database exists. The worst path is the result
+  endpoints and hold -1.1 ps (resizer figures); its first route pass left 33 violations, its second
+  went from 122 to 1,358 in its 19th iteration and was stopped, so no ECO database exists. The worst path is the result
   hop from tile 3 to lane 0's result gate: -23.0 ps on the global route, -146.9 ps extracted,
   116 ps of it in the routed wires of lane 0's result select, which placement put at the middle
   of its inputs, 100 to 160 um east of lane 0's registers, in those crowded rows; the derates
@@ -151,8 +151,8 @@ Open (listed in `signoff/pending` where sign-off judges them):
   -78.5 ps (TNS -3.54 ns, hold -2.8 ps at FF) after its repair pass and full reroute; routed in
   detail, -220.9 ps extracted (TNS -10.8 ns, hold -24.6 ps at FF) with 15 router violations
   (R31, before the grid change: 359), M6 at the stacks over the low record macros as in A0. Its
-  ECO stage's repair read -62.8 ps on 37 endpoints (resizer figure); it was stopped in its second
-  route pass. The worst path is A0's, tile 3 to lane 0. Not signed off.
+  ECO stage's repair read -62.8 ps on 37 endpoints (resizer figure); its second route pass left 26
+  violations on 27 nets and its third was stopped. The worst path is A0's, tile 3 to lane 0. Not signed off.
 - Views of both revisions, the top's pin comparison on final layouts and release 1.0 have not
   run; the tile's kept pins are identical on R18's A0 and R25's B0 final layouts (make check-pins-tile).
 - Cells synthesized are 105,018 (4 x 18,051 + 32,814, R17), 1.0% over the plan's 104,000.
