@@ -1,8 +1,15 @@
-# CLOCK
-# One shift clock enters at both clock ports, so the two domains shift as one.
-create_clock -name scan_clk -period 10000 [get_ports {core_clk reg_clk}]
-set_clock_uncertainty -setup 30 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# CLOCKS
+# The tester applies one shift clock at both clock ports. Each port gets a clock
+# of its own, so that paths between the two trees carry the SoC's 20 ps skew
+# budget between the ports, as in functional mode.
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+create_clock -name scan_reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks {scan_clk scan_reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_reg_clk}]
+set_clock_uncertainty -setup 50 -from [get_clocks scan_clk] -to [get_clocks scan_reg_clk]
+set_clock_uncertainty -setup 50 -from [get_clocks scan_reg_clk] -to [get_clocks scan_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks scan_clk] -to [get_clocks scan_reg_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks scan_reg_clk] -to [get_clocks scan_clk]
 
 # MODE
 # Shift mode: every flop takes its scan input and the reset synchronizers are

@@ -78,7 +78,7 @@
       "+test=core_reset",
       "+test=reg_reset,reset_both",
       "+test=age_wrap",
-      "+test=extent",
+      "+test=extent,idle_edge",
       "+test=backpressure",
       "+test=framing,axil",
       "+test=queue_same_way",

@@ -9,7 +9,7 @@ hazards. Each finding below comes with the case that fails, and each was
 checked against the kit's views before the plan was fixed. Findings R1 to R8
 come from that review. A second reading of the plan against the requirements
 gave P1 to P6. Faults found afterwards, while the design was built, are listed
-as D1 to D4.
+as D1 to D5.
 
 A covering test is a run of the testbench by name, the Murphi models
 (``make model``), or one of the runs and scripts of the flow. Where a run has
@@ -189,6 +189,19 @@ not been made yet, the table says so.
      - Synthesis keeps the reset register of each unit, so each is placed
        beside the ports it gates.
      - Placed timing, run R03
+   * - D5
+     - A block that reached the coalescer in the cycle in which the open
+       extent's idle time expired was taken one edge late, since the idle
+       close took that cycle. With ``IDLE_LIMIT`` = 20 and blocks 21 edges
+       apart, the second block was taken at L + 13, the third then extended
+       its extent, and a flush at the edge of the idle close missed the block
+       that the interface specification puts in the flushed extents.
+     - serious
+     - The idle close acts alone only in a cycle without a block at the head.
+       A block in that cycle finds the expired extent not contiguous and
+       closes it at the edge at which it is applied, as any other block that
+       does not follow the extent.
+     - ``idle_edge``
 
 The review also estimated the longest crossbar hop, from one end of the die to
 the other, at 870 to 900 ps of the 1,000 ps period at the slow corner. This is

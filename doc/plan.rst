@@ -429,8 +429,10 @@ queue has room for two.
 
 The flush pulse sets a pending flag. A block that reaches the coalescer in the
 cycle of the pulse is taken first, and from the next cycle the pending flush
-goes ahead of blocks. An expired idle time also closes the extent ahead of a
-block that arrives in the same cycle.
+goes ahead of blocks. An expired idle time closes the extent by itself only in a
+cycle without a block at the head. A block that arrives in that cycle treats the
+expired extent as not contiguous, so a hit closes it and opens its own extent at
+one edge, and a miss closes it and writes its new-block record in the next cycle.
 
 Records are 128 bits, in the format of the interface specification (section
 Record format).

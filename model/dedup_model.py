@@ -399,6 +399,29 @@ def _selftest():
     closed = [bool(coalescer.cycle()) for _ in range(5)]
     check("idle close", closed, [False, False, False, True, False])
 
+    # Blocks at the idle limit and one edge past it
+    coalescer = Coalescer(idle_limit=4)
+    records = coalescer.cycle(RobEntry(0, 7, 0, True, 9))
+    for _ in range(3):
+        records += coalescer.cycle()
+    records += coalescer.cycle(RobEntry(1, 8, 0, True, 10))
+    for _ in range(4):
+        records += coalescer.cycle()
+    records += coalescer.cycle(RobEntry(2, 9, 0, True, 11))
+    records += coalescer.close()
+    check("block at and past the idle limit", [decode_record(r)[:4] for r in records],
+          [("extent", 7, 9, 2), ("extent", 9, 11, 1)])
+
+    # Flush in the cycle of a block after an idle close
+    coalescer = Coalescer(idle_limit=4)
+    records = coalescer.cycle(RobEntry(0, 7, 0, True, 9))
+    for _ in range(4):
+        records += coalescer.cycle()
+    records += coalescer.cycle(RobEntry(1, 8, 0, True, 10), flush=True)
+    records += coalescer.cycle(RobEntry(2, 9, 0, True, 11))
+    check("flush after a block past the idle limit", [decode_record(r)[:4] for r in records],
+          [("extent", 7, 9, 1), ("extent", 8, 10, 1)])
+
     # LBA wrap inside an extent
     coalescer = Coalescer()
     coalescer.take(MASK48, True, 3, 0)

@@ -49,14 +49,16 @@ always @(posedge clk)
     idle_limit_q <= idle_limit;
 
 // DECISION
-// A pending flush goes ahead of the blocks that retire after it, and an
-// expired idle time closes the extent before a block arriving in that cycle.
+// A pending flush goes ahead of the blocks that retire after it. An expired
+// idle time closes the extent alone only without a block at the head, since a
+// block in that cycle finds the extent not contiguous and closes it itself.
 assign idle_expired = (idle_limit_q != 16'd0) & (idle_count >= idle_limit_q);
 assign flush_now = room & flush_pending;
-assign idle_close = room & ~flush_pending & extent_open & idle_expired;
-assign block_now = room & ~flush_pending & ~idle_close & head_ready;
+assign idle_close = room & ~flush_pending & extent_open & idle_expired & ~head_ready;
+assign block_now = room & ~flush_pending & head_ready;
 
 assign contiguous = extent_open
+                  & ~idle_expired
                   & (head_lba == next_lba)
                   & (head_pba == next_pba)
                   & (extent_count != 8'd255);

@@ -4278,10 +4278,216 @@ module dedup_tb;
     wait_hosts();
   endtask
 
+  // IDLE CLOSE MEETING A BLOCK
+  // One lane sends blocks a, b and c of a stored run with their last beats
+  // IDLE_LIMIT + 1 edges apart, so that b, and c after it, reach the
+  // coalescer in the cycle in which the extent before them expires.
+  localparam int IDLE_EDGE_FIRST = 16;
+  localparam int IDLE_EDGE_LAST = 23;
+  localparam int FLUSH_REACH = 9;           // latest L in a flush, before W
+  // A write posted after edge e, with e + 1 a reg_clk edge and the slave idle,
+  // is offered at e + 1 and transferred two reg_clk edges later.
+  localparam int WRITE_POST_EDGES = 5;
+
+  logic [63:0] idle_edge_fps [$];
+  logic [47:0] idle_edge_pba;
+  int idle_edge_last [$];
+  int idle_edge_write;
+
+  function automatic string plus_text(string name, logic [47:0] offset);
+    return offset == 0 ? name : $sformatf("%s+%0d", name, offset);
+  endfunction
+
+  function automatic string idle_edge_text(logic [127:0] data, logic [47:0] lba);
+    logic [47:0] lba_offset;
+    logic [47:0] pba_offset;
+    lba_offset = data[47:0] - lba;
+    pba_offset = data[95:48] - idle_edge_pba;
+    if (data[127:104] == {2'b01, 22'd0} && lba_offset < 48'd8 && pba_offset < 48'd8)
+      return $sformatf("extent {%s, %s, %0d}", plus_text("X", lba_offset), plus_text("P", pba_offset), data[103:96]);
+    return describe(data);
+  endfunction
+
+  // Block c follows b by c_gap edges, none for 0. With flush set, a COMMAND
+  // flush is written for W = L_b + 9.
+  task automatic idle_edge_trial(int lane, int limit, logic [47:0] lba, int c_gap, logic flush);
+    int count;
+    int seen;
+    int id;
+    int limit_edge;
+    int end_edge;
+    count = c_gap > 0 ? 3 : 2;
+    @(negedge core_clk);
+    captured_records[lane].delete();
+    captured_edges[lane].delete();
+    idle_edge_last.delete();
+    idle_edge_write = NEVER;
+    seen = last_block_edge[lane];
+
+    // L_b even, so that W is a reg_clk edge
+    push_block(lane, idle_edge_fps[0], lba, (now + limit) % 2, 1'b0);
+    push_block(lane, idle_edge_fps[1], lba + 48'd1, limit + 1 - BLOCK_BEATS, 1'b0);
+    if (count == 3)
+      push_block(lane, idle_edge_fps[2], lba + 48'd2, c_gap - BLOCK_BEATS, 1'b0);
+    id = -1;
+    end_edge = NEVER;
+    limit_edge = now + 400;
+    while (now < end_edge) begin
+      if (last_block_edge[lane] != seen) begin
+        seen = last_block_edge[lane];
+        idle_edge_last.push_back(seen);
+        if (idle_edge_last.size() == count)
+          end_edge = seen + limit + IDLE_CLOSE_EDGE + 24;
+      end
+      if (flush && id < 0 && idle_edge_last.size() == 2 && now == idle_edge_last[1] + FLUSH_REACH - WRITE_POST_EDGES)
+        id = axi_post(1'b1, REG_COMMAND, 32'h1, 4'hF, 1'b0, 1'b0);
+      step(limit_edge, "the idle_edge blocks");
+    end
+    if (flush) begin
+      if (id < 0) begin
+        fail("bench: idle_edge flush never posted");
+      end else begin
+        axi_wait(id);
+        idle_edge_write = axi_accept_edge.exists(id) ? axi_accept_edge[id] : NEVER;
+        if (axi_status[id] != OKAY)
+          fail($sformatf("idle_edge COMMAND write response %0d", axi_status[id]));
+      end
+    end
+    model_hits[lane] += count;
+    model_records[lane] += captured_records[lane].size();
+  endtask
+
+  // Placement of the last beats and W, which the case needs exactly
+  function automatic logic idle_edge_placed(string what, int limit, int c_gap, logic flush);
+    logic placed;
+    placed = 1'b1;
+    if (idle_edge_last[1] - idle_edge_last[0] != limit + 1) begin
+      fail($sformatf("%s: bench placed b's last beat at L_a + %0d, needs L_a + IDLE_LIMIT + 1 = L_a + %0d, case not judged",
+                     what, idle_edge_last[1] - idle_edge_last[0], limit + 1));
+      placed = 1'b0;
+    end
+    if (c_gap > 0 && idle_edge_last[2] - idle_edge_last[1] != c_gap) begin
+      fail($sformatf("%s: bench placed c's last beat at L_b + %0d, needs L_b + %0d, case not judged",
+                     what, idle_edge_last[2] - idle_edge_last[1], c_gap));
+      placed = 1'b0;
+    end
+    if (flush && idle_edge_write != idle_edge_last[1] + FLUSH_REACH) begin
+      fail($sformatf("%s: bench transferred the COMMAND write at L_b + %0d, needs W = L_b + %0d, case not judged",
+                     what, idle_edge_write - idle_edge_last[1], FLUSH_REACH));
+      placed = 1'b0;
+    end
+    return placed;
+  endfunction
+
+  function automatic string idle_edge_list(logic [127:0] records [$], logic [47:0] lba);
+    string text;
+    if (records.size() == 0)
+      return "no record";
+    text = "";
+    foreach (records[i])
+      text = {text, i == 0 ? "" : ", ", idle_edge_text(records[i], lba)};
+    return text;
+  endfunction
+
+  // Records in order. An edge other than NEVER is the L of the block whose
+  // idle close must set md_rec_valid at L + IDLE_LIMIT + 22.
+  function automatic void idle_edge_expect(string what, int lane, int limit, logic [47:0] lba,
+                                           logic [127:0] records [$], string blocks [$], int edges [$]);
+    logic same;
+    same = captured_records[lane].size() == records.size();
+    foreach (records[i])
+      same = same && i < captured_records[lane].size() && captured_records[lane][i] == records[i];
+    if (!same) begin
+      fail($sformatf("%s: records %s, expected %s", what, idle_edge_list(captured_records[lane], lba),
+                     idle_edge_list(records, lba)));
+      return;
+    end
+    foreach (records[i])
+      if (edges[i] != NEVER && captured_edges[lane][i] != edges[i] + limit + IDLE_CLOSE_EDGE)
+        fail($sformatf("%s: %s's record %s set md_rec_valid at L_%s + %0d, expected L_%s + IDLE_LIMIT + %0d = L_%s + %0d",
+                       what, blocks[i], idle_edge_text(records[i], lba), blocks[i], captured_edges[lane][i] - edges[i],
+                       blocks[i], IDLE_CLOSE_EDGE, blocks[i], limit + IDLE_CLOSE_EDGE));
+  endfunction
+
+  // Case 1: b and c each come IDLE_LIMIT + 1 edges after the block before
+  // them and find its extent closed. Without c, b's own idle close is timed.
+  task automatic idle_edge_hits(int lane, int limit);
+    string what;
+    logic [47:0] lba;
+    logic [127:0] records [$];
+    for (int variant = 0; variant < 2; variant++) begin
+      what = variant == 0 ? "idle_edge case 1" : "idle_edge case 1 without c";
+      what = $sformatf("%s, IDLE_LIMIT %0d, lane %0d", what, limit, lane);
+      lba = random48();
+      idle_edge_trial(lane, limit, lba, variant == 0 ? limit + 1 : 0, 1'b0);
+      if (!idle_edge_placed(what, limit, variant == 0 ? limit + 1 : 0, 1'b0))
+        continue;
+      records = {extent_record(lba, idle_edge_pba, 1), extent_record(lba + 48'd1, idle_edge_pba + 48'd1, 1)};
+      if (variant == 0) begin
+        records.push_back(extent_record(lba + 48'd2, idle_edge_pba + 48'd2, 1));
+        idle_edge_expect(what, lane, limit, lba, records, '{"a", "b", "c"},
+                         '{idle_edge_last[0], NEVER, idle_edge_last[2]});
+      end else begin
+        idle_edge_expect(what, lane, limit, lba, records, '{"a", "b"}, '{idle_edge_last[0], idle_edge_last[1]});
+      end
+    end
+  endtask
+
+  // Case 2: the flush takes effect at the edge that takes b and closes a by
+  // the idle limit. b is in the flushed extent alone, and c, contiguous with
+  // b and 16 edges behind it, opens a new one.
+  task automatic idle_edge_flush(int lane, int limit);
+    string what;
+    logic [47:0] lba;
+    logic [127:0] records [$];
+    what = $sformatf("idle_edge case 2 (flush at W = L_b + %0d), IDLE_LIMIT %0d, lane %0d", FLUSH_REACH, limit, lane);
+    lba = random48();
+    idle_edge_trial(lane, limit, lba, BLOCK_BEATS, 1'b1);
+    if (!idle_edge_placed(what, limit, BLOCK_BEATS, 1'b1))
+      return;
+    records = {extent_record(lba, idle_edge_pba, 1), extent_record(lba + 48'd1, idle_edge_pba + 48'd1, 1),
+               extent_record(lba + 48'd2, idle_edge_pba + 48'd2, 1)};
+    idle_edge_expect(what, lane, limit, lba, records, '{"a", "b", "c"}, '{idle_edge_last[0], NEVER, idle_edge_last[2]});
+  endtask
+
+  task automatic test_idle_edge();
+    int lane;
+    watchdog_limit = now + 20000;
+    auto_insert = 1'b1;
+    insert_percent = 100;
+    idle_edge_pba = random48();
+    idle_edge_fps = plan_store(3, idle_edge_pba, -1, -1);
+    store_all(idle_edge_fps);
+    auto_insert = 1'b0;
+    for (int i = 0; i < LANES; i++)
+      capture[i] = 1'b1;
+    for (int limit = IDLE_EDGE_FIRST; limit <= IDLE_EDGE_LAST; limit++) begin
+      lane = limit % LANES;
+      write_idle_limit(32'(limit));
+      idle_edge_hits(lane, limit);
+      idle_edge_flush(lane, limit);
+    end
+
+    // Nothing may stay open
+    for (int i = 0; i < LANES; i++) begin
+      captured_records[i].delete();
+      captured_edges[i].delete();
+    end
+    write_idle_limit(32'(DEFAULT_IDLE_LIMIT));
+    command(1'b1, 1'b0);
+    wait_cycles(40);
+    for (int i = 0; i < LANES; i++) begin
+      if (captured_records[i].size() > 0)
+        fail($sformatf("idle_edge: lane %0d still held %s after its last case", i, describe(captured_records[i][0])));
+      model_records[i] += captured_records[i].size();
+      capture[i] = 1'b0;
+    end
+  endtask
+
   // MAIN
   string test_names [$] = '{"workload", "round_trip", "evict", "counters", "core_reset", "reg_reset", "reset_both",
                             "age_wrap", "extent", "backpressure", "framing", "axil", "queue_same_way",
-                            "update_prev_cycle"};
+                            "update_prev_cycle", "idle_edge"};
 
   function automatic logic known_test(string name);
     foreach (test_names[i])
@@ -4306,6 +4512,7 @@ module dedup_tb;
       "axil": test_axil();
       "queue_same_way": test_queue_same_way();
       "update_prev_cycle": test_update_prev_cycle();
+      "idle_edge": test_idle_edge();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
