@@ -129,7 +129,8 @@ the count starts at 0 after every core reset. The rules are:
   beat is beat 0 of a new block.
 * If beat 15 has ``tlast`` low, the block is discarded, and so is every further
   beat up to and including the next beat with ``tlast`` high. The beat after
-  that is beat 0 of a new block.
+  that is beat 0 of a new block. A block that runs past beat 15 ends with its
+  next beat that has ``tlast`` high.
 * Every discarded block adds one to ``LANE_FRAME_ERRORS``, however many beats
   it ran past beat 15. It makes no probe, no record and no count in any other
   counter.
@@ -336,8 +337,12 @@ and handles one transaction at a time.
 * A write needs both ``awvalid`` and ``wvalid``. The slave asserts
   ``awready`` and ``wready`` together and takes address and data at the same
   edge, never one without the other.
-* When a write and a read are both offered in the same cycle, the write is
-  taken first and the read after it.
+* ``awready`` and ``wready`` are high for one ``reg_clk`` cycle, from the edge
+  at which the idle slave first sees ``awvalid`` and ``wvalid`` both high, so
+  the write is transferred at the next ``reg_clk`` edge.
+* A write counts as offered only while ``awvalid`` and ``wvalid`` are both
+  high. When a write and a read are both offered in the same cycle, the write
+  is taken first and the read after it.
 * No new transaction is taken while ``bvalid`` or ``rvalid`` is high.
 * ``arready`` is high for one ``reg_clk`` cycle, from the edge at which the
   idle slave first sees ``arvalid``, so the read address is transferred at the
@@ -404,7 +409,9 @@ Counter            Increments at
 LANE_BLOCKS        edge L + 5
 LANE_HITS          edge L + 12, no probe contention
 LANE_MISSES        edge L + 12, no probe contention
-LANE_RECORDS       7 edges before ``md_rec_valid`` is set for the record, record path idle
+LANE_RECORDS       7 edges before ``md_rec_valid`` is set for the record, record path idle.
+                   ``md_rec_ready`` and records waiting ahead do not move it (edge L + 14 for a miss
+                   that closes no extent, without probe contention)
 LANE_FRAME_ERRORS  2 edges after the beat that shows the error (``tlast`` before beat 15, or beat 15 without it)
 LANE_RT_MAX        edge L + 12, no probe contention
 SLICE_INSERTS      8 edges after the insert's transfer on ``md_ins``, idle insert path and no probe at the slice
@@ -425,10 +432,10 @@ effect. Both commands take effect at edge W + 3.
   W + 13 (see `Flush meeting an incoming hit`_).
 
 A new ``CONTROL.lane_stop`` applies to beat 0 of a block from edge W + 5, as
-given in `Flow control`_. A new ``IDLE_LIMIT`` is compared with the idle time
-from edge W + 3 on. An open extent whose idle time has already reached the new
-limit is closed at once, and with the record path idle ``md_rec_valid`` is set
-for its record at W + 12.
+given in `Flow control`_. A new ``IDLE_LIMIT`` applies to the blocks taken and
+the idle closes from edge W + 3 on. With the record path idle, an open extent
+whose record the old limit would set at W + 12 or later then has
+``md_rec_valid`` set at the later of W + 12 and L + ``IDLE_LIMIT`` + 22.
 
 Resets
 ------
@@ -626,8 +633,9 @@ wait in the slice's insert buffer of 8 places. Once fewer than 5 places are
 free, the slice's insert path is full (``STATUS`` bit 4 + j). An insert for
 that slice then stops at the head of the insert port, and ``md_ins_ready``
 falls once the insert behind it has been transferred (see `Insert port`_).
-Probes are never stopped, and the queue drains in cycles without reads. No
-insert is lost and the order rules above still hold.
+Probes are never stopped, and the queue drains one entry at each edge without
+a read that is three or more edges after the last insert read, so inserts read
+at every second edge hold off every drain. No insert is lost and the order rules above still hold.
 
 Full record queue
 ~~~~~~~~~~~~~~~~~

@@ -46,6 +46,9 @@ Table clear           Writes every bucket invalid after core reset
 Way macros            ``u_way0`` to ``u_way3``, one ``way_ram`` each
 ====================  ==============================================================
 
+The lane ingest's ``ev_frame_err`` is high for one cycle after the edge that
+transfers the beat that shows the error.
+
 Top
 ~~~
 
@@ -345,7 +348,8 @@ update decided before its read were already in the table.
 A full queue stops insert reads and never probes. Inserts then collect in the
 insert buffer (eight entries). ``ins_ready`` is a flop that is 1 while at least
 five entries are free, and after it falls at most four more inserts arrive, so
-the buffer cannot overflow.
+the buffer cannot overflow. An insert on ``ins_valid`` is written into the
+insert buffer at the next edge.
 
 Table clear
 ~~~~~~~~~~~
@@ -414,7 +418,8 @@ since reset or counter clear is kept for ``LANE_RT_MAX``.
 The top raises ``lane_stop`` to tile n when ``CONTROL.lane_stop[n]`` is 1,
 when some tile has not finished its clear, when the reorder buffer holds two or
 more entries, or when the record queue has fewer than 12 free entries. The tile
-registers it once.
+registers it once. With ``lane_stop`` sampled high at edge e, beat 0 can be
+transferred up to edge e + 1 and not from e + 2; sampled low at e, from e + 2.
 
 Coalescer
 ~~~~~~~~~
