@@ -29,20 +29,20 @@ after four attempts to close it (R27, R30) it stays the B0 tile.
 |---|---|---|---|---|
 | Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | same netlist | bench `workload` (R13 tile sign-off) |
 | Probe round trip without contention | at most 11 cycles | 11 (two registers on every crossbar hop) | same netlist | bench `round_trip` (R13) |
-| Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,018 (4 x 18,051 + 32,814) | same netlist | R17 |
+| Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,252 (4 x 18,051 + 33,048) | same netlist | R33 |
 | SRAMs | 24 | 24 (16 + 8) | 24 | R03 |
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`); R32 route stage -146.9 ps, ECO repair -57.0 ps (flow and resizer figures, ECO not finished) | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables and way macro addresses; outputs pass (R25, after the ECO stage); top -220.9 ps on the route stage's extraction, -62.8 ps after its ECO repair (flow and resizer figures, R32, ECO not finished) | R18, R24, R25, R32 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`); R32 route stage -146.9 ps, ECO repair -57.0 ps (flow and resizer figures, ECO not finished); R33 (mended coalescer) global route after repair -55.2 ps, flow figure, not routed in detail | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables and way macro addresses; outputs pass (R25, after the ECO stage); top -220.9 ps on the route stage's extraction, -62.8 ps after its ECO repair (flow and resizer figures, R32, ECO not finished) | R18, R24, R25, R32, R33 |
 | Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +24.2 ps (SS), +6.7 ps (FF) (R25); top -24.6 ps (FF, route stage, flow figure, R32) | R18, R24, R25, R32 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top: port registers 37.7 ps, clock slew 102.0 ps on 20 pins of one leaf (fails) | tile passes (31.3 ps, 37.8 ps) | R18, R24, R25 |
 | Slew, capacitance | kit limits | tile passes; top 732 slew pins and 3 capacitance pins, left for its ECO | tile: 2 pins over 320 ps (344.7 ps at SS) (R25) | R18, R24, R25 |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% | tile 0.685% (R25) | R18, R24, R25 |
 | Power, workload | | tile 16.21 mW; top 78.8 mW (the tiles counted with their own runs' power) | tile 16.64 mW (R25) | R18, R24, R25 |
 | Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged, R18 A0 against R25 B0 final layouts (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R25, R14 |
-| Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R17, R13 |
-| Mutants | 85% of 30, 70% of 20 | passes (29 of 30, 20 of 20) | passes | R17, R13 |
+| Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R33 |
+| Mutants | 85% of 30, 70% of 20 | passes (29 of 30, 20 of 20) | passes | R33 |
 
 The A0 tile figures are from `make views-tile` and `signoff run signoff/dedup_tile.toml --record`
 in the project's build folder (R18 run 2): SIGNOFF PASS with 28 checks passing and none pending.
@@ -68,7 +68,17 @@ gives): its threshold-voltage swaps read -70.6 ps on 15 endpoints (resizer figur
 three route passes ended at 18, 10 and 15 violations, so the stage failed and no ECO database of
 the top exists.
 
-CI (`make test` on a clean clone) passed on commit 9f73b4d in about 11 minutes.
+R33 (commit 01a4bfb and after): the coalescer now takes a block that meets an expired idle time
+at its own edge (design review D5; the bench's `idle_edge` cases fail on the previous coalescer
+and pass), and the top's shift SDC gives `reg_clk` a scan clock of its own with the 20 ps port skew
+between the two trees. The change is laid out by a new run of both levels, not by an ECO, so no ECO
+patch or metal change exists. The A0 tile, built again from the committed scripts, repeats R18
+and gives SIGNOFF PASS again. The A0 top on the new netlist reached its global route (-55.2 ps after
+repair, flow figure); its detailed route, the B0 tile's ECO stage and the B0 top did not run, so
+neither top layout of the new RTL exists yet and the figures of R24 and R32 above are of the
+previous coalescer.
+
+CI (`make test` on a clean clone) passed on commit 8f53c4c in about 11 minutes.
 
 ## Status
 
@@ -77,7 +87,7 @@ place, every crossbar hop has two registers, the macro clocks run only on access
 arbiter and the reset gates of synthesis were changed so that every simulation of the netlists
 resets. A second revision (R17, reason R14) registers the record grant, the record read data and
 the counter read at both ends of the band and keeps each lane's copies of its control registers
-apart in synthesis. Design reviews of both changes are in `doc/design_review.rst`.
+apart in synthesis. A third (R33, fault D5) mends the coalescer's take at an idle close. Design reviews of both changes are in `doc/design_review.rst`.
 
 Closed: flow timing equals sign-off's on the same layout (R10); the tile's way read data no
 longer detour (R11); the four-state reset check passes on the synthesized netlists and on the A0
@@ -128,7 +138,7 @@ Open (listed in `signoff/pending` where sign-off judges them):
   102.7 to 59.5 ps, but the route stage read -188.7 ps extracted (TNS -14.0 ns, hold -29.0 ps at
   FF, 688 slew pins, flow figures) and left 230 router violations, most of them at the record
   macros' pin edges, which the move had put on strap pairs. The macros are back in place and the
-  grid stage now takes out the supply stacks within 1 um of a record macro's edge (8b7d2e9): on
+  grid stage now takes out the supply stacks within 1 um of a record macro's edge (8b7d2e9; 3.5 um from R33): on
   that grid the route stage's global route read -67.8 ps (TNS -1.40 ns, hold -8.1 ps at FF)
   after its repair pass and full reroute, against R24's -96.6 ps. The ECO stage now takes every
   move at the top (94743a2), since the slew class is what the reroute after repair leaves. R32
@@ -159,7 +169,8 @@ Open (listed in `signoff/pending` where sign-off judges them):
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
 
-The A0 tile is signed off (R18). Nothing else is.
+The A0 tile is signed off (R18, again on R33's rebuild). Nothing else is, and no top of the
+current RTL has been routed.
 
 ## Use
 
