@@ -78,7 +78,7 @@ repair, flow figure); its detailed route, the B0 tile's ECO stage and the B0 top
 neither top layout of the new RTL exists yet and the figures of R24 and R32 above are of the
 previous coalescer.
 
-CI (`make test` on a clean clone) passed on commit 8f53c4c in about 11 minutes.
+CI (`make test` on a clean clone) passed on commit 8f53c4c in 23 minutes, beside a layout run at 4 threads.
 
 ## Status
 
