@@ -64,11 +64,12 @@ pdngen
 # STACKS AT THE RECORD MACROS' EDGES
 # Where a strap pair ran 0 to 0.6 um inside a record macro's outer edge, the M6 landings of its
 # stacks to M8 left the router M6 spacing violations beside the edge (R28). Moving the macros off
-# the pairs put their pin edges on pairs instead (R31). The stacks within 3.5 um of a macro's
-# edge, over the macro's rows and half an M8 pitch beyond, are therefore taken out; their straps
-# stay joined to M8 by the stacks below the macros. The signal wires that reach the pins on M6
-# also hit the landings of stacks 2.7 um inside the pin edges (R32), hence the 3.5 um.
-set edge_clearance [expr {round(3.5 * $dbu)}]
+# the pairs put their pin edges on pairs instead (R31). The stacks within 1 um of a macro's edge,
+# over the macro's rows and half an M8 pitch beyond, are therefore taken out; their straps stay
+# joined to M8 by the stacks below the macros. A record macro is 8.36 um wide: a wider clearance
+# leaves almost no stack over it, and its M4 bars are then fed through the 0.12 um M5 straps from
+# beyond its rows (R34).
+set edge_clearance [expr {round(1.0 * $dbu)}]
 set row_margin [expr {round(2.7 * $dbu)}]
 set edges {}
 foreach inst [$block getInsts] {
