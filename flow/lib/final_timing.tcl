@@ -34,3 +34,29 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > $report_dir/setup_paths_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > $report_dir/hold_paths_${mode}_$corner.rpt
+
+# PATHS BETWEEN THE TWO CLOCK TREES
+# Both clock ports carry a clock of their own in each mode, and the SoC may skew them by 20 ps,
+# which the SDC adds to the uncertainty between them (plan, Clocks). Their worst paths each way
+# are reported on their own, since the worst paths of the whole design hide them. The tile has
+# one clock port.
+if {$design eq "dedup_top"} {
+  set tree_clocks [expr {$mode eq "shift" ? {scan_clk scan_reg_clk} : {core_clk reg_clk}}]
+  set trees [open $report_dir/cross_tree_${mode}_$corner.rpt w]
+  foreach {from to} [list {*}$tree_clocks [lindex $tree_clocks 1] [lindex $tree_clocks 0]] {
+    foreach side {max min} check {setup hold} {
+      set paths [sta::find_timing_paths -path_delay $side -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        set line "$mode [string toupper $corner] $check $from to $to: no path"
+      } else {
+        set path [lindex $paths 0]
+        set line [format "%s %s %s %s to %s: worst slack %.1f ps at %s" $mode [string toupper $corner] \
+          $check $from $to [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+      }
+      puts $line
+      puts $trees $line
+    }
+  }
+  close $trees
+}

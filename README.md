@@ -11,7 +11,7 @@ The engine is hardened in ASAP7 at 1.0 GHz as two levels: the partition `dedup_t
 fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and the top `dedup_top`
 (crossbars, reorder buffers, coalescers, record queues in eight `fakeregfile_64x64`, registers).
 
-![Routed A0 top of run R32 (route-stage database, placement density): four tiles along the south edge, the band above them](runs/pictures/dedup_top_r32_routed.png)
+![Routed A0 top of run R34 (route-stage database, placement density): four tiles along the south edge, the band above them](runs/pictures/dedup_top_r34_routed.png)
 
 ## Targets and results
 
@@ -34,11 +34,11 @@ after four attempts to close it (R27, R30) it stays the B0 tile.
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R02, R13 |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`); R32 route stage -146.9 ps, ECO repair -57.0 ps (flow and resizer figures, ECO not finished); R33 (mended coalescer) global route after repair -55.2 ps, flow figure, not routed in detail | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables and way macro addresses; outputs pass (R25, after the ECO stage); top -220.9 ps on the route stage's extraction, -62.8 ps after its ECO repair (flow and resizer figures, R32, ECO not finished) | R18, R24, R25, R32, R33 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24) | tile +24.2 ps (SS), +6.7 ps (FF) (R25); top -24.6 ps (FF, route stage, flow figure, R32) | R18, R24, R25, R32 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps (R18); top -228.4 ps on 375 endpoints, route-stage database without its ECO (R24, checks run with `--only`); R32 route stage -146.9 ps, ECO repair -57.0 ps (flow and resizer figures, ECO not finished); R34 (mended coalescer, R33's global route routed in detail) -146.1 ps on 264 endpoints on the route-stage database, sign-off's checks with `--only`; its ECO repair -48.0 ps (resizer figure, ECO not finished) | tile -68.7 ps on 24 endpoints, all `probe_soon` into way clock gate enables and way macro addresses; outputs pass (R25, after the ECO stage); top -220.9 ps on the route stage's extraction, -62.8 ps after its ECO repair (flow and resizer figures, R32, ECO not finished) | R18, R24, R25, R32, R34 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF) (R18); top -12.0 ps (SS), -14.2 ps (FF, 118 endpoints) (R24); R34 route stage -15.6 ps (SS), -5.6 ps (FF); shift mode between the two trees +48.3 / +49.3 ps (SS), +22.1 / -5.6 ps (FF) | tile +24.2 ps (SS), +6.7 ps (FF) (R25); top -24.6 ps (FF, route stage, flow figure, R32) | R18, R24, R25, R32 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top: port registers 37.7 ps, clock slew 102.0 ps on 20 pins of one leaf (fails) | tile passes (31.3 ps, 37.8 ps) | R18, R24, R25 |
 | Slew, capacitance | kit limits | tile passes; top 732 slew pins and 3 capacitance pins, left for its ECO | tile: 2 pins over 320 ps (344.7 ps at SS) (R25) | R18, R24, R25 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% | tile 0.685% (R25) | R18, R24, R25 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top 0.971% (R24); R34 4.36% VDD, 5.96% VSS at the record macros (fails; grid back at 1 um in 184c2f8, not laid out) | tile 0.685% (R25) | R18, R24, R25 |
 | Power, workload | | tile 16.21 mW; top 78.8 mW (the tiles counted with their own runs' power) | tile 16.64 mW (R25) | R18, R24, R25 |
 | Kept pins, A0 against B0 | identical | tile: 331 identical, 349 north pins not judged, R18 A0 against R25 B0 final layouts (`runs/pins_dedup_tile.txt`); top: 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R25, R14 |
 | Coverage | 90% lines and branches | passes (top 100% lines, 99.6% branches) | passes | R33 |
@@ -77,6 +77,22 @@ and gives SIGNOFF PASS again. The A0 top on the new netlist reached its global r
 repair, flow figure); its detailed route, the B0 tile's ECO stage and the B0 top did not run, so
 neither top layout of the new RTL exists yet and the figures of R24 and R32 above are of the
 previous coalescer.
+
+R34 (commit 0ed5b20, `runs/r34_top_route_ir.rst`): R33's global route of the A0 top was routed in
+detail (-146.1 ps extracted, 49 router violations) and its route-stage database run through
+sign-off's checks in a scratch worktree without the function checks, the deck's DRC and the lock
+(`--only`, no sign-off): setup -146.1 ps, hold -15.6 ps (SS) and -5.6 ps (FF), 381 slew pins, clock
+slew 80.9 ps at TT on 10 pins, 48 router violations and 13 shorts, and IR 4.36% (VDD) and 5.96%
+(VSS) at the record macros, which fails: the grid of 8f53c4c took out the stacks within 3.5 um of
+both edges of the 8.36 um wide record macros. The grid stage is back at 1 um (184c2f8); the top on
+that grid passed its placement and clock stages and has not been routed. Shift-mode hold between
+the two clock trees: +48.3 and +49.3 ps at SS, +22.1 and -5.6 ps at FF (the -5.6 ps is the func
+mode's worst hold path, `control_lane_stop[1]` to lane 1's stop request, which the ECO stage's
+hold repair takes). Scan shift and the four-state reset check pass on that netlist; flat timing
+fails (func SS -146.1 ps setup, -50.3 ps hold). The ECO stage on it (repair -48.0 ps, resizer
+figure) was stopped in its first route pass, and the B0 tile's ECO stage failed again at its
+third route pass (4 nets, 3 violations), so there are no B0 tile views of the current scripts and
+no B0 top.
 
 CI (`make test` on a clean clone) passed on commit 8f53c4c in 23 minutes, beside a layout run at 4 threads.
 
@@ -169,8 +185,9 @@ Open (listed in `signoff/pending` where sign-off judges them):
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
 
-The A0 tile is signed off (R18, again on R33's rebuild). Nothing else is, and no top of the
-current RTL has been routed.
+The A0 tile is signed off (R18, again on R33's rebuild). Nothing else is. The A0 top of the
+current RTL has been routed only to its route stage (R34), on a grid that fails IR; the top on the
+current grid and the B0 top of the current RTL have not been routed.
 
 ## Use
 
