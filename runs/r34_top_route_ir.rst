@@ -127,5 +127,7 @@ Next
 
 A0 top from the grid stage on the 1 um grid (184c2f8): it was started in a scratch worktree (4 threads)
 and passed its placement and clock stages in this session (the global route was stopped); those
-stages were copied into the build folder, whose stamps match 184c2f8's scripts. Then the
+stages were copied into the build folder, whose stamps match 184c2f8's scripts. Its clock stage after
+repair reads -21.2 ps at SS (TNS -141 ps) and hold -15.3 ps at FF, flow figures on placement
+wires (R33's grid: -16.4 ps, -11.5 ps); ``core_clk`` spreads 61.8 ps at SS. Then the
 detailed route, the ECO stage, sign-off, and the B0 tile's ECO failure.
