@@ -94,7 +94,7 @@ figure) was stopped in its first route pass, and the B0 tile's ECO stage failed 
 third route pass (4 nets, 3 violations), so there are no B0 tile views of the current scripts and
 no B0 top.
 
-CI (`make test` on a clean clone) passed on commit 8f53c4c in 23 minutes, beside a layout run at 4 threads.
+CI (`make test` on a clean clone) passed on commit 2bb450d in 30 minutes, beside a layout run at 4 threads.
 
 ## Status
 
