@@ -30,6 +30,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+[[timing.clock]]
+name = "scan_reg_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[timing.port]]
 name = ["s0_axis_*", "s1_axis_*", "s2_axis_*", "s3_axis_*"]
 modes = ["func"]

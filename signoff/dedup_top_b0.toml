@@ -6,16 +6,9 @@ design = "designs/dedup_top.json"
 # three times its usual time.
 patience = 3
 # The register clock is divided from the core clock by the SoC and is synchronous to it, so
-# paths between the two are timed, not synchronized.
+# paths between the two are timed, not synchronized. In shift mode one scan clock drives both
+# ports, named scan_reg_clk at reg_clk.
 related_clocks = [["core_clk", "reg_clk"], ["scan_clk", "scan_reg_clk"]]
-
-# In shift mode the scan clock at the reg_clk port is a clock of its own, so that paths between
-# the two trees carry the SoC's 20 ps port skew. It keeps the scan clock's limits.
-[[timing.clock]]
-name = "scan_reg_clk"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.030]
 
 [files]
 # B0 keeps the A0 synthesized netlist and takes it into its own outline.
