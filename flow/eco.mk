@@ -4,14 +4,17 @@
 
 # The tile's route passes end after 40 iterations each; A0's first took 34 to reach no violation
 # (R18). Where a pass leaves violations, the next reroutes the nets round them (flow/lib/eco.tcl).
-# A full reroute of the repaired placement (ECO_ROUTE_PLAN=all) is not used (R23).
+# B0's first pass routes every signal net again on its guides (ECO_ROUTE_PLAN=guides), since its
+# windows passes kept three violations at a way macro's corner (R35). A full reroute of the
+# repaired placement on a new global route (ECO_ROUTE_PLAN=all) is not used (R23).
+ECO_TILE_ROUTE_PLAN = $(if $(filter B0,$(OUTLINE)),guides,windows)
 eco-tile: route-tile
 	python3 flow/stage.py $(PHYSICAL_TILE)/7_eco.stamp \
 		--inputs $(PHYSICAL_TILE)/7_route.odb $(PHYSICAL_TILE)/7_route.spef constraints/dedup_tile.func.sdc \
 			$(PHYSICAL_LIB) flow/lib/timing.tcl flow/dedup_tile/setup.tcl flow/lib/eco.tcl flow/lib/overflow.tcl \
 			flow/lib/keepout.tcl flow/lib/eco_sessions.sh \
 		--outputs $(PHYSICAL_TILE)/7_eco.odb $(PHYSICAL_TILE)/7_eco.spef \
-		-- flow/lib/eco_sessions.sh $(PHYSICAL_TILE) env DESIGN=dedup_tile ECO_ROUTE_PLAN=windows ECO_DROUTE_END_ITER=40 $(PHYSICAL_OPENROAD)
+		-- flow/lib/eco_sessions.sh $(PHYSICAL_TILE) env DESIGN=dedup_tile ECO_ROUTE_PLAN=$(ECO_TILE_ROUTE_PLAN) ECO_DROUTE_END_ITER=40 $(PHYSICAL_OPENROAD)
 
 # The top takes every move, as the tile does: swaps alone left its 732 slew pins (R28), and on
 # R24's extracted wires the slew sizing and buffering took setup from -228.4 to -110.4 ps before

@@ -345,7 +345,14 @@ if {!$resumed} {
 # hours, R21), since the wires that hem them in are not the router's to move. The passes after
 # the first follow ECO_ROUTE_PLAN:
 #   windows  every signal net with a pin within 5 um of a violation (second pass) or 15 um
-#            (third pass) is routed again. Both levels take this.
+#            (third pass) is routed again. The A0 tile and both tops take this.
+#   guides   as windows, but in the first pass every signal net loses its wires and is routed
+#            again on the guides of the ECO's incremental global route, which are the route
+#            stage's for every net that repair left alone. The router then has the whole area
+#            as the route stage had it: B0's windows passes kept three violations at the corner
+#            of a way macro, beside its write enable, chip enable and clock pins, through three
+#            passes (R35), where nets that repair added or moved pass into the channel. The
+#            B0 tile takes this.
 #   all      every signal net loses its wires, and the second pass routes the repaired
 #            placement again as the route stage does: a new global route through the route
 #            stage's overflow gate, then a detailed route of at most 30 iterations. The ECO's
@@ -355,8 +362,8 @@ if {!$resumed} {
 #            the routes that repair had timed (-153.4 ps), and on R23's it crossed the middle
 #            macros with three write data nets (175 edges without tracks), so no level uses it.
 set route_plan [expr {[info exists ::env(ECO_ROUTE_PLAN)] ? $::env(ECO_ROUTE_PLAN) : "windows"}]
-if {$route_plan ni {windows all}} {
-  stage_error "ECO_ROUTE_PLAN is windows or all, not $route_plan"
+if {$route_plan ni {windows guides all}} {
+  stage_error "ECO_ROUTE_PLAN is windows, guides or all, not $route_plan"
 }
 set route_passes [expr {$route_plan eq "all" ? 2 : 3}]
 set end_iteration {}
@@ -419,13 +426,23 @@ proc route_failures {block messages report} {
 # left no violation, has nothing to route, and the router is not started: on the top a detailed
 # route of a routed database takes most of an hour even where nothing is left to do.
 file delete -force $report_dir/drc.rpt
+if {$route_plan eq "guides" && !$resumed} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: route pass 1 routes all $rerouted signal nets again on their guides"
+}
 set route_markers -1
 if {[file exists $build_dir/reports/route/drc.rpt]} {
   set handle [open $build_dir/reports/route/drc.rpt]
   set route_markers [regexp -all -line {^violation type:} [read $handle]]
   close $handle
 }
-if {!$resumed && ![llength $touched] && !$unrouted && $route_markers == 0} {
+if {!$resumed && $route_plan ne "guides" && ![llength $touched] && !$unrouted && $route_markers == 0} {
   puts "eco: no net changed its pins and the route stage left no violation, detailed routing skipped"
   set failed 0
   set messages ""
@@ -482,7 +499,7 @@ if {[llength $names]} {
   # (an M2 spacing to a way macro's edge held on net2063 through three passes, run R11). From
   # the second pass on, every signal net with a pin within a window round each marker loses its
   # wires too, 5 um for the second pass and 15 um for the third.
-  if {$route_plan eq "windows" && [file exists $report_dir/drc.rpt]} {
+  if {$route_plan in {windows guides} && [file exists $report_dir/drc.rpt]} {
     set window [expr {round(($route_pass == 1 ? 5.0 : 15.0) * [$block getDbUnitsPerMicron])}]
     set handle [open $report_dir/drc.rpt]
     set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]]
