@@ -261,7 +261,8 @@ foreach inst [$block getInsts] {
 }
 set lengths {}
 set strangers {}
-set chains [open $build_dir/2_scan.chains]
+# B0 is laid out from the A0 scan netlists, so its chains are A0's.
+set chains [open build/$design/2_scan.chains]
 while {[gets $chains line] >= 0} {
   set length 0
   foreach name [lrange $line 1 end-1] {
