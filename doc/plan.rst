@@ -1040,18 +1040,21 @@ Top
   50 um beyond the outer VSS bump columns. Straps of 1.2 um would give 6.1 mV
   and 2.0 um 3.7 mV.
 * The band keeps its M5 pairs every 5.4 um, offset to stay 2 um clear of every
-  record macro pin edge. One or two straps of each net cross a record macro.
-  With one, the strap carries 43 uA/um over the macro and drops about 2.4 mV
-  between M8 straps and up to 3.4 mV at the macro's ends. The band grid
-  therefore counts on the gated clocks, since a record macro with free-running
-  clocks draws seven times as much.
-* No stack from M5 to M8 stands within 1 um of a record macro's edge over its
-  rows. The macros' outer edges fall on strap pairs in three lanes, and the M6
-  landings of the stacks there left the router spacing violations (R28). A
-  macro 8.36 um wide cannot keep all four edges clear of pairs 5.4 um apart,
-  so the stacks are taken out and the macros' pin edges keep their 2 um
-  (R31). The strap over the macro is then fed by the stacks below it, which
-  adds to the drop over the macro; that has not been analysed yet.
+  record macro pin edge. They stop at a record macro: each macro has an M5 pair
+  of its own, centred 2.4 um inside its outer edge (the edge without pins) and
+  6.0 um from its pin edge, joined to every M4 bar of the macro and to the M8
+  straps that cross it (two or three stacks of each net). Its M4 bars carry the
+  macro's current at most 6 um to that pair. The grid therefore counts on the
+  gated clocks, since a record macro with free-running clocks draws seven times
+  as much.
+* No other stack from M5 to M8 stands over a record macro's rows (and half an
+  M8 pitch beyond them) within the macro or 1 um round it. The macros' outer
+  edges fell on the band's pairs in three lanes, and the M6 landings of the
+  stacks there left the router spacing violations beside the edges (R28); the
+  signal wires that reach the pins of the mirrored macros met the landings of
+  pairs 2.7 um inside those pin edges (R32). Taking out every stack within
+  3.5 um of both edges, with no pair of the macro's own, left the macros fed
+  along 0.12 um straps from beyond their rows (R34: 4.36% VDD, 5.96% VSS).
 * The rows below the tiles lie under no mesh strap. A pair of M8 straps 0.48 um
   wide, VSS from y = 1.08 to 1.56 um and VDD from 2.56 to 3.04 um, feeds them.
   The width gives six rows of cuts on every level of their stacks, and their

@@ -55,32 +55,66 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # RECORD MACROS
 # The band's straps cross each macro's M4 bars, and their offset keeps every strap pair at least
-# 2 um from a record macro pin edge.
-define_pdn_grid -name records -macro -cells fakeregfile_64x64
-add_pdn_connect -grid records -layers {M4 M5}
-
-pdngen
-
-# STACKS AT THE RECORD MACROS' EDGES
-# Where a strap pair ran 0 to 0.6 um inside a record macro's outer edge, the M6 landings of its
-# stacks to M8 left the router M6 spacing violations beside the edge (R28). Moving the macros off
-# the pairs put their pin edges on pairs instead (R31). The stacks within 1 um of a macro's edge,
-# over the macro's rows and half an M8 pitch beyond, are therefore taken out; their straps stay
-# joined to M8 by the stacks below the macros. A record macro is 8.36 um wide: a wider clearance
-# leaves almost no stack over it, and its M4 bars are then fed through the 0.12 um M5 straps from
-# beyond its rows (R34).
-set edge_clearance [expr {round(1.0 * $dbu)}]
-set row_margin [expr {round(2.7 * $dbu)}]
-set edges {}
+# 2 um from a record macro pin edge. Each record macro also gets a strap pair of its own, centred
+# 2.4 um inside its outer edge (the edge without pins), and only that pair carries stacks to M8
+# over the macro (below). A record macro's pins lie on its west edge in R0 and on its east edge
+# when mirrored (MY).
+set own_pair_inset 2.4
+set record_width [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
+set west_pins {}
+set east_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set box [$inst getBBox]
-    foreach x [list [$box xMin] [$box xMax]] {
-      lappend edges [list $x [expr {[$box yMin] - $row_margin}] [expr {[$box yMax] + $row_margin}]]
+    if {[$inst getOrient] in {R0 MX}} {
+      lappend west_pins [$inst getName]
+    } else {
+      lappend east_pins [$inst getName]
     }
   }
 }
+# The pair is a VSS strap and a VDD strap 0.192 um apart (centre to centre), as in the core grid.
+foreach {grid instances centre} [list \
+    records_west_pins $west_pins [expr {$record_width - $own_pair_inset}] \
+    records_east_pins $east_pins $own_pair_inset] {
+  if {$instances eq {}} {
+    continue
+  }
+  define_pdn_grid -name $grid -macro -instances $instances
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset [expr {$centre - 0.096 - 0.06}] -number_of_straps 1 -starts_with GROUND
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+}
+
+pdngen
+
+# STACKS OVER THE RECORD MACROS
+# Where a strap pair ran 0 to 0.6 um inside a record macro's outer edge, the M6 landings of its
+# stacks to M8 left the router M6 spacing violations beside the edge (R28), and the signal wires
+# that reach the pins of the mirrored macros on M6 met the landings of the band's pairs 2.7 um
+# inside those pin edges (R32). Taking out every stack within 3.5 um of the edges starved the
+# macros (R34: IR drop 4.36% and 5.96%). Over each record macro's rows, and half an M8 pitch beyond
+# them, the stacks of the band's pairs within the macro or 1 um round it are therefore taken out;
+# those straps stay joined to M8 by their stacks beyond the macros, and the macro's own pair,
+# 6 um from its pin edge, carries its stacks.
+set edge_clearance [expr {round(1.0 * $dbu)}]
+set row_margin [expr {round(2.7 * $dbu)}]
+set own_pair_halfwidth [expr {round(0.3 * $dbu)}]
+set records {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set own [expr {[$box xMax] - round($own_pair_inset * $dbu)}]
+    } else {
+      set own [expr {[$box xMin] + round($own_pair_inset * $dbu)}]
+    }
+    lappend records [list [expr {[$box xMin] - $edge_clearance}] [expr {[$box xMax] + $edge_clearance}] \
+      [expr {[$box yMin] - $row_margin}] [expr {[$box yMax] + $row_margin}] $own]
+  }
+}
 set removed {}
+set kept 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach sbox [$swire getWires] {
@@ -99,10 +133,14 @@ foreach net {VDD VSS} {
       }
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
       set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      foreach edge $edges {
-        lassign $edge edge_x low high
-        if {abs($x - $edge_x) <= $edge_clearance && $y >= $low && $y <= $high} {
-          lappend removed $sbox
+      foreach record $records {
+        lassign $record low_x high_x low_y high_y own
+        if {$x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+          if {abs($x - $own) <= $own_pair_halfwidth} {
+            incr kept
+          } else {
+            lappend removed $sbox
+          }
           break
         }
       }
@@ -112,7 +150,11 @@ foreach net {VDD VSS} {
 foreach sbox $removed {
   odb::dbSBox_destroy $sbox
 }
-puts "record macro edges: [llength $removed] vias and landings of the M5 to M8 stacks taken out"
+puts "record macros: [llength $removed] vias and landings of the band's M5 to M8 stacks taken out,\
+  $kept of the macros' own pairs kept"
+if {$kept == 0 && $records ne {}} {
+  error "no stack of a record macro's own strap pair was found"
+}
 check_supply
 
 finish_stage $build_dir/4_pdn.odb
