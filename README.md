@@ -23,8 +23,8 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 |---|---|---|
 | Tile A0 | signed off: SIGNOFF PASS | R33 (the committed scripts repeat R18's layout exactly) |
 | Tile B0 | SIGNOFF OPEN: slack and electrical open, 28 checks pass | R35 |
-| Top A0 | global route after one repair pass on the current grid; its detailed route was stopped unfinished; ECO stage, finish and sign-off not run | R35 |
-| Top B0 | global route after one repair pass; not routed in detail | R35 |
+| Top A0 | global route after one repair pass on the current grid; its detailed route was stopped unfinished; ECO stage, finish and sign-off not run | R36 |
+| Top B0 | global route after one repair pass on the current grid; not routed in detail | R36 |
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -35,18 +35,20 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R35 (floorplan check) |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -97.6 ps on its global route after one repair pass and full reroute (flow figure, TNS -3.75 ns); no detailed route of the current grid ended | tile -58.6 ps on 13 endpoints (TNS -0.27 ns); top -46.3 ps on its global route after one repair pass (flow figure, TNS -6.08 ns) | R33, R35 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF); top -5.1 ps (SS), -4.1 ps (FF) on that global route (flow figure) | tile +23.5 ps (SS), +7.1 ps (FF); top -3.8 ps (FF, global route, flow figure) | R33, R35 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top on that global route (flow figure): `core_clk` port registers within 18.9 ps, spread 75.6 ps at SS; clock slew not judged | tile passes (47.9 ps, 35.9 ps) | R33, R35 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -96.1 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.78 ns); no detailed route of the current grid ended | tile -58.6 ps on 13 endpoints (TNS -0.27 ns); top -129.0 ps on its global route after one repair pass (flow figure, TNS -2.42 ns) | R33, R35, R36 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF); top -7.2 ps (SS), -5.3 ps (FF) on that global route (flow figure) | tile +23.5 ps (SS), +7.1 ps (FF); top -5.5 ps (SS), -9.3 ps (FF) on its global route (flow figure) | R33, R35, R36 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top on that global route (flow figure): `core_clk` port registers within 21.7 ps, spread 84.4 ps at SS; clock slew not judged | tile passes (47.9 ps, 35.9 ps); top on its global route: port registers within 24.3 ps, spread 47.0 ps | R33, R35, R36 |
 | Slew, capacitance | kit limits | tile passes; top not judged on a layout of the current grid | tile: 2 pins over 320 ps (411.8 ps at SS) | R33, R35 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS; top not analysed on the current grid; the grid of R33 (stacks within 3.5 um of a record macro's edge taken out) read 4.36% VDD and 5.96% VSS (R34) | tile 0.685% | R33, R35 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS (again in R36 with the tile's sources from the current top grid); top not analysed on the current grid; the grid of R33 (stacks within 3.5 um of a record macro's edge taken out) read 4.36% VDD and 5.96% VSS (R34) | tile 0.685% | R33, R35, R36 |
 | Power, workload | | tile 16.21 mW; top not run | tile 16.65 mW | R33, R35 |
 | Kept pins, A0 against B0 | identical | tile: 331 of 331 identical on the final layouts, 349 north pins not judged (`runs/pins_dedup_tile.txt`); top: 1,602 of 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R35 |
 | Coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile passes | B0 tile 100%, 100% | R33, R35 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | B0 tile 29 of 30, 19 of 20 | R33, R35 |
 
 The A0 tile's figures are from `signoff run signoff/dedup_tile.toml` on the tile built again from
-the committed scripts in R33, which repeats R18's layout and figures exactly. The B0 tile's are
+the committed scripts in R33, which repeats R18's layout and figures exactly; it was run again
+with `--record` in R36 (commit 31917d6), with the tile's IR sources written again from the current
+top grid, and gave the same figures. The B0 tile's are
 from `make OUTLINE=B0 final-tile views-tile-b0` and `signoff run signoff/dedup_tile_b0.toml
 --record` in the project's build folder (R35, commit a51655f). The tops' figures are flow
 figures of stages that do not end in sign-off; see Status.
@@ -73,7 +75,8 @@ chains change clock once and never cross more than one column; the top's clock t
 designed H-tree with a delay chain ahead of every clock gate, and its clock nets are routed
 before the signal nets; an ECO stage runs on the routed database of both levels in sessions one
 after another; the top's repair keeps its buffers out of the channels between the tiles; the
-top's grid takes out the supply stacks within 1 um of a record macro's edge (184c2f8).
+top's grid feeds each record macro through a strap pair of its own, 6 um from its pin edge, and
+keeps the band's stacks off the macros (31917d6).
 
 Open (listed in `signoff/pending` where sign-off judges them):
 - Tile B0 (R35): setup -58.6 ps at SS on 13 endpoints, `probe_soon` into the four way clock
@@ -83,17 +86,13 @@ Open (listed in `signoff/pending` where sign-off judges them):
   `probe_soon` runs down a channel and back; the same paths keep 37 to 92 ps in A0. A fence, two
   moves of those cells and the pick synthesized apart were tried and each cost more elsewhere
   than it gained (R27, R30).
-- Top A0 (R35, current RTL and grid): the global route after one repair pass and a full reroute
-  reads -97.6 ps (TNS -3.75 ns, hold -4.1 ps at FF, flow figures), against -55.2 ps on R33's
-  grid. Its detailed route reached 302 violations after its 14th of at most 17 iterations (R34's, on
-  R33's grid, ended at 49) and was stopped in its 15th, so no route-stage database of the
-  current grid exists; the router writes its report only at its end, so the places of these
-  violations were not read. The grid is the open design question of the top: taking out the
-  supply stacks within 3.5 um of both edges of the 8.36 um wide record macros starved them
-  (R34: IR 4.36% VDD, 5.96% VSS against 2.0%), and taking out only those within 1 um leaves
-  stacks 2.7 um inside the low macros' pin edges, where R32's route on this grid left most of
-  its M6 violations. A grid that keeps stacks over each record macro clear of its pin access is
-  not yet designed.
+- Top A0 (R36, current RTL and grid): the global route after one repair pass and a full reroute
+  reads -96.1 ps (TNS -2.78 ns, hold -7.2 ps at SS and -5.3 ps at FF, flow figures). Its
+  detailed route was at 106 violations after its 14th iteration (84 at 90% of its 15th) when
+  the build machine was replaced, so no route-stage database of the current grid exists. The
+  grid now feeds each record macro through a strap pair of its own and keeps every other stack
+  off the macros (31917d6); sign-off's IR check has not run on it (a grid-stage estimate with
+  lumped loads reads 1.2 to 1.4 times the drop of R35's grid at the macros).
 - Top A0, timing classes seen on R34's route-stage database (previous grid, sign-off's checks
   run with `--only`): setup -146.1 ps on 264 endpoints; the worst hops cross the band from a
   lane's or slice's registers into a select or gate placed at the middle of its inputs, one
@@ -105,9 +104,15 @@ Open (listed in `signoff/pending` where sign-off judges them):
   is also the func mode's worst hold path, with the same 28 ps uncertainty; no ECO hold repair
   has run on it). Flat timing over that top and the A0 tile failed (func SS -146.1
   ps setup, -50.3 ps hold); scan shift and the four-state check passed on its netlist.
-- Top B0 (R35): global route after one repair pass -46.3 ps (TNS -6.08 ns, hold -3.8 ps at FF,
-  flow figures), worst at the metadata insert input `md_ins_fp[40]` and lane 0's reorder head
-  into its coalescer; not routed in detail.
+- Top B0 (R36): global route after one repair pass -129.0 ps (TNS -2.42 ns, hold -9.3 ps at
+  FF, flow figures), worst at slice 0's slot state into `probe_fp[0]_reg`, then lane 0's result
+  hop and the metadata insert inputs; not routed in detail.
+- Both tops' failing registers outside the port registers and clock gates launch paths with
+  setup slack to spare: on R34's route-stage database all 55 such endpoints (33 of them
+  `probe_fp` registers, clocked about 140 ps before the slice registers that feed them) had at
+  least their miss plus 10 ps on their outgoing paths (scratch analysis, not sign-off). A later
+  clock at those registers, set in the clock stage, has not been tried; 202 of the 265 failing
+  endpoints there were port registers, mostly the metadata insert slots.
 - A weakness of the tile's timing models: they hold one delay for each arc, so the top alone sees
   less than the spread between early and late delays inside the tile (R18's tile at SS: the
   clock-to-output of `desc_lba[21]` spans 429.9 to 503.1 ps, the model holds 470.3 ps). Flat
