@@ -140,6 +140,14 @@ if {!$from_global} {
     }
     report_corner_slack
   }
+
+  # USEFUL SKEW
+  # A level can clock some registers later where the paths that they launch leave room, judged on
+  # the repaired global route (flow/DESIGN/skew.tcl). Such a step repairs hold in every mode and
+  # routes again in full before the checkpoint is written.
+  if {[file exists flow/$::env(DESIGN)/skew.tcl]} {
+    source flow/$::env(DESIGN)/skew.tcl
+  }
   write_db $build_dir/7_1_grt.odb
 }
 
