@@ -639,16 +639,10 @@ estimates. The route stage sets them again after its first global route, lengthe
 reroutes only the changed nets, so that the clock keeps the routes it was balanced on. The
 tree's own buffers and nets are held (dont_touch) against repair.
 
-After its repair pass the route stage clocks some registers later (useful skew,
-``flow/dedup_top/skew.tcl``). A register other than a port register or clock gate whose data
-input still misses at SS gets a chain of ``BUFx4`` ahead of its clock pin, one buffer a round and
-at most four, while half the difference between the slack of the paths that it launches and its
-miss is at least one buffer's delay and those paths keep the stage's 30 ps setup margin. On R34's
-route-stage database every one of the 55 failing registers of this kind had its miss plus 10 ps
-to spare on its own paths; most were ``probe_fp`` registers, clocked about 140 ps before the
-slice registers that feed them. Hold is then repaired with the test inputs' case analysis
-lifted, which also times the scan links into the later registers, and the stage routes again in
-full.
+The route stage clocks no register later than the tree does. A useful-skew step after its
+repair pass (chains of ``BUFx4`` ahead of failing registers whose own paths had room, then hold
+repair and a full reroute) read -49.3 ps on the repair's estimate and -116.0 ps after the
+reroute, against -91.3 ps without it (R37).
 
 The tile's tree is built by the tree builder on regions (``flow/dedup_tile/clock.tcl``) and
 corrected on the global route's wires (``flow/dedup_tile/balance.tcl``), where the detours round

@@ -192,13 +192,14 @@ cts-top: place-top
 # to 79 violations after its 16th, and its 17th jumped to 809 and began a run of iterations of
 # about 20 minutes each, which took four more hours to reach 15. R24's route ended with 32
 # violations after 1 h 53 min. What the route stage leaves goes to the ECO stage's route passes,
-# which reroute only the nets round each violation. After the repair pass the stage clocks some
-# registers later where the paths that they launch leave room (flow/dedup_top/skew.tcl).
+# which reroute only the nets round each violation. The top clocks no register later after its
+# repair pass: such a step read -49.3 ps on its repair's estimate and -116.0 ps after the full
+# reroute that its hold buffers need, against -91.3 ps without it (R37).
 route-top: cts-top
 	python3 flow/stage.py $(PHYSICAL_TOP)/7_route.stamp \
 		--inputs $(PHYSICAL_TOP)/6_cts.odb $(PHYSICAL_TILE)/views constraints/dedup_top.func.sdc $(PHYSICAL_LIB) \
 			flow/lib/timing.tcl flow/dedup_top/setup.tcl flow/lib/route.tcl flow/lib/overflow.tcl flow/dedup_top/balance.tcl \
-			flow/dedup_top/clock_chains.tcl flow/dedup_top/skew.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl \
+			flow/dedup_top/clock_chains.tcl flow/lib/keepout.tcl flow/dedup_top/keepout.tcl \
 		--outputs $(PHYSICAL_TOP)/7_route.odb $(PHYSICAL_TOP)/7_route.spef \
 		-- env DESIGN=dedup_top REPAIR_PASSES=1 REPAIR_REROUTE=full DROUTE_END_ITER=17 FLOW_THREADS=14 \
 			$(PHYSICAL_OPENROAD) -log $(PHYSICAL_TOP)/7_route.log flow/lib/route.tcl

@@ -15,18 +15,18 @@ dedup_tile,timed_endpoints,14646
 dedup_tile,wire_length_um,234912
 dedup_tile_b0,bench_blocks_per_kcycle,250
 dedup_tile_b0,bench_probe_round_trip_cycles,11
-dedup_tile_b0,cell_area_um2,3496.65
+dedup_tile_b0,cell_area_um2,3475.67
 dedup_tile_b0,core_area_um2,15287.7
 dedup_tile_b0,die_area_um2,15829.5
 dedup_tile_b0,excepted_endpoints,0
 dedup_tile_b0,exceptions,2
-dedup_tile_b0,hold_slack_ns,0.007144
+dedup_tile_b0,hold_slack_ns,0.003785
 dedup_tile_b0,period_ns,1
-dedup_tile_b0,power_mw,16.6509
-dedup_tile_b0,setup_slack_ns,-0.058647
+dedup_tile_b0,power_mw,16.6219
+dedup_tile_b0,setup_slack_ns,-0.062373
 dedup_tile_b0,synth_cells,18051
 dedup_tile_b0,timed_endpoints,14658
-dedup_tile_b0,wire_length_um,242743
+dedup_tile_b0,wire_length_um,242610
 dedup_top,bench_blocks_per_kcycle,250
 dedup_top,bench_probe_round_trip_cycles,9
 dedup_top,cell_area_um2,6513.54

@@ -21,37 +21,36 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 
 | Level | State | Run |
 |---|---|---|
-| Tile A0 | signed off: SIGNOFF PASS | R33 (the committed scripts repeat R18's layout exactly) |
-| Tile B0 | SIGNOFF OPEN: slack and electrical open, 28 checks pass | R35 |
-| Top A0 | global route after one repair pass on the current grid; its detailed route was stopped unfinished; ECO stage, finish and sign-off not run | R36 |
-| Top B0 | global route after one repair pass on the current grid; not routed in detail | R36 |
+| Tile A0 | signed off: SIGNOFF PASS, 29 checks | R33, again in R37 at 0c57ddb on the tile built again (the committed scripts repeat R18's layout exactly) |
+| Tile B0 | SIGNOFF OPEN: slack and electrical open, 27 checks pass | R37 |
+| Top A0 | not finished: global route after one repair pass on the current grid; no detailed route of the current grid has ended; ECO stage, finish and sign-off not run. The last finished top layout is R09's (record commit c4434a5) | R37 |
+| Top B0 | not finished: clock stage on the current B0 tile views; not routed in detail | R37 |
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
-| Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | 250 (same netlist) | bench `workload`, R33 (A0 tile), R35 (B0 tile) |
-| Probe round trip without contention | at most 11 cycles | 11 (two registers on every crossbar hop) | 11 | bench `round_trip`, R33, R35 |
+| Throughput, four lanes at full rate | 250 blocks per 1,000 cycles | 250 | 250 (same netlist) | bench `workload`, R33 (A0 tile), R37 (B0 tile) |
+| Probe round trip without contention | at most 11 cycles | 11 (two registers on every crossbar hop) | 11 | bench `round_trip`, R33, R37 |
 | Cells, synthesized | about 104,000 (18,000 a tile, 32,000 top) | 105,252 (4 x 18,051 + 33,048), 1.2% over | same netlist | R33 |
 | SRAMs | 24 | 24 (16 + 8) | 24 | R03 |
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R35 (floorplan check) |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -96.1 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.78 ns); no detailed route of the current grid ended | tile -58.6 ps on 13 endpoints (TNS -0.27 ns); top -129.0 ps on its global route after one repair pass (flow figure, TNS -2.42 ns) | R33, R35, R36 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF); top -7.2 ps (SS), -5.3 ps (FF) on that global route (flow figure) | tile +23.5 ps (SS), +7.1 ps (FF); top -5.5 ps (SS), -9.3 ps (FF) on its global route (flow figure) | R33, R35, R36 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top on that global route (flow figure): `core_clk` port registers within 21.7 ps, spread 84.4 ps at SS; clock slew not judged | tile passes (47.9 ps, 35.9 ps); top on its global route: port registers within 24.3 ps, spread 47.0 ps | R33, R35, R36 |
-| Slew, capacitance | kit limits | tile passes; top not judged on a layout of the current grid | tile: 2 pins over 320 ps (411.8 ps at SS) | R33, R35 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS (again in R36 with the tile's sources from the current top grid); top not analysed on the current grid; the grid of R33 (stacks within 3.5 um of a record macro's edge taken out) read 4.36% VDD and 5.96% VSS (R34) | tile 0.685% | R33, R35, R36 |
-| Power, workload | | tile 16.21 mW; top not run | tile 16.65 mW | R33, R35 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -91.3 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.70 ns); no detailed route of the current grid ended | tile -62.4 ps on 25 endpoints (TNS -0.42 ns); top -25.1 ps at its clock stage after repair (flow figure, placement wires) | R33, R37 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF); top -5.2 ps (SS), -3.8 ps (FF) on that global route (flow figure) | tile +20.4 ps (SS), +3.8 ps (FF); top at its clock stage -10.6 ps (FF), shift mode +8.2 ps (SS) and +5.1 ps (FF) after its repair (flow figures) | R33, R37 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top on that global route (flow figure): `core_clk` port registers within 22.0 ps, spread 81.5 ps at SS; clock slew not judged | tile passes (31.1 ps, 36.8 ps); top at its clock stage (flow figure): `core_clk` port registers within 17.0 ps, spread 55.6 ps at SS | R33, R37 |
+| Slew, capacitance | kit limits | tile passes; top not judged on a layout of the current grid | tile: 2 pins over 320 ps at SS (329.8 ps) | R33, R37 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS (again in R36 with the tile's sources from the current top grid); top not analysed on the current grid; the grid of R33 (stacks within 3.5 um of a record macro's edge taken out) read 4.36% VDD and 5.96% VSS (R34) | tile 0.683% | R33, R36, R37 |
+| Power, workload | | tile 16.21 mW; top not run | tile 16.62 mW | R33, R37 |
 | Kept pins, A0 against B0 | identical | tile: 331 of 331 identical on the final layouts, 349 north pins not judged (`runs/pins_dedup_tile.txt`); top: 1,602 of 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R35 |
-| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile passes | B0 tile 100%, 100% | R33, R35 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | B0 tile 29 of 30, 19 of 20 | R33, R35 |
+| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile passes | B0 tile 100%, 100% | R33, R37 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | B0 tile 29 of 30, 19 of 20 | R33, R37 |
 
 The A0 tile's figures are from `signoff run signoff/dedup_tile.toml` on the tile built again from
-the committed scripts in R33, which repeats R18's layout and figures exactly; it was run again
-with `--record` in R36 (commit 31917d6), with the tile's IR sources written again from the current
-top grid, and gave the same figures. The B0 tile's are
-from `make OUTLINE=B0 final-tile views-tile-b0` and `signoff run signoff/dedup_tile_b0.toml
---record` in the project's build folder (R35, commit a51655f). The tops' figures are flow
-figures of stages that do not end in sign-off; see Status.
+the committed scripts in R33, which repeats R18's layout and figures exactly; R37 built it again
+on a new build machine at commit 0c57ddb, with the same figures, and sign-off gave SIGNOFF PASS
+again. The B0 tile's are from `make OUTLINE=B0 final-tile views-tile-b0` and `signoff run
+signoff/dedup_tile_b0.toml --record` in the project's build folder (R37, commit 0c57ddb). The
+tops' figures are flow figures of stages that do not end in sign-off; see Status.
 
 CI (`.ci/run`, which calls `make test`, on a clean clone with an empty HOME) passed on commit
 16dcaf5 in 19 min 27 s.
@@ -66,7 +65,7 @@ lane's copies of its control registers apart; R33 (fault D5) mended the coalesce
 idle close. Design reviews of the changes are in `doc/design_review.rst`. The top's shift SDC
 gives the scan clock at `reg_clk` a clock of its own, `scan_reg_clk`, so that every path between
 the two trees carries the SoC's 20 ps port skew, as in func mode. These changes were laid out by
-new runs of both levels (R33 to R35), not by an ECO; no ECO patch or metal change exists.
+new runs of both levels (R33 to R37), not by an ECO; no ECO patch or metal change exists.
 
 In place: flow timing equals sign-off's on the same layout (R10); the four-state reset check
 passes on the synthesized netlists, on the A0 tile's and the B0 tile's final netlists (R33,
@@ -79,20 +78,22 @@ top's grid feeds each record macro through a strap pair of its own, 6 um from it
 keeps the band's stacks off the macros (31917d6).
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Tile B0 (R35): setup -58.6 ps at SS on 13 endpoints, `probe_soon` into the four way clock
-  gates' enables and way 0's macro address, and the output `res_pba[26]` (-25.1 ps); 2 slew pins
-  (411.8 ps and 339.9 ps at SS) on nets that the ECO stage's reroute lengthened after its slew
-  repair. B0's placer puts the select's first gates below the macros beside the insert FIFO, so
-  `probe_soon` runs down a channel and back; the same paths keep 37 to 92 ps in A0. A fence, two
-  moves of those cells and the pick synthesized apart were tried and each cost more elsewhere
-  than it gained (R27, R30).
-- Top A0 (R36, current RTL and grid): the global route after one repair pass and a full reroute
-  reads -96.1 ps (TNS -2.78 ns, hold -7.2 ps at SS and -5.3 ps at FF, flow figures). Its
-  detailed route was at 106 violations after its 14th iteration (84 at 90% of its 15th) when
-  the build machine was replaced, so no route-stage database of the current grid exists. The
-  grid now feeds each record macro through a strap pair of its own and keeps every other stack
+- Tile B0 (R37): setup -62.4 ps at SS on 25 endpoints (TNS -0.42 ns), all from `probe_soon`
+  into the four way clock gates' enables and the way macros' addresses and chip enables; 2 slew
+  pins (329.8 ps and 329.5 ps at SS) on nets that the ECO stage's reroute lengthened after its
+  slew repair. B0's placer puts the select's first gates below the macros beside the insert FIFO,
+  so `probe_soon` runs down a channel and back; the same paths keep 37 to 92 ps in A0. A fence,
+  two moves of those cells and the pick synthesized apart were tried and each cost more
+  elsewhere than it gained (R27, R30). The B0 tile's ECO stage does not repeat from one build to
+  the next: R35, R37's first build and R37's second read -58.6, -60.0 and -62.4 ps at sign-off.
+- Top A0 (R37, current RTL and grid): not finished. The global route after one repair pass and
+  a full reroute reads -91.3 ps (TNS -2.70 ns, hold -5.2 ps at SS and -3.8 ps at FF, flow
+  figures). No detailed route of the current grid has ended: two runs stood at 106 violations
+  after 14 iterations (R36) and at 76 after 15 (R37) when their build machines were replaced.
+  The grid feeds each record macro through a strap pair of its own and keeps every other stack
   off the macros (31917d6); sign-off's IR check has not run on it (a grid-stage estimate with
-  lumped loads reads 1.2 to 1.4 times the drop of R35's grid at the macros).
+  lumped loads reads 1.2 to 1.4 times the drop of R35's grid at the macros). The last finished
+  top layout is R09's (record commit c4434a5), on RTL and scripts long replaced.
 - Top A0, timing classes seen on R34's route-stage database (previous grid, sign-off's checks
   run with `--only`): setup -146.1 ps on 264 endpoints; the worst hops cross the band from a
   lane's or slice's registers into a select or gate placed at the middle of its inputs, one
@@ -104,15 +105,19 @@ Open (listed in `signoff/pending` where sign-off judges them):
   is also the func mode's worst hold path, with the same 28 ps uncertainty; no ECO hold repair
   has run on it). Flat timing over that top and the A0 tile failed (func SS -146.1
   ps setup, -50.3 ps hold); scan shift and the four-state check passed on its netlist.
-- Top B0 (R36): global route after one repair pass -129.0 ps (TNS -2.42 ns, hold -9.3 ps at
-  FF, flow figures), worst at slice 0's slot state into `probe_fp[0]_reg`, then lane 0's result
-  hop and the metadata insert inputs; not routed in detail.
+- Top B0 (R37): not finished. Clock stage on the current B0 tile's views: -25.1 ps after repair,
+  shift-mode hold +8.2 ps (SS) and +5.1 ps (FF) after its repair (flow figures); its route stage
+  has not ended on these views (R36's global route, on an earlier build of the B0 tile, read
+  -129.0 ps after one repair pass).
 - Both tops' failing registers outside the port registers and clock gates launch paths with
   setup slack to spare: on R34's route-stage database all 55 such endpoints (33 of them
   `probe_fp` registers, clocked about 140 ps before the slice registers that feed them) had at
-  least their miss plus 10 ps on their outgoing paths (scratch analysis, not sign-off). A later
-  clock at those registers, set in the clock stage, has not been tried; 202 of the 265 failing
-  endpoints there were port registers, mostly the metadata insert slots.
+  least their miss plus 10 ps on their outgoing paths (scratch analysis, not sign-off). Clocking
+  them later after the route stage's repair (20 registers, 38 buffers, then hold repair) read
+  -49.3 ps on the repair's estimate and -116.0 ps after the full reroute, against -91.3 ps
+  without it, so the route stage does not do it (R37); a later clock set in the clock stage has
+  not been tried. 202 of R34's 265 failing endpoints were port registers, mostly the metadata
+  insert slots.
 - A weakness of the tile's timing models: they hold one delay for each arc, so the top alone sees
   less than the spread between early and late delays inside the tile (R18's tile at SS: the
   clock-to-output of `desc_lba[21]` spans 429.9 to 503.1 ps, the model holds 470.3 ps). Flat
