@@ -97,7 +97,8 @@ level that has such a script). Its repaired estimate shows that later clocks at 
 close their own misses; what the full reroute does to the paths round them was not analysed,
 since the stage writes no path report at its checkpoint. The no-skew checkpoint is the A0 top's ``7_1_grt.odb`` in the
 build folder, written by the scripts as committed now, for ``make route-top
-ROUTE_FROM_GLOBAL=1``.
+ROUTE_FROM_GLOBAL=1``. ``pictures/dedup_top_r37_global_route.png`` shows it (placement density):
+the four tiles along the south edge and the band above them, as in R33 to R36.
 
 A0 detailed route with the step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +126,14 @@ registers within 17.0 ps; shift-mode hold +8.2 ps (SS) and +5.1 ps (FF) after it
 as on the first build's views. Its
 route stage without the step (scratch copy of the flow, as for A0): global route before repair
 -178.3 ps (TNS -32.3 ns), after the clock chains are set again -178.3 ps (TNS -33.3 ns).
-B0_REPAIR
+Its repair pass was still running when the runs were stopped, so no B0 checkpoint exists.
+
+Own checks on the B0 tile
+-------------------------
+
+On the second B0 build's final netlist (sign-off's ``layout/final.v``): ``make check-scan-tile``
+shifts a pattern through all eight chains of 410 flops (PASS), and ``make check-xprop-netlist``
+with it as the tile netlist and the top's synthesized netlist gives XPROP PASS.
 
 Not run
 -------
@@ -134,4 +142,4 @@ The A0 top's detailed route from the checkpoint without the step, the ECO stage,
 sign-off of either top; the B0 top's repair and detailed route to their end; shift-mode hold
 between the two clock trees on a routed top of the current grid (R34's -5.6 ps path at FF has
 had no repair); flat timing, views and the pin comparison of the tops; the scan shift simulation and
-four-state check on the tops' netlists of this RTL after layout. CHECKS_B0
+four-state check on the tops' netlists of this RTL after layout.

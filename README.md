@@ -69,7 +69,7 @@ new runs of both levels (R33 to R37), not by an ECO; no ECO patch or metal chang
 
 In place: flow timing equals sign-off's on the same layout (R10); the four-state reset check
 passes on the synthesized netlists, on the A0 tile's and the B0 tile's final netlists (R33,
-R35); scan shift passes through all eight chains of both tiles' final netlists; the top's scan
+R37); scan shift passes through all eight chains of both tiles' final netlists; the top's scan
 chains change clock once and never cross more than one column; the top's clock tree is a
 designed H-tree with a delay chain ahead of every clock gate, and its clock nets are routed
 before the signal nets; an ECO stage runs on the routed database of both levels in sessions one
