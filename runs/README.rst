@@ -179,6 +179,7 @@ R37    Top A0 with useful skew after repair   global rt   -116.0     -5,128    -
        (not used)
 R37    The same, detailed route ended in      routed      n/r        n/r       n/r     n/r       76     top die 100,505
        its 16th iteration
+R37    Top B0, repair pass and full reroute   global rt   -115.4     -2,574    -12.9   0         n/r    top die 92,297
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO

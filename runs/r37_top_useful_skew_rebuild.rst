@@ -126,7 +126,13 @@ registers within 17.0 ps; shift-mode hold +8.2 ps (SS) and +5.1 ps (FF) after it
 as on the first build's views. Its
 route stage without the step (scratch copy of the flow, as for A0): global route before repair
 -178.3 ps (TNS -32.3 ns), after the clock chains are set again -178.3 ps (TNS -33.3 ns).
-Its repair pass was still running when the runs were stopped, so no B0 checkpoint exists.
+After repair pass 1 and the full reroute (checkpoint): -115.4 ps (TNS -2.57 ns), hold +4.0 ps (SS)
+and -12.9 ps (FF); ``core_clk`` spread 53.3 ps at SS, port registers within 27.6 ps. The worst
+paths: slice 2's slot state into ``probe_fp[174]_reg`` (-115.4 ps), the input ``md_rec_ready`` into
+the record arbiter's reservations (-70.8 and -65.9 ps), and lane 1's reorder head into its record
+data (-68.4 ps). R36's B0 global route, on the first B0 tile build's views, read -129.0 ps. The
+checkpoint is the B0 top's ``7_1_grt.odb`` in the build folder, for ``make OUTLINE=B0 route-top
+ROUTE_FROM_GLOBAL=1``.
 
 Own checks on the B0 tile
 -------------------------
@@ -139,7 +145,7 @@ Not run
 -------
 
 The A0 top's detailed route from the checkpoint without the step, the ECO stage, finish and
-sign-off of either top; the B0 top's repair and detailed route to their end; shift-mode hold
+sign-off of either top; the B0 top's detailed route; shift-mode hold
 between the two clock trees on a routed top of the current grid (R34's -5.6 ps path at FF has
 had no repair); flat timing, views and the pin comparison of the tops; the scan shift simulation and
 four-state check on the tops' netlists of this RTL after layout.
