@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 .PHONY: all test test-function test-flow test-early place views layout layout-b0 signoff signoff-tile signoff-top
-.PHONY: signoff-b0 final-checks final-checks-b0
+.PHONY: signoff-tile-b0 signoff-top-b0 final-checks final-checks-b0
 
 all: place
 
@@ -25,8 +25,21 @@ layout: final-tile final-top
 layout-b0:
 	$(MAKE) OUTLINE=B0 final-tile views-tile-b0 final-top
 
-signoff: signoff-tile signoff-top signoff-b0
-	$(MAKE) -k final-checks final-checks-b0 check-pins
+# Each step runs whatever an earlier one gave, so that every level that can be built gets its
+# verdict and every own check runs. The target then fails, naming them, where a step failed:
+# a stage that stopped, an own check, or a sign-off verdict of FAIL or ERROR (signoff exits 0 for
+# PASS and OPEN). The tiles come before their tops, whose runs read the tiles' views and reports.
+SIGNOFF_STEPS = signoff-tile signoff-top signoff-tile-b0 signoff-top-b0 final-checks final-checks-b0 check-pins
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+		echo "signoff: these steps failed:$$failed" >&2; \
+		exit 1; \
+	fi; \
+	echo "signoff: every step ran; each level's verdict is in build/signoff/LEVEL/report.json"
 
 # The project's own checks on the signed-off netlists and parasitics of both levels.
 final-checks:
@@ -37,9 +50,11 @@ final-checks:
 		FIGURES_TILE_SPEF_DIR=build/signoff/dedup_tile/parasitics \
 		FIGURES_TOP_SPEF_DIR=build/signoff/dedup_top/parasitics
 
-signoff-b0: signoff-tile signoff-top
+signoff-tile-b0:
 	$(MAKE) OUTLINE=B0 final-tile views-tile-b0
 	signoff run signoff/dedup_tile_b0.toml -j $(THREADS) --out build/signoff/dedup_tile_b0
+
+signoff-top-b0:
 	$(MAKE) OUTLINE=B0 final-top
 	signoff run signoff/dedup_top_b0.toml -j $(THREADS) --out build/signoff/dedup_top_b0
 

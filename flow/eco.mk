@@ -3,7 +3,9 @@
 .PHONY: eco-tile eco-top
 
 # The tile's route passes end after 40 iterations each; A0's first took 34 to reach no violation
-# (R18). Where a pass leaves violations, the next reroutes the nets round them (flow/lib/eco.tcl).
+# (R18). Where a pass leaves violations, the next reroutes the nets round them, and what the last
+# pass leaves stays in the layout for sign-off's routing checks, listed in reports/eco/
+# route_misses.rpt (flow/lib/eco.tcl).
 # B0's first pass routes every signal net again on its guides (ECO_ROUTE_PLAN=guides), since its
 # windows passes kept three violations at a way macro's corner (R35). A full reroute of the
 # repaired placement on a new global route (ECO_ROUTE_PLAN=all) is not used (R23).

@@ -335,10 +335,11 @@ if {!$resumed} {
 # The router keeps the wires in place and routes the nets that have none. Where it finds no access
 # point for a pin (DRT-1231) it stops, and where it leaves violations the route is not clean. The
 # signal nets concerned then lose their wires and are routed again, in a new session from a
-# checkpoint: after a stopped run, a second run in the same session kept all 3,854 of the stopped
-# run's violations, where a new session cleared them. A clock net loses its wires only where a
-# violation names it (R13: an M2 spacing between a delay-chain net and a way macro's edge, left
-# by the route stage), and its new wires are timed on the extraction like every other net.
+# checkpoint, up to the last pass, whose violations stay (ROUTE MISSES). After a stopped run, a
+# second run in the same session kept all 3,854 of the stopped run's violations, where a new
+# session cleared them. A clock net loses its wires only where a violation names it (R13: an M2
+# spacing between a delay-chain net and a way macro's edge, left by the route stage), and its new
+# wires are timed on the extraction like every other net.
 #
 # A level can bound a pass that keeps other wires in place to ECO_DROUTE_END_ITER iterations: B0's
 # second pass reached 8 violations at its 16th iteration and kept them through 30 more (about two
@@ -467,6 +468,13 @@ set access_stop [expr {$failed && ![file exists $report_dir/drc.rpt]
 set access_stops [expr {[info exists ::env(ECO_ACCESS_STOPS)] ? $::env(ECO_ACCESS_STOPS) : 0}]
 if {[llength $names]} {
   puts "eco: route pass $route_pass left [llength $names] nets with violations or without pin access"
+}
+# What the last pass leaves stays in the layout as a miss (ROUTE MISSES below).
+set route_left {}
+if {!$access_stop && $route_pass == $route_passes} {
+  set route_left $names
+}
+if {[llength $names] && ![llength $route_left]} {
   if {$access_stop} {
     incr access_stops
     if {$access_stops > 8} {
@@ -474,8 +482,6 @@ if {[llength $names]} {
     }
     set next $route_pass
     puts "eco: route pass $next runs again with those nets unrouted (stop $access_stops for pin access)"
-  } elseif {$route_pass == $route_passes} {
-    stage_error "detailed routing left violations on [llength $names] nets, see $report_dir/drc.rpt"
   } else {
     set next [expr {$route_pass + 1}]
   }
@@ -550,6 +556,46 @@ if {[llength $names]} {
 }
 if {![design_is_routed -verbose]} {
   stage_error "nets are left without wires"
+}
+
+# ROUTE MISSES
+# The violations that the last pass leaves stay in the layout, on nets that keep their wires. The
+# stage finishes its database with them, so that finish, extraction and sign-off run on it, and
+# sign-off's routing, drc and lvs checks fail on them; they are a miss of the level, listed with
+# their count. reports/eco/route_misses.rpt gives the router's markers by type and layer and the
+# nets that they name; a clean route writes it too, with no marker.
+set markers {}
+if {[file exists $report_dir/drc.rpt]} {
+  set handle [open $report_dir/drc.rpt]
+  set text [read $handle]
+  close $handle
+  set types [regexp -all -inline -line {^violation type: *(.*?) *$} $text]
+  set layers [regexp -all -inline -line {bbox = .* on Layer (\S+) *$} $text]
+  if {[llength $types] != [llength $layers]} {
+    stage_error "$report_dir/drc.rpt has [expr {[llength $types] / 2}] violations but [expr {[llength $layers] / 2}] located ones"
+  }
+  foreach {type_line type} $types {layer_line layer} $layers {
+    dict incr markers "$type on $layer"
+  }
+}
+set count [tcl::mathop::+ 0 {*}[dict values $markers]]
+if {$count && ![llength $route_left]} {
+  stage_error "the router left $count violations in $report_dir/drc.rpt on no named net"
+}
+set handle [open $report_dir/route_misses.rpt w]
+puts $handle "ECO stage route misses ($design, route plan $route_plan, pass $route_pass of $route_passes)"
+puts $handle "router violations left: $count"
+foreach kind [lsort [dict keys $markers]] {
+  puts $handle [format "  %6d  %s" [dict get $markers $kind] $kind]
+}
+puts $handle "nets named by them: [llength $route_left]"
+foreach name [lsort $route_left] {
+  puts $handle "  $name"
+}
+close $handle
+if {$count} {
+  puts "eco: MISS: route pass $route_pass of $route_passes left $count violations on [llength $route_left] nets,\
+    which stay in the layout for sign-off's routing, drc and lvs checks; see $report_dir/route_misses.rpt"
 }
 
 # ANTENNAS

@@ -193,8 +193,9 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scene
   -fields {fanout cap slew} -digits 1 > $build_dir/reports/route/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/route/electrical.rpt
 
-# Violations that detailed routing leaves go on to the ECO stage, whose route passes clear them
-# or fail (R13: one M2 spacing between a clock net and a way macro's edge in the tile).
+# Violations that detailed routing leaves go on to the ECO stage, whose route passes reroute the
+# nets round them (R13: one M2 spacing between a clock net and a way macro's edge in the tile);
+# what its last pass leaves stays in the layout as a miss.
 set drc [open $build_dir/reports/route/drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $drc]]
 close $drc
