@@ -506,14 +506,18 @@ if {[llength $names] && ![llength $route_left]} {
   # the second pass on, every signal net with a pin within a window round each marker loses its
   # wires too, 5 um for the second pass and 15 um for the third.
   if {$route_plan in {windows guides} && [file exists $report_dir/drc.rpt]} {
-    set window [expr {round(($route_pass == 1 ? 5.0 : 15.0) * [$block getDbUnitsPerMicron])}]
+    set dbu [$block getDbUnitsPerMicron]
+    set window [expr {round(($route_pass == 1 ? 5.0 : 15.0) * $dbu)}]
     set handle [open $report_dir/drc.rpt]
     set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]]
     close $handle
-    set dbu [$block getDbUnitsPerMicron]
-    foreach {all x0 y0 x1 y1} $boxes {
-      set box [list [expr {round($x0 * $dbu) - $window}] [expr {round($y0 * $dbu) - $window}] \
-        [expr {round($x1 * $dbu) + $window}] [expr {round($y1 * $dbu) + $window}]]
+    # Each signal pin's box is read once and filed in bins of 10 um. A box read from the database
+    # is an object that the session keeps: reading every pin's box again for each marker took
+    # 60 MB a marker on the tile, and a pass that left 853 nets had the session ended by the
+    # kernel at 40 GB (R38).
+    set bin [expr {10 * $dbu}]
+    set pins [dict create]
+    if {[llength $boxes]} {
       foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
@@ -521,9 +525,30 @@ if {[llength $names] && ![llength $route_left]} {
             continue
           }
           set pin [$iterm getBBox]
-          if {[$pin xMax] >= [lindex $box 0] && [$pin xMin] <= [lindex $box 2]
-              && [$pin yMax] >= [lindex $box 1] && [$pin yMin] <= [lindex $box 3]} {
-            lappend names [$net getName]
+          set place [list [$net getName] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+          for {set bx [expr {[$pin xMin] / $bin}]} {$bx <= [$pin xMax] / $bin} {incr bx} {
+            for {set by [expr {[$pin yMin] / $bin}]} {$by <= [$pin yMax] / $bin} {incr by} {
+              dict lappend pins "$bx $by" $place
+            }
+          }
+        }
+      }
+    }
+    foreach {all x0 y0 x1 y1} $boxes {
+      set wx0 [expr {round($x0 * $dbu) - $window}]
+      set wy0 [expr {round($y0 * $dbu) - $window}]
+      set wx1 [expr {round($x1 * $dbu) + $window}]
+      set wy1 [expr {round($y1 * $dbu) + $window}]
+      for {set bx [expr {$wx0 / $bin}]} {$bx <= $wx1 / $bin} {incr bx} {
+        for {set by [expr {$wy0 / $bin}]} {$by <= $wy1 / $bin} {incr by} {
+          if {![dict exists $pins "$bx $by"]} {
+            continue
+          }
+          foreach place [dict get $pins "$bx $by"] {
+            lassign $place name px0 py0 px1 py1
+            if {$px1 >= $wx0 && $px0 <= $wx1 && $py1 >= $wy0 && $py0 <= $wy1} {
+              lappend names $name
+            }
           }
         }
       }
