@@ -144,8 +144,9 @@ tiles' centres, each tile counted with its own run's 25.45 mW. Sign-off's power 
 The second full run, with the mended configuration, ended SIGNOFF OPEN: 23 checks pass, among
 them crossings (4 items) and structure (7), and ir, drc, slack, clocks, electrical and levels
 are open. Its coverage is 100% of lines and 99.6% of branches (239 of 240, the missed branch
-in ``rtl/reset_sync.v``), and 29 of 30 mutants are caught (all 20 control mutants). The
-figures are in ``runs/signoff.csv``.
+in ``rtl/reset_sync.v``), and 29 of 30 mutants are caught (all 20 control mutants). Its
+figures were written to ``runs/signoff.csv`` by that run and stood there until R38, which took
+them out as figures of RTL and scripts long replaced.
 
 Own checks
 ----------

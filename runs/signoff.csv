@@ -27,18 +27,3 @@ dedup_tile_b0,setup_slack_ns,-0.062373
 dedup_tile_b0,synth_cells,18051
 dedup_tile_b0,timed_endpoints,14658
 dedup_tile_b0,wire_length_um,242610
-dedup_top,bench_blocks_per_kcycle,250
-dedup_top,bench_probe_round_trip_cycles,9
-dedup_top,cell_area_um2,6513.54
-dedup_top,core_area_um2,98327.4
-dedup_top,die_area_um2,99831.8
-dedup_top,excepted_endpoints,8
-dedup_top,exceptions,6
-dedup_top,hold_slack_ns,-0.257813
-dedup_top,max_delays_ns,1
-dedup_top,period_ns,1
-dedup_top,power_mw,156.427
-dedup_top,setup_slack_ns,-0.333689
-dedup_top,synth_cells,31924
-dedup_top,timed_endpoints,41252
-dedup_top,wire_length_um,579069

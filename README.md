@@ -23,7 +23,7 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 |---|---|---|
 | Tile A0 | signed off: SIGNOFF PASS, 29 checks | R33, again in R37 at 0c57ddb on the tile built again (the committed scripts repeat R18's layout exactly) |
 | Tile B0 | SIGNOFF OPEN: slack and electrical open, 27 checks pass | R37 |
-| Top A0 | not finished: global route after one repair pass on the current grid; no detailed route of the current grid has ended; ECO stage, finish and sign-off not run. The last finished top layout is R09's (record commit c4434a5) | R37 |
+| Top A0 | not finished: global route after one repair pass on the current grid; no detailed route of the current grid has ended in the project's build folder; ECO stage, finish and sign-off not run there. Two runs of `make signoff` on a clean checkout of 75ec811 reached the ECO stage, whose last route pass left 96 nets with violations and stopped the flow; the stage now keeps them in the layout for sign-off. The last finished top layout is R09's (record commit c4434a5) | R37, R38 |
 | Top B0 | not finished: global route after one repair pass on the current B0 tile views; not routed in detail | R37 |
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
@@ -85,11 +85,19 @@ Open (listed in `signoff/pending` where sign-off judges them):
   so `probe_soon` runs down a channel and back; the same paths keep 37 to 92 ps in A0. A fence,
   two moves of those cells and the pick synthesized apart were tried and each cost more
   elsewhere than it gained (R27, R30). The B0 tile's ECO stage does not repeat from one build to
-  the next: R35, R37's first build and R37's second read -58.6, -60.0 and -62.4 ps at sign-off.
+  the next: R35, R37's first build, R37's second and R38 read -58.6, -60.0, -62.4 and -58.6 ps
+  at sign-off (R38 not recorded; the record holds R37's second build).
 - Top A0 (R37, current RTL and grid): not finished. The global route after one repair pass and
   a full reroute reads -91.3 ps (TNS -2.70 ns, hold -5.2 ps at SS and -3.8 ps at FF, flow
-  figures). No detailed route of the current grid has ended: two runs stood at 106 violations
-  after 14 iterations (R36) and at 76 after 15 (R37) when their build machines were replaced.
+  figures). No detailed route of the current grid has ended in the project's build folder: two
+  runs stood at 106 violations after 14 iterations (R36) and at 76 after 15 (R37) when their
+  build machines were replaced. Two runs of `make signoff` on a clean checkout of 75ec811, on
+  other build machines, routed the top and stopped in its ECO stage, whose third and last route
+  pass left 96 nets with violations or without pin access (R38; the marker count, the route
+  stage's figures and the ECO's slack were not kept). The ECO stage now keeps what its last pass
+  leaves in the layout, lists it in `reports/eco/route_misses.rpt` and finishes, so that finish
+  and sign-off run; sign-off's routing, DRC and LVS checks judge those violations. No run of the
+  stage has yet left such a miss on the top in the project's build folder.
   The grid feeds each record macro through a strap pair of its own and keeps every other stack
   off the macros (31917d6); sign-off's IR check has not run on it (a grid-stage estimate with
   lumped loads reads 1.2 to 1.4 times the drop of R35's grid at the macros). The last finished
@@ -126,6 +134,11 @@ Open (listed in `signoff/pending` where sign-off judges them):
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
 - Views of the tops, the top's pin comparison on final layouts and release 1.0 have not run.
+- `runs/signoff.csv` holds no figures of either top: the last top recorded (R09) was of RTL and
+  scripts long replaced, and its figures were taken out (R38). The first full sign-off of each
+  top must be run with `--record`. Neither top has a pending row for every check that its first
+  sign-off may fail, since those are known only from that run: until its misses are listed from
+  it, a top's verdict is FAIL and `make signoff` fails at its end.
 
 Signed off: the A0 tile. Nothing else is.
 
@@ -145,7 +158,7 @@ the project needs and does not contain. Only SIGNOFF PASS from `signoff` counts 
 | `make views` | Hand-off views of A0 and B0: GDS, netlists, the tile's LEF and Liberty for SS, TT and FF, SPEF, SDC |
 | `make check-pins` | Compares every kept pin of A0 and B0 at both levels |
 | `make bumps-top` | Writes the top's bump sites for the IR analysis (`signoff/dedup_top.power.toml`) from its power grid |
-| `make signoff` | Sign-off of both levels in A0 and in B0, then the project's own checks and the pin comparison |
+| `make signoff` | Sign-off of both levels in A0 and in B0, then the project's own checks and the pin comparison; each step runs whatever an earlier one gave, and the target fails at the end, naming the steps, where a stage stopped, an own check failed or a verdict is FAIL or ERROR (OPEN exits 0, as `signoff` does) |
 | `make model` | The two Murphi models and the reference model's self test |
 | `make check-scan-tile check-scan-top check-xprop check-figures` | The project's own checks |
 
