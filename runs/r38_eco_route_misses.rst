@@ -90,7 +90,12 @@ each, then the tops' route stages (``make route-top``, ``make OUTLINE=B0 route-t
   81.5 ps at SS with its port registers within 22.0 ps: R37's no-skew figures exactly. Its
   detailed route's violations after iterations 1 to 5: 34,312, 11,698, 10,442, 2,674, 1,654.
 * B0 top on this B0 tile's views: clock stage -29.5 ps (TNS -0.99 ns), hold -32.3 ps at FF
-  after repair; shift-mode hold +10.4 ps (SS) and +5.1 ps (FF) after its repair.
+  after repair; shift-mode hold +10.4 ps (SS) and +5.1 ps (FF) after its repair. Global route
+  before repair -193.5 ps (TNS -44.0 ns), after the clock chains are set again -220.5 ps, after
+  the repair pass and full reroute -129.0 ps (TNS -2.42 ns), hold -5.5 ps (SS) and -9.3 ps (FF),
+  ``core_clk`` spread 47.0 ps at SS with its port registers within 24.3 ps. Every one of these
+  is R36's B0 figure, which was on R35's B0 tile. The checkpoint is the B0 top's
+  ``7_1_grt.odb`` in the build folder.
 
 All slack figures above are flow figures except the sign-off runs named.
 
