@@ -24,7 +24,7 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 | Tile A0 | signed off: SIGNOFF PASS, 29 checks | R33, again in R37 at 0c57ddb on the tile built again (the committed scripts repeat R18's layout exactly) |
 | Tile B0 | SIGNOFF OPEN: slack and electrical open, 27 checks pass | R37 |
 | Top A0 | not finished: global route after one repair pass on the current grid; no detailed route of the current grid has ended in the project's build folder; ECO stage, finish and sign-off not run there. Two runs of `make signoff` on a clean checkout of 75ec811 reached the ECO stage, whose last route pass left 96 nets with violations and stopped the flow; the stage now keeps them in the layout for sign-off. The last finished top layout is R09's (record commit c4434a5) | R37, R38 |
-| Top B0 | not finished: global route after one repair pass on the current B0 tile views; not routed in detail | R37 |
+| Top B0 | not finished: global route after one repair pass on the B0 tile views of R37 and again of R38; not routed in detail | R37, R38 |
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R35 (floorplan check) |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -91.3 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.70 ns); no detailed route of the current grid ended | tile -62.4 ps on 25 endpoints (TNS -0.42 ns); top -115.4 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.57 ns) | R33, R37 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -91.3 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.70 ns); no detailed route of the current grid ended | tile -62.4 ps on 25 endpoints (TNS -0.42 ns); top -115.4 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.57 ns) on R37's B0 tile, -129.0 ps (TNS -2.42 ns) on R38's, whose figures are R35's | R33, R37, R38 |
 | Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF); top -5.2 ps (SS), -3.8 ps (FF) on that global route (flow figure) | tile +20.4 ps (SS), +3.8 ps (FF); top +4.0 ps (SS), -12.9 ps (FF) on that global route; shift mode +8.2 ps (SS) and +5.1 ps (FF) after the clock stage's repair (flow figures) | R33, R37 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top on that global route (flow figure): `core_clk` port registers within 22.0 ps, spread 81.5 ps at SS; clock slew not judged | tile passes (31.1 ps, 36.8 ps); top on that global route (flow figure): `core_clk` port registers within 27.6 ps, spread 53.3 ps at SS | R33, R37 |
 | Slew, capacitance | kit limits | tile passes; top not judged on a layout of the current grid | tile: 2 pins over 320 ps at SS (329.8 ps) | R33, R37 |
@@ -113,10 +113,12 @@ Open (listed in `signoff/pending` where sign-off judges them):
   is also the func mode's worst hold path, with the same 28 ps uncertainty; no ECO hold repair
   has run on it). Flat timing over that top and the A0 tile failed (func SS -146.1
   ps setup, -50.3 ps hold); scan shift and the four-state check passed on its netlist.
-- Top B0 (R37): not finished. Global route after one repair pass and a full reroute on the
-  current B0 tile's views: -115.4 ps (TNS -2.57 ns, hold -12.9 ps at FF, flow figures), worst at
-  slice 2's slot state into `probe_fp[174]_reg`, then the input `md_rec_ready` into the record
-  arbiter and lane 1's reorder head into its record data; not routed in detail.
+- Top B0 (R37, R38): not finished. Global route after one repair pass and a full reroute on
+  the views of R37's second B0 tile build: -115.4 ps (TNS -2.57 ns, hold -12.9 ps at FF, flow
+  figures), worst at slice 2's slot state into `probe_fp[174]_reg`, then the input
+  `md_rec_ready` into the record arbiter and lane 1's reorder head into its record data. On
+  R38's B0 tile, which gives R35's figures, the same stage reads R36's -129.0 ps (TNS -2.42 ns,
+  hold -9.3 ps at FF). Not routed in detail.
 - Both tops' failing registers outside the port registers and clock gates launch paths with
   setup slack to spare: on R34's route-stage database all 55 such endpoints (33 of them
   `probe_fp` registers, clocked about 140 ps before the slice registers that feed them) had at
