@@ -185,6 +185,8 @@ R38    ECO stage on a starved route (tile     routed      +10.5      0         +
 R38    Tile B0 built again                    sign-off    -58.6      -291      +7.1    n/r       0      tile die 15,830
 R38    Top A0, repair pass and full reroute   global rt   -91.3      -2,704    -3.8    n/r       n/r    top die 100,505
        (R37's figures again)
+R38    Top A0, route stage's detailed route   routed      -180.0     -6,073    -14.9   n/r       168    top die 100,505
+       (17 iterations), extracted
 R38    Top B0 on the B0 tile of R38           clock tree  -29.5      -987      -32.3   n/r       n/r    top die 92,297
 R38    The same, repair pass and full         global rt   -129.0     -2,421    -9.3    n/r       n/r    top die 92,297
        reroute (R36's figures again)

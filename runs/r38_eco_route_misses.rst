@@ -88,20 +88,37 @@ each, then the tops' route stages (``make route-top``, ``make OUTLINE=B0 route-t
   hold +9.9 ps (SS) and +5.1 ps (FF) after its repair; global route after the repair pass and
   full reroute -91.3 ps (TNS -2.70 ns), hold -5.2 ps (SS) and -3.8 ps (FF), ``core_clk`` spread
   81.5 ps at SS with its port registers within 22.0 ps: R37's no-skew figures exactly. Its
-  detailed route's violations after iterations 1 to 5: 34,312, 11,698, 10,442, 2,674, 1,654.
+  detailed route (14 threads) ran to the stage's bound of 17 iterations; violations after each:
+
+  34,312, 11,698, 10,442, 2,674, 1,654, 1,208, 1,005, 852, 755, 663, 490, 338, 273, 247, 206,
+  109, 84, then 168 at the end.
+
+  The route stage left 168 violations (73 shorts, 47 Lef58EolKeepOut, 23 metal spacings and
+  the rest), 119 of them on M6, where 64 of the 73 shorts lie. On the extracted wires: -180.0 ps
+  at SS (TNS -6.07 ns), worst on the result hop from ``result_launch_valid[15]_reg`` into lane
+  3's ``result_pba[0]_reg``, then slice 1's ``slot_valid[3]_reg`` into ``probe_fp[122]_reg``
+  (-115.9 ps); hold -23.3 ps at SS and -14.9 ps at FF, worst ``control_lane_stop[1]_reg`` into
+  lane 1's ``stop_request_reg``, then ``counter_select[19]_reg`` into lane 2's counter read
+  select (-9.4 ps); ``core_clk`` spread 79.2 ps at SS with its port registers within 19.0 ps.
+  The stage ended at 05:34, 3 h after the clock stage; its database is the A0 top's
+  ``7_route.odb`` in the build folder.
 * B0 top on this B0 tile's views: clock stage -29.5 ps (TNS -0.99 ns), hold -32.3 ps at FF
   after repair; shift-mode hold +10.4 ps (SS) and +5.1 ps (FF) after its repair. Global route
   before repair -193.5 ps (TNS -44.0 ns), after the clock chains are set again -220.5 ps, after
   the repair pass and full reroute -129.0 ps (TNS -2.42 ns), hold -5.5 ps (SS) and -9.3 ps (FF),
   ``core_clk`` spread 47.0 ps at SS with its port registers within 24.3 ps. Every one of these
   is R36's B0 figure, which was on R35's B0 tile. The checkpoint is the B0 top's
-  ``7_1_grt.odb`` in the build folder.
+  ``7_1_grt.odb`` in the build folder. Its detailed route was stopped after its 7th iteration
+  (violations 32,229, 10,456, 9,876, 2,270, 1,320, 947, 718), so that the A0 top's could end
+  within this record.
 
 All slack figures above are flow figures except the sign-off runs named.
 
 Not run
 -------
 
-The tops' detailed routes did not end within this record, so the ECO stage, finish and
-sign-off of either top, and ``make signoff`` from end to end, have not run in the project's
-build folder; the ECO stage's new path has run on the tile only, on the bad input above.
+The A0 top's ECO stage was started on the route stage's database and stopped before its first
+route pass had ended, when this record closed: it takes about three hours. So the ECO stage,
+finish and sign-off of either top, and ``make signoff`` from end to end, have not run in the
+project's build folder, and the ECO stage's new path has run on the tile only, on the bad input
+above. The B0 top has not been routed in detail.

@@ -23,7 +23,7 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 |---|---|---|
 | Tile A0 | signed off: SIGNOFF PASS, 29 checks | R33, again in R37 at 0c57ddb on the tile built again (the committed scripts repeat R18's layout exactly) |
 | Tile B0 | SIGNOFF OPEN: slack and electrical open, 27 checks pass | R37 |
-| Top A0 | not finished: global route after one repair pass on the current grid; no detailed route of the current grid has ended in the project's build folder; ECO stage, finish and sign-off not run there. Two runs of `make signoff` on a clean checkout of 75ec811 reached the ECO stage, whose last route pass left 96 nets with violations and stopped the flow; the stage now keeps them in the layout for sign-off. The last finished top layout is R09's (record commit c4434a5) | R37, R38 |
+| Top A0 | not finished: route stage ended (R38: 168 router violations, -180.0 ps extracted, flow figures); ECO stage, finish and sign-off not run in the project's build folder. Two runs of `make signoff` on a clean checkout of 75ec811 reached the ECO stage, whose last route pass left 96 nets with violations and stopped the flow; the stage now keeps them in the layout for sign-off. The last finished top layout is R09's (record commit c4434a5) | R37, R38 |
 | Top B0 | not finished: global route after one repair pass on the B0 tile views of R37 and again of R38; not routed in detail | R37, R38 |
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
@@ -35,7 +35,7 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R35 (floorplan check) |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -91.3 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.70 ns); no detailed route of the current grid ended | tile -62.4 ps on 25 endpoints (TNS -0.42 ns); top -115.4 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.57 ns) on R37's B0 tile, -129.0 ps (TNS -2.42 ns) on R38's, whose figures are R35's | R33, R37, R38 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -91.3 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.70 ns), -180.0 ps (TNS -6.07 ns) extracted after the route stage's detailed route (flow figure, R38) | tile -62.4 ps on 25 endpoints (TNS -0.42 ns); top -115.4 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.57 ns) on R37's B0 tile, -129.0 ps (TNS -2.42 ns) on R38's, whose figures are R35's | R33, R37, R38 |
 | Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF); top -5.2 ps (SS), -3.8 ps (FF) on that global route (flow figure) | tile +20.4 ps (SS), +3.8 ps (FF); top +4.0 ps (SS), -12.9 ps (FF) on that global route; shift mode +8.2 ps (SS) and +5.1 ps (FF) after the clock stage's repair (flow figures) | R33, R37 |
 | Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top on that global route (flow figure): `core_clk` port registers within 22.0 ps, spread 81.5 ps at SS; clock slew not judged | tile passes (31.1 ps, 36.8 ps); top on that global route (flow figure): `core_clk` port registers within 27.6 ps, spread 53.3 ps at SS | R33, R37 |
 | Slew, capacitance | kit limits | tile passes; top not judged on a layout of the current grid | tile: 2 pins over 320 ps at SS (329.8 ps) | R33, R37 |
@@ -87,17 +87,19 @@ Open (listed in `signoff/pending` where sign-off judges them):
   elsewhere than it gained (R27, R30). The B0 tile's ECO stage does not repeat from one build to
   the next: R35, R37's first build, R37's second and R38 read -58.6, -60.0, -62.4 and -58.6 ps
   at sign-off (R38 not recorded; the record holds R37's second build).
-- Top A0 (R37, current RTL and grid): not finished. The global route after one repair pass and
-  a full reroute reads -91.3 ps (TNS -2.70 ns, hold -5.2 ps at SS and -3.8 ps at FF, flow
-  figures). No detailed route of the current grid has ended in the project's build folder: two
-  runs stood at 106 violations after 14 iterations (R36) and at 76 after 15 (R37) when their
-  build machines were replaced. Two runs of `make signoff` on a clean checkout of 75ec811, on
+- Top A0 (R37, R38, current RTL and grid): not finished. The global route after one repair pass
+  and a full reroute reads -91.3 ps (TNS -2.70 ns, hold -5.2 ps at SS and -3.8 ps at FF, flow
+  figures). The route stage's detailed route ended after its 17th iteration with 168 violations
+  (119 of them on M6, 73 shorts), and the extracted wires read -180.0 ps (TNS -6.07 ns), worst
+  on the result hop from `result_launch_valid[15]_reg` into lane 3's `result_pba[0]_reg`, then
+  slice 1's slot state into `probe_fp[122]_reg` (-115.9 ps); hold -23.3 ps (SS) and -14.9 ps
+  (FF), worst `control_lane_stop[1]` into lane 1's stop request (R38, flow figures). Two runs of `make signoff` on a clean checkout of 75ec811, on
   other build machines, routed the top and stopped in its ECO stage, whose third and last route
   pass left 96 nets with violations or without pin access (R38; the marker count, the route
   stage's figures and the ECO's slack were not kept). The ECO stage now keeps what its last pass
   leaves in the layout, lists it in `reports/eco/route_misses.rpt` and finishes, so that finish
-  and sign-off run; sign-off's routing, DRC and LVS checks judge those violations. No run of the
-  stage has yet left such a miss on the top in the project's build folder.
+  and sign-off run; sign-off's routing, DRC and LVS checks judge those violations. The ECO stage
+  has not run on the top in the project's build folder.
   The grid feeds each record macro through a strap pair of its own and keeps every other stack
   off the macros (31917d6); sign-off's IR check has not run on it (a grid-stage estimate with
   lumped loads reads 1.2 to 1.4 times the drop of R35's grid at the macros). The last finished
