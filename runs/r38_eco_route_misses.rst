@@ -117,8 +117,11 @@ All slack figures above are flow figures except the sign-off runs named.
 Not run
 -------
 
-The A0 top's ECO stage was started on the route stage's database and stopped before its first
-route pass had ended, when this record closed: it takes about three hours. So the ECO stage,
-finish and sign-off of either top, and ``make signoff`` from end to end, have not run in the
-project's build folder, and the ECO stage's new path has run on the tile only, on the bad input
-above. The B0 top has not been routed in detail.
+``make eco-top``, started after the route stage, first ran the A0 tile's ECO stage again, since
+``flow/lib/eco.tcl`` had changed (0ac09a8) after the tile's own run; it was stopped there, and
+``make views-tile`` then ran that stage to its end: its database came out byte for byte as
+before (its SPEF, which carries its date in its header, is read by no later stage), so every later stage of the tile, and the top's
+stages that read the tile's views, stayed up to date. The top's ECO stage takes about three
+hours and was not started. So the ECO stage, finish and sign-off of either top, and ``make
+signoff`` from end to end, have not run in the project's build folder, and the ECO stage's new
+path has run on the tile only, on the bad input above. The B0 top has not been routed in detail.
