@@ -101,7 +101,9 @@ each, then the tops' route stages (``make route-top``, ``make OUTLINE=B0 route-t
   lane 1's ``stop_request_reg``, then ``counter_select[19]_reg`` into lane 2's counter read
   select (-9.4 ps); ``core_clk`` spread 79.2 ps at SS with its port registers within 19.0 ps.
   The stage ended at 05:34, 3 h after the clock stage; its database is the A0 top's
-  ``7_route.odb`` in the build folder.
+  ``7_route.odb`` in the build folder, drawn in ``pictures/dedup_top_r38_route_stage.png``
+  (``flow/lib/image.tcl``: placement density, the four tiles along the south edge and the band
+  above them, as in R33 to R37).
 * B0 top on this B0 tile's views: clock stage -29.5 ps (TNS -0.99 ns), hold -32.3 ps at FF
   after repair; shift-mode hold +10.4 ps (SS) and +5.1 ps (FF) after its repair. Global route
   before repair -193.5 ps (TNS -44.0 ns), after the clock chains are set again -220.5 ps, after
