@@ -190,6 +190,11 @@ R38    Top A0, route stage's detailed route   routed      -180.0     -6,073    -
 R38    Top B0 on the B0 tile of R38           clock tree  -29.5      -987      -32.3   n/r       n/r    top die 92,297
 R38    The same, repair pass and full         global rt   -129.0     -2,421    -9.3    n/r       n/r    top die 92,297
        reroute (R36's figures again)
+R39    Top A0, ECO stage's three route        routed      -120.8     -673      -3.9    n/r       43     top die 100,505
+       passes, extracted
+R39    Top A0, first full sign-off            sign-off    -120.8     -779      -3.9    n/r       43     top die 100,505
+R39    Top B0, route stage's detailed route   routed      -190.8     -10,184   -23.5   n/r       39     top die 92,297
+       (17 iterations), extracted
 =====  =====================================  ==========  =========  ========  ======  ========  =====  ======================
 
 n/r: not run at that stage. Hold is the worst at FF. The TNS of R14's tile trial is the ECO
@@ -201,5 +206,5 @@ with macros (tile) or with the tiles as black boxes (top).
 Records: R01 in ``r01_first_synthesis.rst``, R02 and R03 in ``r02_first_placement.rst``, R04 in
 ``r04_bench_mutants.rst``, R05 in ``r05_flat_estimate.rst``, R06 in ``r06_tile_clock_route.rst``, R07 in
 ``r07_tile_rebuild.rst``, R08 in ``r08_top_clock_route.rst``, R09 in ``r09_top_route.rst``, R10 in
-``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``), R15 in ``r15_tile_delay_buffers.rst``, R16 in ``r16_top_signoff_route.rst``, R17 in ``r17_band_registers.rst``, R18 in ``r18_tile_signoff.rst``, R19 in ``r19_top_route.rst``, R20 in ``r20_gate_clones_trial.rst``, R21 in ``r21_b0_tile_route.rst``, R22 in ``r22_top_repair_passes_trial.rst``, R23 in ``r23_b0_detours_eco_route.rst``, R24 in ``r24_top_route.rst``, R25 in ``r25_b0_clock_gates_route_detours.rst``, R26 in ``r26_top_receiver_fences_eco.rst``, R27 in ``r27_b0_late_select.rst``, R28 in ``r28_top_eco.rst``, R29 in ``r29_top_b0_global_route.rst``, R30 in ``r30_late_pick_mapped_apart.rst``, R31 in ``r31_top_gate_chains.rst``, R32 in ``r32_top_routes_grid_stacks.rst``, R33 in ``r33_coalescer_idle_edge_rebuild.rst``, R34 in ``r34_top_route_ir.rst``, R35 in ``r35_b0_tile_top_routes.rst``, R36 in ``r36_top_record_macro_pairs.rst``, R37 in ``r37_top_useful_skew_rebuild.rst``, R38 in ``r38_eco_route_misses.rst``. R03's top slack leaves out paths through
+``r10_correlation.rst``, R11 in ``r11_slice_split.rst``, R12 in ``r12_top_clock_tree.rst``, R13 in ``r13_route_clock_first.rst`` (pin comparison excerpt in ``pins_dedup_tile.txt``), R14 in ``r14_keepouts.rst`` (top pin comparison in ``pins_dedup_top.txt``), R15 in ``r15_tile_delay_buffers.rst``, R16 in ``r16_top_signoff_route.rst``, R17 in ``r17_band_registers.rst``, R18 in ``r18_tile_signoff.rst``, R19 in ``r19_top_route.rst``, R20 in ``r20_gate_clones_trial.rst``, R21 in ``r21_b0_tile_route.rst``, R22 in ``r22_top_repair_passes_trial.rst``, R23 in ``r23_b0_detours_eco_route.rst``, R24 in ``r24_top_route.rst``, R25 in ``r25_b0_clock_gates_route_detours.rst``, R26 in ``r26_top_receiver_fences_eco.rst``, R27 in ``r27_b0_late_select.rst``, R28 in ``r28_top_eco.rst``, R29 in ``r29_top_b0_global_route.rst``, R30 in ``r30_late_pick_mapped_apart.rst``, R31 in ``r31_top_gate_chains.rst``, R32 in ``r32_top_routes_grid_stacks.rst``, R33 in ``r33_coalescer_idle_edge_rebuild.rst``, R34 in ``r34_top_route_ir.rst``, R35 in ``r35_b0_tile_top_routes.rst``, R36 in ``r36_top_record_macro_pairs.rst``, R37 in ``r37_top_useful_skew_rebuild.rst``, R38 in ``r38_eco_route_misses.rst``, R39 in ``r39_top_a0_first_signoff.rst``. R03's top slack leaves out paths through
 the tiles, whose placed timing model was wrong (R05). Layout pictures of the placed and routed levels are in ``pictures/``.

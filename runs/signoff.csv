@@ -27,3 +27,18 @@ dedup_tile_b0,setup_slack_ns,-0.062373
 dedup_tile_b0,synth_cells,18051
 dedup_tile_b0,timed_endpoints,14658
 dedup_tile_b0,wire_length_um,242610
+dedup_top,bench_blocks_per_kcycle,250
+dedup_top,bench_probe_round_trip_cycles,11
+dedup_top,cell_area_um2,7279.59
+dedup_top,core_area_um2,98997.2
+dedup_top,die_area_um2,100505
+dedup_top,excepted_endpoints,8
+dedup_top,exceptions,6
+dedup_top,hold_slack_ns,-0.008261
+dedup_top,max_delays_ns,1
+dedup_top,period_ns,1
+dedup_top,power_mw,79.5007
+dedup_top,setup_slack_ns,-0.120784
+dedup_top,synth_cells,33036
+dedup_top,timed_endpoints,45272
+dedup_top,wire_length_um,708583

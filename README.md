@@ -11,20 +11,21 @@ The engine is hardened in ASAP7 at 1.0 GHz as two levels: the partition `dedup_t
 fingerprint unit and one slice, four `fakeram_256x128`), placed four times, and the top `dedup_top`
 (crossbars, reorder buffers, coalescers, record queues in eight `fakeregfile_64x64`, registers).
 
-![Routed A0 top of run R34 (route-stage database, placement density): four tiles along the south edge, the band above them](runs/pictures/dedup_top_r34_routed.png)
+![Finished A0 top of run R39 (placement density): four tiles along the south edge, the band above them](runs/pictures/dedup_top_r39_final.png)
 
 ## Targets and results
 
 Every figure below is of the current RTL (the coalescer of R33) and the current scripts, and
 comes from the run named beside it (records in `runs/`). Figures are sign-off's unless marked as
 flow figures; flow figures of a route stage are on its extracted wires, before the ECO stage.
+The A0 top's figures are from its first full sign-off (R39, at 7b0b921).
 
 | Level | State | Run |
 |---|---|---|
 | Tile A0 | signed off: SIGNOFF PASS, 29 checks | R33, again in R37 at 0c57ddb on the tile built again (the committed scripts repeat R18's layout exactly) |
 | Tile B0 | SIGNOFF OPEN: slack and electrical open, 27 checks pass | R37 |
-| Top A0 | not finished: route stage ended (R38: 168 router violations, -180.0 ps extracted, flow figures); ECO stage, finish and sign-off not run in the project's build folder. Two runs of `make signoff` on a clean checkout of 75ec811 reached the ECO stage, whose last route pass left 96 nets with violations and stopped the flow; the stage now keeps them in the layout for sign-off. The last finished top layout is R09's (record commit c4434a5) | R37, R38 |
-| Top B0 | not finished: global route after one repair pass on the B0 tile views of R37 and again of R38; not routed in detail | R37, R38 |
+| Top A0 | SIGNOFF OPEN, 24 checks pass; slack, electrical, clocks, routing, drc and lvs open: 43 router violations with 9 shorts left by the ECO stage's last route pass, -120.8 ps setup, -8.3 ps hold, 130 slew pins. Its first full sign-off (recorded) gave FAIL only from two pending rows with nothing under them, which were taken out | R39 |
+| Top B0 | not finished: route stage ended (39 router violations, -190.8 ps extracted, flow figures); its ECO stage was stopped in its second route pass, so no finished layout and no sign-off | R39 |
 
 | Target | Limit | Measured (A0) | Measured (B0) | Run |
 |---|---|---|---|---|
@@ -35,12 +36,13 @@ flow figures; flow figures of a route stage are on its extracted wires, before t
 | Die area | A0: tile 17,720 um2, top 100,830 um2; B0: tile 15,988 um2, top 93,220 um2 | tile 17,697 um2, top 100,505 um2 | tile 15,830 um2, top 92,297 um2 | R13 |
 | Tile utilization at start of placement | 50% (A0), 56% (B0) | 49.95% | 55.93% | R11, R13 |
 | Channels between tiles | at most 12 um | 10.584 um | 10.584 um | R35 (floorplan check) |
-| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -91.3 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.70 ns), -180.0 ps (TNS -6.07 ns) extracted after the route stage's detailed route (flow figure, R38) | tile -62.4 ps on 25 endpoints (TNS -0.42 ns); top -115.4 ps on its global route after one repair pass and full reroute (flow figure, TNS -2.57 ns) on R37's B0 tile, -129.0 ps (TNS -2.42 ns) on R38's, whose figures are R35's | R33, R37, R38 |
-| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF); top -5.2 ps (SS), -3.8 ps (FF) on that global route (flow figure) | tile +20.4 ps (SS), +3.8 ps (FF); top +4.0 ps (SS), -12.9 ps (FF) on that global route; shift mode +8.2 ps (SS) and +5.1 ps (FF) after the clock stage's repair (flow figures) | R33, R37 |
-| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top on that global route (flow figure): `core_clk` port registers within 22.0 ps, spread 81.5 ps at SS; clock slew not judged | tile passes (31.1 ps, 36.8 ps); top on that global route (flow figure): `core_clk` port registers within 27.6 ps, spread 53.3 ps at SS | R33, R37 |
-| Slew, capacitance | kit limits | tile passes; top not judged on a layout of the current grid | tile: 2 pins over 320 ps at SS (329.8 ps) | R33, R37 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS (again in R36 with the tile's sources from the current top grid); top not analysed on the current grid; the grid of R33 (stacks within 3.5 um of a record macro's edge taken out) read 4.36% VDD and 5.96% VSS (R34) | tile 0.683% | R33, R36, R37 |
-| Power, workload | | tile 16.21 mW; top not run | tile 16.62 mW | R33, R37 |
+| Setup at SS, 1.0 GHz | WNS >= 0 at sign-off | tile +5.6 ps; top -120.8 ps on 40 endpoints (TNS -0.78 ns) | tile -62.4 ps on 25 endpoints (TNS -0.42 ns); top -190.8 ps (TNS -10.18 ns) extracted after the route stage's detailed route (flow figure) | R33, R37, R39 |
+| Hold at SS and FF | >= 0 | tile +22.9 ps (SS), +6.9 ps (FF); top -8.3 ps (SS, 1 endpoint), -3.9 ps (FF, 6 endpoints), and -1.1 ps output hold in shift mode at FF | tile +20.4 ps (SS), +3.8 ps (FF); top +0.4 ps (SS), -23.5 ps (FF) after the route stage (flow figures) | R33, R37, R39 |
+| Clocks | port registers within 50 ps, clock slew 60 ps at TT | tile passes (27.0 ps, 39.5 ps); top: port skew passes, clock slew 61.7 ps at TT on 5 of 9,886 clock pins | tile passes (31.1 ps, 36.8 ps); top after the route stage (flow figure): `core_clk` port registers within 34.4 ps, spread 64.5 ps at SS | R33, R37, R39 |
+| Slew, capacitance | kit limits | tile passes; top: 130 pins over 320 ps at SS (worst 632.8 ps), capacitance passes | tile: 2 pins over 320 ps at SS (329.8 ps) | R33, R37, R39 |
+| Routing, DRC, LVS | none | tile passes; top: 43 router violations on 34 nets (9 shorts), 17 markers of 4 deck rules at them, 6 shorts in LVS, 0 opens | tile passes; top: 39 router violations after the route stage (flow figure) | R33, R37, R39 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.612% VDD, 0.478% VSS (again in R36 with the tile's sources from the current top grid); top 0.861% VDD, 1.157% VSS | tile 0.683% | R33, R36, R37, R39 |
+| Power, workload | | tile 16.21 mW; top 79.5 mW (each tile counted at its own run's 16.21 mW; record macros from typical-only views, an estimate) | tile 16.62 mW | R33, R37, R39 |
 | Kept pins, A0 against B0 | identical | tile: 331 of 331 identical on the final layouts, 349 north pins not judged (`runs/pins_dedup_tile.txt`); top: 1,602 of 1,602 identical on the clock-stage databases (`runs/pins_dedup_top.txt`) | | R35 |
 | Coverage | 90% lines and branches | top 100% lines, 99.6% branches; tile passes | B0 tile 100%, 100% | R33, R37 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | B0 tile 29 of 30, 19 of 20 | R33, R37 |
@@ -50,7 +52,9 @@ the committed scripts in R33, which repeats R18's layout and figures exactly; R3
 on a new build machine at commit 0c57ddb, with the same figures, and sign-off gave SIGNOFF PASS
 again. The B0 tile's are from `make OUTLINE=B0 final-tile views-tile-b0` and `signoff run
 signoff/dedup_tile_b0.toml --record` in the project's build folder (R37, commit 0c57ddb). The
-tops' figures are flow figures of stages that do not end in sign-off; see Status.
+A0 top's are from `make eco-top final-top` and `signoff run signoff/dedup_top.toml --record` in
+the project's build folder (R39, commit 7b0b921); the B0 top's are flow figures of its route
+stage (R39).
 
 CI (`.ci/run`, which calls `make test`, on a clean clone with an empty HOME) passed on commit
 16dcaf5 in 19 min 27 s.
@@ -65,7 +69,7 @@ lane's copies of its control registers apart; R33 (fault D5) mended the coalesce
 idle close. Design reviews of the changes are in `doc/design_review.rst`. The top's shift SDC
 gives the scan clock at `reg_clk` a clock of its own, `scan_reg_clk`, so that every path between
 the two trees carries the SoC's 20 ps port skew, as in func mode. These changes were laid out by
-new runs of both levels (R33 to R37), not by an ECO; no ECO patch or metal change exists.
+new runs of both levels (R33 to R39), not by an ECO; no ECO patch or metal change exists.
 
 In place: flow timing equals sign-off's on the same layout (R10); the four-state reset check
 passes on the synthesized netlists, on the A0 tile's and the B0 tile's final netlists (R33,
@@ -87,40 +91,23 @@ Open (listed in `signoff/pending` where sign-off judges them):
   elsewhere than it gained (R27, R30). The B0 tile's ECO stage does not repeat from one build to
   the next: R35, R37's first build, R37's second and R38 read -58.6, -60.0, -62.4 and -58.6 ps
   at sign-off (R38 not recorded; the record holds R37's second build).
-- Top A0 (R37, R38, current RTL and grid): not finished. The global route after one repair pass
-  and a full reroute reads -91.3 ps (TNS -2.70 ns, hold -5.2 ps at SS and -3.8 ps at FF, flow
-  figures). The route stage's detailed route ended after its 17th iteration with 168 violations
-  (119 of them on M6, 73 shorts), and the extracted wires read -180.0 ps (TNS -6.07 ns), worst
-  on the result hop from `result_launch_valid[15]_reg` into lane 3's `result_pba[0]_reg`, then
-  slice 1's slot state into `probe_fp[122]_reg` (-115.9 ps); hold -23.3 ps (SS) and -14.9 ps
-  (FF), worst `control_lane_stop[1]` into lane 1's stop request (R38, flow figures). Two runs of `make signoff` on a clean checkout of 75ec811, on
-  other build machines, routed the top and stopped in its ECO stage, whose third and last route
-  pass left 96 nets with violations or without pin access (R38; the marker count, the route
-  stage's figures and the ECO's slack were not kept). The ECO stage now keeps what its last pass
-  leaves in the layout, lists it in `reports/eco/route_misses.rpt` and finishes, so that finish
-  and sign-off run; sign-off's routing, DRC and LVS checks judge those violations. The ECO stage
-  has not run on the top in the project's build folder.
-  The grid feeds each record macro through a strap pair of its own and keeps every other stack
-  off the macros (31917d6); sign-off's IR check has not run on it (a grid-stage estimate with
-  lumped loads reads 1.2 to 1.4 times the drop of R35's grid at the macros). The last finished
-  top layout is R09's (record commit c4434a5), on RTL and scripts long replaced.
-- Top A0, timing classes seen on R34's route-stage database (previous grid, sign-off's checks
-  run with `--only`): setup -146.1 ps on 264 endpoints; the worst hops cross the band from a
-  lane's or slice's registers into a select or gate placed at the middle of its inputs, one
-  result hop routed 196.9 um for a half-perimeter of 69.9 um, and the lane result gates are
-  clocked about 200 ps before the launch registers; hold -15.6 ps (SS), -5.6 ps (FF); 381 slew
-  pins; clock slew 80.9 ps at TT on 10 pins. Its ECO stage's repair read -48.0 ps (resizer
-  figure). Shift-mode hold between the two clock trees read +48.3 and +49.3 ps at SS, +22.1
-  and -5.6 ps at FF there (the -5.6 ps path, `control_lane_stop[1]` into lane 1's stop request,
-  is also the func mode's worst hold path, with the same 28 ps uncertainty; no ECO hold repair
-  has run on it). Flat timing over that top and the A0 tile failed (func SS -146.1
-  ps setup, -50.3 ps hold); scan shift and the four-state check passed on its netlist.
-- Top B0 (R37, R38): not finished. Global route after one repair pass and a full reroute on
-  the views of R37's second B0 tile build: -115.4 ps (TNS -2.57 ns, hold -12.9 ps at FF, flow
-  figures), worst at slice 2's slot state into `probe_fp[174]_reg`, then the input
-  `md_rec_ready` into the record arbiter and lane 1's reorder head into its record data. On
-  R38's B0 tile, which gives R35's figures, the same stage reads R36's -129.0 ps (TNS -2.42 ns,
-  hold -9.3 ps at FF). Not routed in detail.
+- Top A0 (R39, current RTL and grid): finished and signed off once, with `--record`. Open in
+  `signoff/pending`, with R39's figures: setup -120.8 ps at SS on 40 endpoints (TNS -0.78 ns),
+  worst the result hop from `result_launch_valid[15]_reg` into lane 3's `result_pba[0]_reg`,
+  then slice 3's slot state into `probe_seq[7]_reg` (-104.0 ps); hold -8.3 ps at SS
+  (`md_rec_ready` into the record queue's output register) and -3.9 ps at FF on 6 endpoints
+  (`control_lane_stop[1]` into lane 1's stop request), and -1.1 ps output hold in shift mode at
+  FF; 130 slew pins at SS (worst 632.8 ps, loads of one placement buffer); clock slew 61.7 ps at
+  TT on 5 clock pins; 43 router violations on 34 nets with 9 shorts, which the ECO stage's third
+  and last route pass left (its second left 6 on 8 nets, and the stage keeps the last pass, not
+  the best one), and at them 17 markers of 4 deck rules and 6 LVS shorts. All but one of the
+  violations lie in one spot, x 297.5 to 299.9 um, y 163.1 to 185.0 um. IR drop (0.861% VDD,
+  1.157% VSS) and the other checks pass. No ECO has run on the finished layout.
+- Top B0 (R39): not finished. The route stage's detailed route ended after its 17 iterations
+  with 39 violations (13 shorts); its extracted wires read -190.8 ps at SS (TNS -10.18 ns), worst
+  `result_launch_valid[12]_reg` into lane 0's result clock gate, and hold -23.5 ps at FF (flow
+  figures). Its ECO stage was stopped in its second route pass; no B0 top layout is finished
+  and `dedup_top_b0` has no sign-off and no pending row.
 - Both tops' failing registers outside the port registers and clock gates launch paths with
   setup slack to spare: on R34's route-stage database all 55 such endpoints (33 of them
   `probe_fp` registers, clocked about 140 ps before the slice registers that feed them) had at
@@ -138,11 +125,16 @@ Open (listed in `signoff/pending` where sign-off judges them):
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
 - Views of the tops, the top's pin comparison on final layouts and release 1.0 have not run.
-- `runs/signoff.csv` holds no figures of either top: the last top recorded (R09) was of RTL and
-  scripts long replaced, and its figures were taken out (R38). The first full sign-off of each
-  top must be run with `--record`. Neither top has a pending row for every check that its first
-  sign-off may fail, since those are known only from that run: until its misses are listed from
-  it, a top's verdict is FAIL and `make signoff` fails at its end.
+- The project's own checks (`check-scan-top`, `check-xprop`, `check-figures`,
+  `check-flat-timing`) and the pin comparison have not run on the finished A0 top of R39.
+- `runs/signoff.csv` holds the A0 top's figures of R39 and none of the B0 top. The B0 top's
+  first full sign-off must be run with `--record`, and its misses listed in `signoff/pending`
+  from that run; until then its verdict is FAIL.
+- `make signoff` has not run from its start to its end on a clean checkout. In the project's
+  build folder, on the sources of 7b0b921, its A0 tile step gives SIGNOFF PASS (R38) and its A0
+  top step SIGNOFF OPEN (R39); its B0 top step runs the B0 top's ECO stage and finish first
+  (about five hours) and then a sign-off with no pending rows, so `make signoff` ends by failing
+  and naming at least `signoff-top-b0`.
 
 Signed off: the A0 tile. Nothing else is.
 
