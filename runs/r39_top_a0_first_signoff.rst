@@ -101,6 +101,25 @@ electrical; not applicable: frozen, antenna, rebuilt, faults``
 with the same figures as the first run, the record check passing against the figures that the
 first run wrote.
 
+The project's own checks
+------------------------
+
+``make final-checks`` on the A0 levels' sign-off netlists and parasitics: the floorplan checks of
+both levels, scan shift through the eight chains of the tile's and the top's final netlists,
+the four-state check and the figures check passed. Its first ``check-flat-timing`` ran while the
+second sign-off had emptied ``build/signoff/dedup_top`` and failed on the missing
+``report.json``; run again after it, ``check-flat-timing`` failed on its figures:
+
+* func SS: setup -120.8 ps (TNS -6.84 ns; the top alone -120.8 ps), hold -35.7 ps (TNS
+  -9.50 ns; the top alone -8.3 ps), worst at ``md_rec_ready`` into ``u_md_rec.output_valid_reg``;
+  crossings: ``probe_*`` setup -67.0 ps (slice 3's ``slot_valid[2]`` into tile 3's way 0 clock
+  gate), ``desc_*`` hold -30.2 ps (tile 3's ``desc_lba[9]`` into lane 3's reorder entry),
+  ``res_*`` hold -31.1 ps (tile 1's ``res_pba[16]`` into ``result_launch_pba[64]_reg``); the
+  tiles' input budgets over at ``probe_soon`` (latest 408.0 to 460.5 ps against 320 ps),
+  ``probe_*`` on three tiles and ``ins_*`` on three (latest up to 488.9 ps against 300 ps);
+* func FF: setup +107.1 ps, hold -14.1 ps (TNS -1.90 ns; the top alone -3.9 ps);
+* shift SS and FF: hold -35.7 ps and -14.1 ps, the func mode's figures.
+
 The B0 top
 ----------
 
@@ -126,7 +145,6 @@ Not run
 -------
 
 ``make signoff`` on a clean checkout, to its end: its B0 steps would first run the B0 top's ECO
-stage (about four hours) and finish. The project's own checks on the new A0 top (``check-scan-top``,
-``check-xprop``, ``check-figures``, ``check-flat-timing``) and the pin comparison on final
-layouts were not run. No ECO was run on the A0 top's finished layout to clear its router
+stage (about four hours) and finish. The pin comparison on final layouts, which needs the B0
+top's, was not run. No ECO was run on the A0 top's finished layout to clear its router
 violations, slew pins or slack.

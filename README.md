@@ -125,8 +125,17 @@ Open (listed in `signoff/pending` where sign-off judges them):
 - The router's reset-register mutant survives (its effect is masked by the skid buffer's reset
   register at every legal reset length, without a proof); it stays listed.
 - Views of the tops, the top's pin comparison on final layouts and release 1.0 have not run.
-- The project's own checks (`check-scan-top`, `check-xprop`, `check-figures`,
-  `check-flat-timing`) and the pin comparison have not run on the finished A0 top of R39.
+- The project's own checks on the finished A0 top (`make final-checks`, R39): the floorplan
+  checks, scan shift through all eight chains of both levels' final netlists, the four-state
+  check and the figures check pass. `check-flat-timing` fails: timed flat over the top and its
+  four tiles on sign-off's parasitics, func setup reads -120.8 ps at SS as the top alone does,
+  but TNS -6.84 ns, since tile-internal endpoints count too (slice 3's slot state into tile 3's
+  way 0 clock gate, -67.0 ps); hold reads -35.7 ps at SS (TNS -9.50 ns) and -14.1 ps at FF
+  (TNS -1.90 ns), against -8.3 and -3.9 ps for the top alone; the worst flat hold is
+  `md_rec_ready` into the record queue's output register, and the tile crossings read -30.2 ps
+  (`desc_*`) and -31.1 ps (`res_*`) at SS; the tiles' input budgets are over at `probe_soon`,
+  `probe_*` and `ins_*` (latest 488.9 ps against 300 ps). The pin comparison (`check-pins`)
+  needs the B0 top's final layout and has not run.
 - `runs/signoff.csv` holds the A0 top's figures of R39 and none of the B0 top. The B0 top's
   first full sign-off must be run with `--record`, and its misses listed in `signoff/pending`
   from that run; until then its verdict is FAIL.
